@@ -449,24 +449,24 @@ i     name        counts
 Tile ports
 ----------
 
-===================================  =====  =====  ============================================
-port                                 dir    edge   use
-===================================  =====  =====  ============================================
-``lane0_in_valid``, ``_kind[1:0]``,  in     west   lane 0 word from the west
-``lane0_in_data[41:0]``
-``lane1_in_*``                       in     west   lane 1 word from the west
-``ro_in_valid``, ``ro_in_data[67:0]`` in    west   chain word from the west
-``thru_in[287:0]``                   in     west   duplication bus
-``scan_in[31:0]``                    in     west   scan chain inputs
-``lane0_out_*``, ``lane1_out_*``     out    east   lane registers of the tile's last column
-``ro_out_valid``, ``ro_out_data``    out    east   chain register
-``thru_out[287:0]``                  out    east   duplication-bus register
-``scan_out[31:0]``                   out    east   scan chain outputs
-``clk``                              in     south  clock
-``rst``                              in     south  core reset from the top, active high
-``scan_en``                          in     south  scan shift enable
-``tile_id[2:0]``                     in     south  tile number, tied at the top
-===================================  =====  =====  ============================================
+============================================  =====  =====  ==========================================
+port                                          dir    edge   use
+============================================  =====  =====  ==========================================
+``lane0_in_valid``, ``lane0_in_kind[1:0]``    in     west   lane 0 word from the west
+``lane0_in_data[41:0]``                       in     west   lane 0 word from the west
+``lane1_in_*``                                in     west   lane 1 word from the west
+``ro_in_valid``, ``ro_in_data[67:0]``         in     west   chain word from the west
+``thru_in[287:0]``                            in     west   duplication bus
+``scan_in[31:0]``                             in     west   scan chain inputs
+``lane0_out_*``, ``lane1_out_*``              out    east   lane registers of the tile's last column
+``ro_out_valid``, ``ro_out_data[67:0]``       out    east   chain register
+``thru_out[287:0]``                           out    east   duplication-bus register
+``scan_out[31:0]``                            out    east   scan chain outputs
+``clk``                                       in     south  clock
+``rst``                                       in     south  core reset from the top, active high
+``scan_en``                                   in     south  scan shift enable
+``tile_id[2:0]``                              in     south  tile number, tied at the top
+============================================  =====  =====  ==========================================
 
 Every tile output comes straight from a register. ``rst`` passes one register in
 the tile before it acts. In the RTL ``scan_out`` is driven low; the scan
