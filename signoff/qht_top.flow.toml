@@ -1,0 +1,1 @@
+# flow settings of qht_top
