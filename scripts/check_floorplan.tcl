@@ -1,0 +1,215 @@
+# Floorplan and scan targets of one placed level, read from its DEF.
+# Environment: LEVEL (qht_tile or qht_top), DEF, LEFS (space-separated), MAX_LAYER, PENDING (signoff/pending).
+# Each item prints PASS, OPEN (listed in PENDING under floorplan/LEVEL/ITEM) or FAIL, and any FAIL exits 1.
+
+set level $::env(LEVEL)
+set max_layer $::env(MAX_LAYER)
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+# open items
+set listed {}
+if {[file exists $::env(PENDING)]} {
+    set handle [open $::env(PENDING)]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(floorplan/\S+)} $line -> key]} {
+            lappend listed $key
+        }
+    }
+    close $handle
+}
+
+proc item {name ok figure} {
+    global level listed failures
+    set key "floorplan/$level/$name"
+    if {$ok} {
+        puts "PASS $key: $figure"
+    } elseif {[lsearch -exact $listed $key] >= 0} {
+        puts "OPEN $key: $figure"
+    } else {
+        puts "FAIL $key: $figure"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# cells and macros
+set cell_area 0.0
+set macros {}
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set core_area [expr {$core_area - $area}]
+        continue
+    }
+    if {[$master getType] ne "CORE" && [$master getType] ne "CORE_TIEHIGH" && [$master getType] ne "CORE_TIELOW"} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} $name]} {
+        incr flops
+        if {[regexp {^SDF} $name]} {
+            incr scan_flops
+        }
+    }
+}
+set utilization [expr {$cell_area / $core_area}]
+
+# pins: side, layer, position
+array set side {}
+array set pin_y {}
+array set pin_x {}
+set bad_layer {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[regsub {^M} $layer {}] > [regsub {^M} $max_layer {}]} {
+                lappend bad_layer "$name:$layer"
+            }
+        }
+    }
+    set pin_x($name) $x
+    set pin_y($name) $y
+    if {$x <= [$die xMin] + 1000} {
+        set side($name) west
+    } elseif {$x >= [$die xMax] - 1000} {
+        set side($name) east
+    } elseif {$y <= [$die yMin] + 1000} {
+        set side($name) south
+    } elseif {$y >= [$die yMax] - 1000} {
+        set side($name) north
+    } else {
+        set side($name) inside
+    }
+}
+
+proc pins_on {pattern wanted} {
+    global side
+    set wrong {}
+    set count 0
+    foreach name [array names side $pattern] {
+        incr count
+        if {[lsearch -exact $wanted $side($name)] < 0} {
+            lappend wrong "$name:$side($name)"
+        }
+    }
+    return [list $count $wrong]
+}
+
+proc side_item {name pattern wanted} {
+    lassign [pins_on $pattern $wanted] count wrong
+    item $name [expr {$count > 0 && [llength $wrong] == 0}] "$count pins, [llength $wrong] off [join $wanted /] [lrange $wrong 0 3]"
+}
+
+item layers/pins [expr {[llength $bad_layer] == 0}] "pins above $max_layer: [llength $bad_layer] [lrange $bad_layer 0 3]"
+
+if {$level eq "qht_tile"} {
+    set ratio [expr {$die_w / $die_h}]
+    item aspect [expr {abs($ratio - 1.5) <= 0.05}] [format "%.1f x %.1f um, %.3f:1" $die_w $die_h $ratio]
+    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.45}] [format "%.1f%% of the core is cells (placed)" [expr {100 * $utilization}]]
+    side_item pins/west_inputs  {*_in*} {west}
+    side_item pins/east_outputs {*_out*} {east}
+    foreach pattern {clk rst scan_en tile_id*} {
+        side_item pins/south_$pattern $pattern {south}
+    }
+
+    # one bus order on both edges
+    set skewed {}
+    foreach name [array names pin_y {*_in*}] {
+        regsub {_in} $name {_out} partner
+        if {[info exists pin_y($partner)] && abs($pin_y($name) - $pin_y($partner)) > 0.1 * $dbu} {
+            lappend skewed $name
+        }
+    }
+    item pins/bus_order [expr {[llength $skewed] == 0}] "[llength $skewed] west pins off their east partner's track [lrange $skewed 0 3]"
+} else {
+    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the free core is cells (placed)" [expr {100 * $utilization}]]
+
+    # tiles in one row, west to east, with narrow channels
+    set tiles {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "qht_tile"} {
+            lappend tiles [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set tiles [lsort -integer -index 0 $tiles]
+    set order {}
+    set widest 0.0
+    set rows {}
+    set previous {}
+    foreach entry $tiles {
+        set inst [lindex $entry 1]
+        lappend order [$inst getName]
+        lappend rows [[$inst getBBox] yMin]
+        if {$previous ne ""} {
+            set gap [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+            set widest [expr {max($widest, $gap)}]
+        }
+        set previous $inst
+    }
+    set expected {}
+    for {set index 0} {$index < 8} {incr index} {
+        lappend expected "u_tile_$index"
+    }
+    item tiles/order [expr {$order eq $expected}] "west to east: $order"
+    item tiles/row [expr {[llength [lsort -unique $rows]] == 1}] "[llength [lsort -unique $rows]] distinct rows"
+    item tiles/channels [expr {[llength $tiles] == 8 && $widest <= 12.0}] [format "widest channel %.2f um" $widest]
+
+    # SRAM pins face the logic: their pin edge lies toward the top region's centre
+    set region_x [expr {[$die xMin] + 42.5 * $dbu}]
+    set facing {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set west_edge [expr {[$inst getOrient] in {R0 MX}}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$west_edge != ($centre > $region_x)} {
+            lappend facing "[$inst getName]:[$inst getOrient]"
+        }
+    }
+    item macros/orientation [expr {[llength $facing] == 0}] "[llength $facing] SRAMs with pins away from the logic [lrange $facing 0 3]"
+
+    side_item pins/east_outputs {thru_out*} {east}
+    side_item pins/scan_out {scan_out*} {east}
+    side_item pins/west_inputs {stub*} {west south north}
+}
+
+# scan: every flop a scan flop (synchronizer first stages and the TAP are kept out)
+item scan/flops [expr {$flops > 0 && $scan_flops >= 0.95 * $flops}] "$scan_flops of $flops flops are scan flops"
+lassign [pins_on {scan_in*} {west south north}] scan_in_count -
+lassign [pins_on {scan_out*} {east south north}] scan_out_count -
+item scan/ports [expr {$scan_in_count == 32 && $scan_out_count == 32}] "$scan_in_count scan inputs, $scan_out_count scan outputs"
+
+if {$failures > 0} {
+    puts "floorplan check of $level: $failures failing items"
+    exit 1
+}
+puts "floorplan check of $level: no failing item"
