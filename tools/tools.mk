@@ -1,0 +1,23 @@
+# Commands and options of the team's synthesis and layout tools.
+# The Makefile and the flow settings reach them only through these variables.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+# Every run is pinned to one thread count so that results repeat exactly.
+TOOL_THREADS ?= 8
+
+# synthesis: tools/synth.tcl reads its inputs from the environment
+SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_HELPER_DIR=/opt/signoff $(GATESYN) tools/synth.tcl
+SYNTH_VERSION = $(GATESYN) --version
+
+# place and route: the stock flow with the layout tool standing in for openroad
+LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+LAYOUT_VERSION = $(LAYPNR) -version
+
+# A database of the layout tool can't be read by openroad, so every stage is
+# also written as DEF by the layout tool itself.
+LAYOUT_DEF = $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit tools/write_def.tcl
+
+# a layout script of flow/ on a saved stage
+LAYOUT_RUN = $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit
