@@ -1,0 +1,31 @@
+# Port budgets of qht_tile against the clock on its clk port
+
+# Budgets follow the tile-to-tile hop, which is one cycle. Every tile output leaves
+# straight from a register, and the 16-bit subtractor sits on the receiving side.
+#
+#   input delay  150 = sending register clock-to-output and wire to its pin   80
+#                    + 10 um channel                                          30
+#                    + skew between adjacent tiles' clock pins                40
+#   output delay 600 = 740.7 - 140 kept for the sending side
+#                      (clock-to-output 80, uncertainty 22, derate and slack 38)
+#
+# So a lane word has 740.7 - 150 - 22 = 568 ps in the receiving tile for the
+# subtractor, the bin compare and the lane register setup.
+# For hold, the receiving side carries the skew: its earliest input is the
+# sending register's fast clock-to-output (25) less the adjacent skew (40).
+# rst comes from a register of the top's reset pipeline, so it gets the same
+# budget, and tile_id is tied at the top and gets it as well.
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $port_clock]
+
+set west_inputs [get_ports {lane0_in_* lane1_in_* ro_in_* thru_in* scan_in*}]
+set south_inputs [get_ports {rst tile_id*}]
+set_input_delay {*}$outside -max 150 $west_inputs
+set_input_delay {*}$outside -min -15 $west_inputs
+set_input_delay {*}$outside -max 150 $south_inputs
+set_input_delay {*}$outside -min -15 $south_inputs
+
+set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out* scan_out*}]
+set_output_delay {*}$outside -max 600 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
