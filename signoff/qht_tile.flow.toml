@@ -1,1 +1,32 @@
 # flow settings of qht_tile
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qht_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qht_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/qht_tile/capture.sdc"]
+
+[files]
+synth = "build/flow/qht_tile/synth/qht_tile.v"
+
+# The layout swaps every flop for a scan flop and ties the clock gates' test enable
+# to scan_en; with scan_en low the function is that of the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chain stitching are added by the layout after synthesis"
+
+# Port budgets of the tile-to-tile hop, as derived in the tile's budgets.sdc.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+input_ns = [-0.015, 0.150]
+output_ns = [0.0, 0.600]

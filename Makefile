@@ -1,0 +1,94 @@
+# Build of the Quamash-HT levels: synthesis, floorplan and placement of the tile
+
+PROJECT := $(abspath .)
+BUILD := $(PROJECT)/build/flow
+include tools/tools.mk
+
+.PHONY: all ci model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
+        synth-top floorplan-top place-top early-top check-top FORCE
+all: place-tile
+
+ci:
+	bash scripts/ci.sh
+
+model:
+	$(MAKE) -C model
+
+# Each stage keeps the sums of all it reads in STAGE.inputs, rewritten only when
+# they change, so a stage runs again when the content of an input changes, and
+# never for a new date alone.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# qht_tile
+TILE_DIR := $(BUILD)/qht_tile
+TILE_CONFIG := $(PROJECT)/flow/qht_tile/config.mk
+TILE_RESULTS := $(TILE_DIR)/results
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qht_tile.json"))["files"]))')
+TILE_SDC := $(wildcard constraints/common/*.sdc constraints/qht_tile/*.sdc)
+TILE_HOOKS := $(wildcard flow/common/*.tcl flow/qht_tile/*.tcl)
+TILE_PARAMS ?=
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+    WORK_HOME=$(TILE_DIR) RESULTS_DIR=$(TILE_RESULTS) LOG_DIR=$(TILE_DIR)/logs \
+    REPORTS_DIR=$(TILE_DIR)/reports OBJECTS_DIR=$(TILE_DIR)/objects $(LAYOUT_TOOL_VARS)
+
+$(TILE_DIR)/synth.inputs: FORCE
+	$(call record_inputs,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk $(TILE_CONFIG),$(TILE_PARAMS))
+
+$(TILE_DIR)/synth/qht_tile.v: $(TILE_DIR)/synth.inputs
+	@mkdir -p $(@D)
+	$(TILE_FLOW) -s print-LIB_FILES print-DONT_USE_CELLS > $(@D)/flow_vars.txt
+	SYNTH_TOP=qht_tile SYNTH_OUT=$(@D) SYNTH_FILES="$(TILE_RTL)" SYNTH_PARAMS="$(TILE_PARAMS)" \
+	SYNTH_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(@D)/flow_vars.txt)" \
+	SYNTH_DONT_USE="$$(sed -n 's/^DONT_USE_CELLS: //p' $(@D)/flow_vars.txt) SDF*" \
+	SYNTH_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc SYNTH_SDC_DIR=$(PROJECT)/constraints \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log || true
+
+synth-tile: $(TILE_DIR)/synth/qht_tile.v
+
+$(TILE_DIR)/floorplan.inputs: $(TILE_DIR)/synth/qht_tile.v FORCE
+	$(call record_inputs,$< $(TILE_SDC) $(TILE_HOOKS) $(TILE_CONFIG) tools/tools.mk tools/write_def.tcl,)
+
+$(TILE_DIR)/floorplan.def: $(TILE_DIR)/floorplan.inputs
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_DIR)/synth/qht_tile.v $(TILE_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT)/constraints/qht_tile/layout.sdc" > $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW) do-1_synth do-floorplan
+	DEF_DB=$(TILE_RESULTS)/2_floorplan.odb DEF_OUT=$@ $(LAYOUT_DEF)
+
+floorplan-tile: $(TILE_DIR)/floorplan.def
+
+$(TILE_DIR)/place.inputs: $(TILE_DIR)/floorplan.def FORCE
+	$(call record_inputs,$< flow/qht_tile/place.mk flow/common/report_timing.tcl,)
+
+$(TILE_DIR)/placed.def: $(TILE_DIR)/place.inputs
+	$(TILE_FLOW) do-place
+	DEF_DB=$(TILE_RESULTS)/3_place.odb DEF_OUT=$@ $(LAYOUT_DEF)
+	TIMING_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_vars.txt)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	TIMING_DB=$(TILE_RESULTS)/3_place.odb TIMING_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc \
+	TIMING_OUT=$(TILE_DIR)/placed_timing.txt $(LAYOUT_RUN) flow/common/report_timing.tcl
+	@grep -E '^(wns|tns|worst hold)' $(TILE_DIR)/placed_timing.txt
+
+place-tile: $(TILE_DIR)/placed.def
+
+early-tile: $(TILE_DIR)/placed.def
+	signoff run signoff/qht_tile.toml --early $< --out $(BUILD)/signoff_early_tile
+
+check-tile: $(TILE_DIR)/placed.def
+	LEVEL=qht_tile DEF=$< MAX_LAYER=M6 PENDING=signoff/pending \
+	LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+picture-tile: $(TILE_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=doc/figures/qht_tile_placed.png \
+	PICTURE_LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
+	openroad -no_splash -exit flow/common/picture.tcl
+
+# qht_top: the top's layout flow is not written yet
+synth-top floorplan-top place-top early-top check-top:
+	@echo "$@: the layout flow of qht_top does not exist yet (flow/qht_top/config.mk)"
+	@exit 1

@@ -1,0 +1,44 @@
+# Layout settings of qht_tile, read by the stock flow
+
+FLOW_SETTINGS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SETTINGS)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = qht_tile
+export DESIGN_NICKNAME = qht_tile
+
+# libraries: slow corner, LVT first so that flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# DFFHQx4 and DFFLQx4 drive Q and have no scan twin, and no scan flop has an
+# asynchronous set or reset, so these are barred. SDFH is freed for sizing after the
+# scan swap. The platform sets this list plainly, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# synthesis result and the layout constraints
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/qht_tile/layout.sdc
+
+# floorplan
+export DIE_AREA = 0 0 109.08 72.90
+export CORE_AREA = 1.08 1.08 108.00 71.82
+export FOOTPRINT_TCL = $(FLOW_SETTINGS)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/common/pdn.tcl
+export PDN_STRAP_PITCH = 5.4
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_OFFSET = 0.3
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_OFFSET = 0.513
+
+# taps and scan flops
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+include $(FLOW_SETTINGS)/place.mk
