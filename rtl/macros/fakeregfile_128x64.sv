@@ -29,7 +29,7 @@ module fakeregfile_128x64 (
     // Planted fault for the BIST failure run: bit 45 of word 77 of stub
     // store 1 reads as 1. Every March C- pass that reads 0 sees it. The
     // instance is found by its path, as the pins are the same in lock step.
-    localparam string FAULT_SUFFIX = "u_stub_store.u_sram_1.u_macro";
+    localparam string FAULT_SUFFIX = "u_stub_store.u_sram1.u_macro";
     localparam int FAULT_WORD = 77;
     localparam int FAULT_BIT = 45;
 
