@@ -1,1 +1,9 @@
 # bench settings of qht_top
+
+# The planted SRAM fault lies in stub store 1 (BIST fail bit 3) and needs a build of its own.
+[[extra_bench]]
+top = "qht_tb"
+files = ["tb/qht_tb.sv"]
+inc = ["tb"]
+defines = ["QHT_SRAM_FAULT"]
+plusargs = ["+test=bist_fault +fault_mask=2"]

@@ -1,0 +1,936 @@
+// Self-checking top-level testbench of qht_top
+`timescale 1ns/1ps
+
+module qht_tb;
+
+  localparam int STIM_DEPTH = 65536;
+  localparam int CAND_DEPTH = 8192;
+  localparam int EVENT_DEPTH = 2048;
+  localparam int COUNTERS = 12;
+  localparam int PREAMBLE = 8;
+  localparam int QUIET_CYCLES = 400;
+  localparam int OUTPUT_TIMEOUT = 40000;
+  localparam int RESET_MIN = 4;
+  localparam int RESERVE_WORDS = 10;
+  localparam real TCK_PERIOD = 40.0;
+  localparam real TCK_OFFSET = 7.3;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0514_8001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST = 4'b1000;
+  localparam logic [3:0] IR_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  typedef enum int {CONSUME_EVERY, CONSUME_RANDOM, CONSUME_RESERVE, CONSUME_STALL} consume_t;
+
+  string counter_name [COUNTERS] = '{"STUBS0", "STUBS1", "PERR0", "PERR1", "EVENTS", "ABORTS",
+                                     "DISCARDS", "CAND_IN", "CAND_LOST", "CAP_DROP", "STALE", "CAND_OUT"};
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+  logic stub0_valid = 1'b0;
+  logic [63:0] stub0_data = '0;
+  logic stub1_valid = 1'b0;
+  logic [63:0] stub1_data = '0;
+  wire stub_ready;
+  wire cand0_valid;
+  wire [63:0] cand0_data;
+  logic cand0_credit = 1'b0;
+  wire cand0_ready;
+  wire cand1_valid;
+  wire [63:0] cand1_data;
+  logic cand1_credit = 1'b0;
+  wire cand1_ready;
+  logic [287:0] thru_in = '0;
+  wire [287:0] thru_out;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic trst_n = 1'b0;
+  wire tdo;
+
+  qht_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .stub0_valid  (stub0_valid),
+    .stub0_data   (stub0_data),
+    .stub1_valid  (stub1_valid),
+    .stub1_data   (stub1_data),
+    .stub_ready   (stub_ready),
+    .cand0_valid  (cand0_valid),
+    .cand0_data   (cand0_data),
+    .cand0_credit (cand0_credit),
+    .cand0_ready  (cand0_ready),
+    .cand1_valid  (cand1_valid),
+    .cand1_data   (cand1_data),
+    .cand1_credit (cand1_credit),
+    .cand1_ready  (cand1_ready),
+    .thru_in      (thru_in),
+    .thru_out     (thru_out),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .trst_n       (trst_n),
+    .tdo          (tdo)
+  );
+
+  // run settings
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  real period_ns = 0.7407;
+  int fitter_words = 32;
+  int max_cycles = 3000000;
+  logic [3:0] fault_mask = 4'b0001;
+  consume_t consume_mode [2] = '{CONSUME_EVERY, CONSUME_EVERY};
+
+  // verdict
+  int cycle = 0;
+  int errors = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 0)
+      first_error = message;
+    errors++;
+  endfunction
+
+  // stop at the tenth error so that a broken design gives a short log
+  always @(posedge clk)
+    if (errors >= 10)
+      finish_bench();
+
+  // core clock
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // TAP clock, free running from an offset that is no multiple of the core clock
+  initial begin
+    #(TCK_OFFSET);
+    forever begin
+      tck = 1'b1;
+      #(TCK_PERIOD / 2.0) tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    repeat (max_cycles) @(posedge clk);
+    fail($sformatf("watchdog: no verdict after %0d cycles", max_cycles));
+    finish_bench();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case files
+
+  logic [132:0] stim [STIM_DEPTH];
+  logic [448:0] cand_line [CAND_DEPTH];
+  logic [32:0] event_line [EVENT_DEPTH];
+  logic [17:0] status_line [COUNTERS];
+  string case_files [4] = '{"stim.hex", "cand.hex", "events.hex", "status.hex"};
+  int stim_count = 0;
+  int cand_count = 0;
+  int event_count = 0;
+
+  bit cand_used [CAND_DEPTH];
+  int event_first [EVENT_DEPTH];
+  int event_got [EVENT_DEPTH];
+  int event_end [EVENT_DEPTH];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    int first;
+    folder = {cases_dir, "/", name};
+    foreach (stim[i])
+      stim[i] = {1'b1, 132'h0};
+    foreach (cand_line[i])
+      cand_line[i] = {1'b1, 448'h0};
+    foreach (event_line[i])
+      event_line[i] = {1'b1, 32'h0};
+    foreach (status_line[i])
+      status_line[i] = {1'b1, 17'h0};
+    foreach (cand_used[i])
+      cand_used[i] = 1'b0;
+    foreach (event_got[i]) begin
+      event_got[i] = 0;
+      event_end[i] = -1;
+      event_first[i] = 0;
+    end
+
+    foreach (case_files[i])
+      if (!file_exists({folder, "/", case_files[i]})) begin
+        fail($sformatf("case file %s/%s is missing", folder, case_files[i]));
+        finish_bench();
+      end
+    $readmemh({folder, "/stim.hex"}, stim);
+    $readmemh({folder, "/cand.hex"}, cand_line);
+    $readmemh({folder, "/events.hex"}, event_line);
+    $readmemh({folder, "/status.hex"}, status_line);
+
+    stim_count = 0;
+    while (stim_count < STIM_DEPTH && !stim[stim_count][132])
+      stim_count++;
+    cand_count = 0;
+    while (cand_count < CAND_DEPTH && !cand_line[cand_count][448])
+      cand_count++;
+    event_count = 0;
+    while (event_count < EVENT_DEPTH && !event_line[event_count][32])
+      event_count++;
+
+    // format checks
+    if (stim_count == 0)
+      fail($sformatf("%s/stim.hex holds no line", folder));
+    for (int i = 0; i < stim_count; i++)
+      if (stim[i][128])
+        fail($sformatf("%s/stim.hex line %0d: bit 128 is set", folder, i));
+    foreach (status_line[i])
+      if (status_line[i][17])
+        fail($sformatf("%s/status.hex has fewer than %0d lines", folder, COUNTERS));
+    first = 0;
+    for (int j = 0; j < event_count; j++) begin
+      event_first[j] = first;
+      first += event_line[j][7:0];
+      if (event_line[j][23:16] > event_line[j][15:8] || event_line[j][15:8] > event_line[j][7:0])
+        fail($sformatf("%s/events.hex line %0d: bounds %0d..%0d do not fit %0d listed", folder, j,
+                       event_line[j][23:16], event_line[j][15:8], event_line[j][7:0]));
+    end
+    if (first != cand_count)
+      fail($sformatf("%s: events.hex lists %0d candidates, cand.hex holds %0d", folder, first, cand_count));
+    for (int i = 0; i < cand_count; i++)
+      if (cand_line[i][447:446] != 2'b11)
+        fail($sformatf("%s/cand.hex line %0d: no header in bits 447:446", folder, i));
+    $display("INFO case %s: %0d cycles of stimulus, %0d events, %0d candidates", name, stim_count, event_count, cand_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset history and ready outputs
+
+  // reset_seen[i] is rst_n as the design sampled it i edges ago
+  logic [4:0] reset_seen = '0;
+  logic [2:0] ready_last = '0;
+  bit bist_hold = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Stimulus
+
+  int stim_line = -1;
+  bit stim_playing = 1'b0;
+  int stall_from = 0;
+  int stall_to = 0;
+
+  task automatic drive_line(logic [131:0] line);
+    rst_n <= line[131];
+    stub0_valid <= line[130];
+    stub1_valid <= line[129];
+    stub0_data <= line[127:64];
+    stub1_data <= line[63:0];
+  endtask
+
+  task automatic drive_idle();
+    stub0_valid <= 1'b0;
+    stub1_valid <= 1'b0;
+    stub0_data <= '0;
+    stub1_data <= '0;
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (length) @(posedge clk);
+    if (length >= RESET_MIN)
+      bist_hold = 1'b0;
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic play_stim();
+    stall_from = stim_count / 5;
+    stall_to = stim_count * 3 / 5;
+
+    // hold the core in reset ahead of line 0, which the case assumes as its start
+    @(posedge clk);
+    drive_idle();
+    rst_n <= 1'b0;
+    repeat (PREAMBLE) begin
+      @(posedge clk);
+      if (reset_seen[3:0] == 4'b0000)
+        bist_hold = 1'b0;
+    end
+
+    stim_playing = 1'b1;
+    for (int i = 0; i < stim_count; i++) begin
+      if (i > 0)
+        @(posedge clk);
+      stim_line = i;
+      drive_line(stim[i][131:0]);
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+    drive_idle();
+    stim_playing = 1'b0;
+    stim_line = stim_count;
+  endtask
+
+  // duplication bus, random in every cycle
+  logic [287:0] thru_sent [16];
+
+  function automatic logic [287:0] random_bus();
+    logic [287:0] value;
+    for (int i = 0; i < 9; i++)
+      value[32 * i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fitter model and scoreboard, one per output stream
+
+  bit ready_last_fitter [2] = '{1'b0, 1'b0};
+  int held [2] = '{0, 0};
+  int partial [2] = '{0, 0};
+  int to_grant [2] = '{0, 0};
+  int dut_credits [2] = '{0, 0};
+  int words_left [2] = '{0, 0};
+  int word_index [2] = '{0, 0};
+  logic [447:0] assembly [2];
+  int last_word_cycle = 0;
+  int received [2] = '{0, 0};
+  int candidates_in = 0;
+
+  function automatic bit consume_now(int s);
+    if (!stim_playing)
+      return 1'b1;
+    case (consume_mode[s])
+      CONSUME_RANDOM: return 1'($urandom_range(0, 1));
+      CONSUME_RESERVE: return (held[s] - partial[s]) > RESERVE_WORDS;
+      CONSUME_STALL: return !(stim_line >= stall_from && stim_line < stall_to);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void score(int s, logic [447:0] words, int at);
+    logic [7:0] number;
+    bit found;
+    number = words[445:438];
+    found = 1'b0;
+    for (int j = 0; j < event_count && !found; j++) begin
+      if (event_line[j][31:24] != number)
+        continue;
+      for (int i = event_first[j]; i < event_first[j] + event_line[j][7:0]; i++)
+        if (!cand_used[i] && cand_line[i][447:0] == words) begin
+          cand_used[i] = 1'b1;
+          event_got[j]++;
+          event_end[j] = at;
+          found = 1'b1;
+          if (event_got[j] > event_line[j][15:8])
+            fail($sformatf("event %0d: candidate %0d sent, at most %0d allowed", number, event_got[j], event_line[j][15:8]));
+          break;
+        end
+    end
+    candidates_in++;
+    if (!found)
+      fail($sformatf("cand%0d: unexpected candidate %h", s, words));
+  endfunction
+
+  task automatic clear_scoreboard();
+    foreach (cand_used[i])
+      cand_used[i] = 1'b0;
+    foreach (event_got[i]) begin
+      event_got[i] = 0;
+      event_end[i] = -1;
+    end
+    candidates_in = 0;
+    received = '{0, 0};
+  endtask
+
+  always @(posedge clk) begin
+    logic [2:0] ready_now;
+    logic [1:0] valid;
+    logic [63:0] data [2];
+    logic [1:0] credit;
+    bit armed;
+
+    cycle++;
+    armed = cycle > 4;
+
+    // sampled values of the cycle that ends here
+    reset_seen = {reset_seen[3:0], rst_n};
+    ready_now = {cand1_ready, cand0_ready, stub_ready};
+    valid = {cand1_valid, cand0_valid};
+    data[0] = cand0_data;
+    data[1] = cand1_data;
+
+    // ready outputs follow the sampled reset two cycles later
+    if (armed) begin
+      for (int r = 0; r < 3; r++) begin
+        ready_low_in_reset: assert (!(reset_seen[3] == 1'b0 && ready_now[r]))
+          else fail($sformatf("ready output %0d high two cycles after rst_n was sampled low", r));
+        if (!bist_hold) begin
+          ready_follows_reset: assert (!(reset_seen[3] == 1'b1 && !ready_now[r]))
+            else fail($sformatf("ready output %0d low two cycles after rst_n was sampled high", r));
+        end else if (ready_now[r] && !ready_last[r]) begin
+          ready_rise_after_release: assert (reset_seen[4:3] == 2'b01)
+            else fail($sformatf("ready output %0d rose while BIST holds it", r));
+        end
+      end
+      no_word_while_not_ready: assert (!((stub0_valid || stub1_valid) && !stub_ready))
+        else fail("stub word applied while stub_ready is low");
+    end
+    ready_last = ready_now;
+
+    // duplication bus, eight registers
+    thru_sent[cycle % 16] = thru_in;
+    if (cycle > 12) begin
+      thru_eight_cycles: assert (thru_out == thru_sent[(cycle - 8) % 16])
+        else fail($sformatf("thru_out %h, expected %h", thru_out, thru_sent[(cycle - 8) % 16]));
+    end
+    thru_in <= random_bus();
+
+    // fitter
+    credit = '0;
+    for (int s = 0; s < 2 && armed; s++) begin
+      bit ready;
+      bit was_ready;
+      ready = ready_now[s + 1];
+      was_ready = ready_last_fitter[s];
+      ready_last_fitter[s] = ready;
+
+      if (valid[s] && !ready)
+        fail($sformatf("cand%0d_valid high while cand%0d_ready is low", s, s));
+
+      if (ready && !was_ready) begin
+        to_grant[s] = fitter_words - held[s];
+        dut_credits[s] = 0;
+      end
+      if (!ready && was_ready) begin
+        held[s] -= partial[s];
+        partial[s] = 0;
+        words_left[s] = 0;
+        word_index[s] = 0;
+        to_grant[s] = 0;
+        dut_credits[s] = 0;
+      end
+
+      if (valid[s] && ready) begin
+        word_with_credit: assert (dut_credits[s] > 0)
+          else fail($sformatf("cand%0d: word %h sent without a credit", s, data[s]));
+        dut_credits[s]--;
+        received[s]++;
+        held[s]++;
+        partial[s]++;
+        last_word_cycle = cycle;
+        if (held[s] > fitter_words)
+          fail($sformatf("cand%0d: fitter buffer of %0d words overflows", s, fitter_words));
+        if (words_left[s] == 0) begin
+          header_first: assert (data[s][63:62] == 2'b11)
+            else fail($sformatf("cand%0d: word %h where a header was due", s, data[s]));
+          if (data[s][63:62] == 2'b11 && (data[s][36:34] != $countones(data[s][42:37]) || $countones(data[s][42:37]) < 5))
+            fail($sformatf("cand%0d: header %h states %0d words for layer mask %b", s, data[s], data[s][36:34], data[s][42:37]));
+          assembly[s] = {data[s], 384'h0};
+          word_index[s] = 1;
+          words_left[s] = data[s][36:34];
+        end else begin
+          candidate_contiguous: assert (data[s][63:62] == 2'b00)
+            else fail($sformatf("cand%0d: word %h inside a candidate is no stub word", s, data[s]));
+          assembly[s][447 - 64 * word_index[s] -: 64] = data[s];
+          word_index[s]++;
+          words_left[s]--;
+        end
+        if (words_left[s] == 0) begin
+          score(s, assembly[s], cycle - 1);
+          partial[s] = 0;
+          word_index[s] = 0;
+        end
+      end
+
+      if (held[s] > partial[s] && consume_now(s)) begin
+        held[s]--;
+        if (ready)
+          to_grant[s]++;
+      end
+      if (ready && to_grant[s] > 0) begin
+        to_grant[s]--;
+        dut_credits[s]++;
+        credit[s] = 1'b1;
+      end
+    end
+    cand0_credit <= credit[0];
+    cand1_credit <= credit[1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output completion and event checks
+
+  function automatic bit bounds_met();
+    for (int j = 0; j < event_count; j++)
+      if (event_got[j] < event_line[j][23:16])
+        return 1'b0;
+    return partial[0] == 0 && partial[1] == 0;
+  endfunction
+
+  task automatic wait_output();
+    int start;
+    start = cycle;
+    while (!(bounds_met() && cycle - last_word_cycle >= QUIET_CYCLES && cycle - start >= QUIET_CYCLES)) begin
+      @(posedge clk);
+      if (cycle - start > OUTPUT_TIMEOUT) begin
+        for (int j = 0; j < event_count; j++)
+          if (event_got[j] < event_line[j][23:16]) begin
+            fail($sformatf("timed out waiting: event %0d has %0d candidates of at least %0d",
+                           event_line[j][31:24], event_got[j], event_line[j][23:16]));
+            break;
+          end
+        if (partial[0] != 0 || partial[1] != 0)
+          fail("timed out waiting for the rest of a candidate");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_events(string pass);
+    int sent;
+    int expected;
+    sent = 0;
+    expected = 0;
+    for (int j = 0; j < event_count; j++) begin
+      sent += event_got[j];
+      expected += event_line[j][7:0];
+      if (event_got[j] < event_line[j][23:16] || event_got[j] > event_line[j][15:8])
+        fail($sformatf("%s: event %0d (line %0d of events.hex) sent %0d candidates, expected %0d to %0d",
+                       pass, event_line[j][31:24], j, event_got[j], event_line[j][23:16], event_line[j][15:8]));
+    end
+    $display("INFO %s: %0d candidates received (%0d words on cand0, %0d on cand1), %0d listed",
+             pass, candidates_in, received[0], received[1], expected);
+  endtask
+
+  // mean interval between the ends of consecutive events' output
+  task automatic report_event_cycles();
+    int first_end;
+    int last_end;
+    int ended;
+    first_end = -1;
+    last_end = -1;
+    ended = 0;
+    for (int j = 0; j < event_count; j++)
+      if (event_end[j] >= 0) begin
+        if (first_end < 0)
+          first_end = event_end[j];
+        last_end = event_end[j];
+        ended++;
+      end
+    if (ended < 2) begin
+      fail("event_cycles: fewer than two events sent candidates");
+      return;
+    end
+    $display("FIGURE event_cycles %0.2f", real'(last_end - first_end) / real'(ended - 1));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TAP
+
+  event dr_updated;
+
+  task automatic tap_step(input logic mode, input logic data_in, output logic data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    logic unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    logic [3:0] captured;
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== 4'b0001)
+      fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  // Shifts length bits, least significant first, and signals dr_updated on the
+  // falling edge of tck in Update-DR.
+  task automatic tap_dr(int length, logic [255:0] value_in, output logic [255:0] value_out);
+    logic unused;
+    value_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, value_in[i], value_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+    @(negedge tck);
+    -> dr_updated;
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  task automatic tap_trst(real low_ns);
+    trst_n = 1'b0;
+    #(low_ns);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic check_idcode(string when);
+    logic [255:0] value;
+    tap_dr(32, '0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE read %h, expected %h", when, value[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic check_bypass(logic [3:0] code);
+    logic [255:0] value;
+    logic [15:0] pattern;
+    pattern = 16'hb5c3;
+    tap_ir(code);
+    tap_dr(16, {240'h0, pattern}, value);
+    if (value[15:0] !== {pattern[14:0], 1'b0})
+      fail($sformatf("instruction %b: bypass shifted out %h for %h", code, value[15:0], pattern));
+  endtask
+
+  task automatic bist_scan(logic start, output logic [7:0] result);
+    logic [255:0] value;
+    tap_dr(8, {255'h0, start}, value);
+    result = value[7:0];
+    if (result[7:6] != 2'b00)
+      fail($sformatf("BIST register %b: bits 7:6 are not zero", result));
+  endtask
+
+  task automatic read_status(output logic [15:0] counter [COUNTERS]);
+    logic [255:0] value;
+    tap_ir(IR_STATUS);
+    tap_idle(6);
+    tap_dr(192, '0, value);
+    for (int i = 0; i < COUNTERS; i++)
+      counter[i] = value[16 * i +: 16];
+  endtask
+
+  task automatic check_status(string pass);
+    logic [15:0] counter [COUNTERS];
+    string line;
+    read_status(counter);
+    line = "";
+    for (int i = 0; i < COUNTERS; i++)
+      line = {line, $sformatf(" %s=%0d", counter_name[i], counter[i])};
+    $display("INFO %s: status%s", pass, line);
+    for (int i = 0; i < COUNTERS; i++)
+      if (status_line[i][16] && counter[i] != status_line[i][15:0])
+        fail($sformatf("%s: status counter %s is %0d, expected %0d", pass, counter_name[i], counter[i], status_line[i][15:0]));
+  endtask
+
+  task automatic check_status_zero(string when);
+    logic [15:0] counter [COUNTERS];
+    read_status(counter);
+    for (int i = 0; i < COUNTERS; i++)
+      if (counter[i] != 0)
+        fail($sformatf("%s: status counter %s is %0d, expected 0", when, counter_name[i], counter[i]));
+  endtask
+
+  // Both resets are asserted from time zero, so the run starts from the random
+  // state only until the first edges have cleared it.
+  task automatic tap_start();
+    wait (trst_n);
+    tap_reset_by_tms();
+    check_idcode("after trst_n");
+  endtask
+
+  initial begin
+    #(TCK_OFFSET + 2.0 * TCK_PERIOD + 9.1);
+    trst_n = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // BIST
+
+  int bist_cycles = 1300;
+
+  task automatic bist_wait_done(string when, logic [3:0] fail_expected, output logic [7:0] result);
+    int start;
+    start = cycle;
+    do begin
+      bist_scan(1'b0, result);
+      if (cycle - start > 10 * bist_cycles + 5000) begin
+        fail($sformatf("%s: BIST done not seen after %0d cycles", when, cycle - start));
+        return;
+      end
+    end while (!result[0]);
+    if (result[1] != (fail_expected == 4'b0000) || result[5:2] != fail_expected)
+      fail($sformatf("%s: BIST register %b, expected pass %0d and fail %b", when, result, fail_expected == 4'b0000, fail_expected));
+  endtask
+
+  task automatic bist_run(string when, logic [3:0] fail_expected);
+    logic [7:0] first;
+    logic [7:0] again;
+    int start;
+    bist_hold = 1'b1;
+    tap_ir(IR_BIST);
+    bist_scan(1'b1, first);
+    start = cycle;
+    bist_wait_done(when, fail_expected, first);
+    $display("INFO %s: BIST done within %0d cycles", when, cycle - start);
+    if (stub_ready || cand0_ready || cand1_ready)
+      fail($sformatf("%s: ready outputs %b%b%b while BIST holds the memories", when, stub_ready, cand0_ready, cand1_ready));
+    bist_scan(1'b0, again);
+    if (again != first)
+      fail($sformatf("%s: BIST register went from %b to %b while done is high", when, first, again));
+  endtask
+
+  // A start, a minimum-length core reset k cycles after its Update-DR, and then
+  // a fresh start that must run to a pass.
+  task automatic bist_reset_at(int k);
+    logic [7:0] result;
+    int updated;
+    string when;
+    when = $sformatf("reset %0d cycles after the BIST start", k);
+    updated = 0;
+    fork
+      bist_scan(1'b1, result);
+      begin
+        @(dr_updated);
+        updated = cycle;
+        repeat (k) @(posedge clk);
+        rst_n <= 1'b0;
+        repeat (RESET_MIN) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    if (result[1:0] != 2'b11 || result[5:2] != 4'b0000)
+      fail($sformatf("%s: BIST register %b before the start, expected a pass", when, result));
+
+    while (cycle - updated < handshake_cycles())
+      @(posedge clk);
+    bist_scan(1'b1, result);
+    if (result[5:0] != 6'b000000)
+      fail($sformatf("%s: BIST register %b after the reset, expected done, pass and fail clear", when, result));
+    repeat (bist_cycles - 200) @(posedge clk);
+    bist_wait_done(when, 4'b0000, result);
+  endtask
+
+  // From Update-DR until the TAP has seen the acknowledgement fall: the request
+  // and its release each cross into clk, and the acknowledgement and its
+  // release each pass a synchronizer on tck, so eight tck periods cover it.
+  function automatic int handshake_cycles();
+    return int'($ceil(8.0 * TCK_PERIOD / period_ns));
+  endfunction
+
+  // Every core cycle while the request crosses into clk, then the cycles
+  // around each edge of tck, where the TAP side of the handshake moves.
+  task automatic bist_handshake_sweep();
+    int k_list [$];
+    int edge_k;
+    int start;
+    logic [7:0] result;
+    for (int k = 0; k < 32; k++)
+      k_list.push_back(k);
+    for (int e = 1; e <= 16; e++) begin
+      edge_k = int'($ceil(e * TCK_PERIOD / 2.0 / period_ns));
+      for (int k = edge_k; k <= edge_k + 1; k++)
+        if (k >= 32 && k < handshake_cycles())
+          k_list.push_back(k);
+    end
+    tap_ir(IR_BIST);
+    bist_hold = 1'b1;
+    bist_scan(1'b1, result);
+    start = cycle;
+    bist_wait_done("before the sweep", 4'b0000, result);
+    bist_cycles = cycle - start;
+    foreach (k_list[i])
+      bist_reset_at(k_list[i]);
+    $display("INFO reset_tap: core reset at %0d points of the BIST handshake", k_list.size());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic traffic_pass(string pass);
+    clear_scoreboard();
+    play_stim();
+    wait_output();
+    check_events(pass);
+  endtask
+
+  task automatic run_traffic();
+    fork
+      play_stim();
+      tap_start();
+    join
+    wait_output();
+    check_status(test_name);
+    check_events(test_name);
+    if (test_name == "workload")
+      report_event_cycles();
+  endtask
+
+  task automatic run_reset_tap();
+    logic unused;
+    string pass;
+
+    // trst_n alone while the TAP shifts, in the middle of the traffic
+    pass = "reset_tap traffic with trst_n";
+    clear_scoreboard();
+    fork
+      play_stim();
+      begin
+        tap_start();
+        tap_ir(IR_BYPASS);
+        wait (stim_line >= stim_count / 2);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        repeat (3) tap_step(1'b0, 1'b1, unused);
+        #(13.7);
+        tap_trst(2.0 * TCK_PERIOD);
+        tap_step(1'b0, 1'b0, unused);
+        check_idcode("after trst_n in Shift-DR");
+      end
+    join
+    wait_output();
+    check_status(pass);
+    check_events(pass);
+
+    // both resets at once, each at its minimum length
+    @(posedge clk);
+    #(0.31 * period_ns);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (RESET_MIN) @(posedge clk);
+    #(0.17 * period_ns);
+    rst_n = 1'b1;
+    #(2.0 * TCK_PERIOD - (RESET_MIN + 0.17 - 0.31) * period_ns);
+    trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, unused);
+    check_idcode("after both resets");
+    check_status_zero("after both resets");
+
+    bist_handshake_sweep();
+
+    // traffic after the sweep, from the case's own reset
+    pass = "reset_tap traffic after the sweep";
+    traffic_pass(pass);
+    check_status(pass);
+  endtask
+
+  task automatic run_bist(bit fault);
+    logic [7:0] result;
+
+    fork
+      core_reset(PREAMBLE);
+      tap_start();
+    join
+    tap_ir(IR_IDCODE);
+    check_idcode("IDCODE instruction");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0000);
+    check_bypass(4'b0110);
+    check_bypass(4'b1010);
+
+    tap_ir(IR_BIST);
+    bist_scan(1'b0, result);
+    if (result != 8'h00)
+      fail($sformatf("BIST register %b after reset, expected 0", result));
+    bist_run(fault ? "BIST with a planted fault" : "BIST", fault ? fault_mask : 4'b0000);
+
+    if (fault) begin
+      core_reset(PREAMBLE);
+      repeat (8) @(posedge clk);
+      bist_scan(1'b0, result);
+      if (result != 8'h00)
+        fail($sformatf("BIST register %b after the core reset, expected 0", result));
+      return;
+    end
+
+    traffic_pass("bist traffic");
+    bist_scan(1'b0, result);
+    if (result != 8'h00)
+      fail($sformatf("BIST register %b after the core reset, expected 0", result));
+    check_status("bist traffic");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_bench();
+    end
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("fitter_words=%d", fitter_words));
+    void'($value$plusargs("fault_mask=%h", fault_mask));
+    foreach (thru_sent[i])
+      thru_sent[i] = '0;
+    thru_in = random_bus();
+
+    case (test_name)
+      "config", "reset_tap": consume_mode = '{CONSUME_RANDOM, CONSUME_RANDOM};
+      "protocol": consume_mode = '{CONSUME_RANDOM, CONSUME_EVERY};
+      "credits": consume_mode = '{CONSUME_STALL, CONSUME_EVERY};
+      "reset_core": consume_mode = '{CONSUME_RESERVE, CONSUME_RESERVE};
+      default: consume_mode = '{CONSUME_EVERY, CONSUME_EVERY};
+    endcase
+
+    if (test_name != "bist_fault")
+      load_case(test_name);
+    $display("INFO test %s, clk %0.4f ns, fitter buffer %0d words", test_name, period_ns, fitter_words);
+
+    case (test_name)
+      "bist": run_bist(1'b0);
+      "bist_fault": run_bist(1'b1);
+      "reset_tap": run_reset_tap();
+      default: run_traffic();
+    endcase
+    finish_bench();
+  end
+
+endmodule
