@@ -1,0 +1,4 @@
+.PHONY: model
+
+model:
+	python3 selftest.py
