@@ -1,6 +1,5 @@
 """Cycle-accurate reference model of qht_top."""
 
-MASK64 = (1 << 64) - 1
 READ_CAP = 72
 BANK_SIZE = 16
 FIFO_DEPTH = 5
@@ -93,9 +92,7 @@ class Column:
         self.pending_clear = False
         self.marked = None
         self.extract_cycles = 0
-        self.extract_tag = 0
         self.mark_next = None
-        self.clear_at_end = 0
         self.queue = []
 
     def bins(self, item):
