@@ -729,14 +729,27 @@ module qht_tb;
       fail($sformatf("%s: BIST register went from %b to %b while done is high", when, first, again));
   endtask
 
-  // A start, a minimum-length core reset k cycles after its Update-DR, and then
-  // a fresh start that must run to a pass.
-  task automatic bist_reset_at(int k);
+  // A start with a minimum-length core reset k cycles after its Update-DR, then
+  // a fresh start once the handshake is over. The fresh start must take the
+  // memories, which drops the ready outputs. A full run to done and pass is
+  // only waited for in some steps, because it costs about 1,300 cycles.
+  task automatic bist_reset_at(int k, bit full);
     logic [7:0] result;
+    logic [2:0] ready_before;
     int updated;
+    int waited;
     string when;
     when = $sformatf("reset %0d cycles after the BIST start", k);
     updated = 0;
+    ready_before = '0;
+
+    // clear the previous run
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (RESET_MIN) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (8) @(posedge clk);
+
     fork
       bist_scan(1'b1, result);
       begin
@@ -748,16 +761,33 @@ module qht_tb;
         rst_n <= 1'b1;
       end
     join
-    if (result[1:0] != 2'b11 || result[5:2] != 4'b0000)
-      fail($sformatf("%s: BIST register %b before the start, expected a pass", when, result));
+    if (result[5:0] != 6'b000000)
+      fail($sformatf("%s: BIST register %b after a core reset, expected done, pass and fail clear", when, result));
 
     while (cycle - updated < handshake_cycles())
       @(posedge clk);
-    bist_scan(1'b1, result);
+    fork
+      bist_scan(1'b1, result);
+      begin
+        @(dr_updated);
+        ready_before = {cand1_ready, cand0_ready, stub_ready};
+      end
+    join
     if (result[5:0] != 6'b000000)
-      fail($sformatf("%s: BIST register %b after the reset, expected done, pass and fail clear", when, result));
-    repeat (bist_cycles - 200) @(posedge clk);
-    bist_wait_done(when, 4'b0000, result);
+      fail($sformatf("%s: BIST register %b, expected done, pass and fail clear", when, result));
+
+    if (full || ready_before != 3'b111) begin
+      repeat (bist_cycles - 200) @(posedge clk);
+      bist_wait_done(when, 4'b0000, result);
+    end else begin
+      waited = 0;
+      while ({cand1_ready, cand0_ready, stub_ready} != 3'b000 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if ({cand1_ready, cand0_ready, stub_ready} != 3'b000)
+        fail($sformatf("%s: the next start did not take the memories within 200 cycles", when));
+    end
   endtask
 
   // From Update-DR until the TAP has seen the acknowledgement fall: the request
@@ -774,22 +804,24 @@ module qht_tb;
     int edge_k;
     int start;
     logic [7:0] result;
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 48; k++)
       k_list.push_back(k);
     for (int e = 1; e <= 16; e++) begin
       edge_k = int'($ceil(e * TCK_PERIOD / 2.0 / period_ns));
       for (int k = edge_k; k <= edge_k + 1; k++)
-        if (k >= 32 && k < handshake_cycles())
+        if (k >= 48 && k < handshake_cycles())
           k_list.push_back(k);
     end
+
     tap_ir(IR_BIST);
     bist_hold = 1'b1;
     bist_scan(1'b1, result);
     start = cycle;
     bist_wait_done("before the sweep", 4'b0000, result);
     bist_cycles = cycle - start;
+
     foreach (k_list[i])
-      bist_reset_at(k_list[i]);
+      bist_reset_at(k_list[i], i % 8 == 7 || i == k_list.size() - 1);
     $display("INFO reset_tap: core reset at %0d points of the BIST handshake", k_list.size());
   endtask
 
