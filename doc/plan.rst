@@ -1,0 +1,556 @@
+Quamash-HT plan
+===============
+
+Quamash-HT finds track candidates for one phi sector of the outer tracker. Stubs
+arrive on two 64-bit link streams, cross a systolic Hough-transform array of 24
+curvature columns, and every phi cell that collects five of the six layers in an
+event becomes a candidate. The top then reads the candidate's stubs back from the
+stub store and sends them to the fitter on two credit-based streams.
+
+The block is built in ASAP7 at 1.35 GHz (740.7 ps) on two levels. The hardened
+tile ``qht_tile`` holds three columns and is placed eight times in one row. The top
+``qht_top`` holds the link logic, the stub store, the readout, the fetch, the
+output streams, the test logic and all four SRAMs. Together they come to about
+330,000 cells.
+
+Everything seen at the ports (word formats, barrier rules, chain, fetch, resets,
+TAP registers and the outcome wherever two requests meet) is fixed in the
+interface specification. Cycle numbers here follow the convention of the
+interface specification, in which a word "in cycle c" is the value that its
+register holds between edge c and edge c+1.
+
+Data flow and pipeline
+----------------------
+
+Each stream has its own path through the top, and the array has two lanes, one
+for each stream, so a stub never waits for a stub of the other stream. A word is
+sampled into the stream's input register, judged and written to the stub store in
+the decode stage, and placed in a 5-entry hold FIFO. The EOE barrier takes words
+from the two FIFO heads. For a stub, lane prep then computes the phi at column 0's
+lower curvature edge and the step to the next edge (a two-stage pipelined
+multiply), and the injection register drives lane 0 or lane 1 into tile 0.
+
+From there a stub moves one column a cycle, the tile-to-tile hop included. Each
+column's lane register takes the phi at the previous column's lower edge,
+subtracts the step to get its own lower edge, and passes the value on, so no column
+needs a multiplier. The subtractor sits between the channel and the lane
+register, and it is the only logic on the hop.
+
+============  ==========================================  =======================
+cycle         stage                                       place
+============  ==========================================  =======================
+0             input register                              top, west side
+1             decode, stub store write, hold FIFO entry   top
+2 and 3       lane prep (phi at column 0, step)           top
+4             injection register                          top, next to tile 0
+5 to 28       lane register of columns 0 to 23            tiles 0 to 7
+29            column 23's cells written                   tile 7
+============  ==========================================  =======================
+
+An unheld stub therefore has its layer bit set in the last column in cycle 29,
+three cycles inside the limit of 32 cycles that the requirements set for the path
+without contention.
+
+Holding at the barrier
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stub is held only behind an EOE release and its gap, or behind the other
+stream's window writes. In legal traffic the worst case is a stub of event N+1
+in the first cycle of its frame while the later EOE of N came in the last cycle
+of N's frame. Take E as the EOE's input register cycle. The EOE is decoded in
+E+1, both EOE words leave the barrier in E+2, and the gap counter blocks the heads
+in E+3 to E+6. The stub, sampled in E+1, could have left in E+3 and leaves in
+E+7, so it is held four cycles and its last column is written in cycle 33 of its
+own count. A window write backlog behind a release is also four words long, so rule
+4c of the barrier holds a stub for at most the same four cycles. Both cases stay
+one cycle inside the 34 cycles that the interface specification promises.
+
+Note that the hold FIFO is exactly full in this case. The stream's words sampled
+in E+1 to E+5 fill all five entries by the start of E+7, and the word sampled in
+E+6 is decoded in E+7 while the head leaves. The decode stage must therefore count
+the entry that leaves in the same cycle. If it judged the FIFO by its content at
+the start of the cycle, the sixth word of a stream that sends at full rate after a
+release would be rejected, although the traffic is legal. The ``test=paced`` run
+covers this case.
+
+Units
+-----
+
+Planned cell counts are the architecture's estimates, to be replaced by the
+counts of the first synthesis.
+
+=====================  =====  ===============================================================  ================
+unit                   level  function                                                         planned cells
+=====================  =====  ===============================================================  ================
+``qht_column``         tile   lane registers and subtractor, bin and bend-window check, NPHI   11,500 each
+                              cells of six set bits and addresses, extraction, readout queue,
+                              bend-window registers
+``qht_tile``           tile   three columns, chain register and tag counts, duplication-bus    38,000
+                              register, reset register
+``qht_link_rx``        top    input and decode registers, word checks, hold FIFOs, barrier     4,500
+``qht_config``         top    top registers Q0 and DQ, window writes into the lanes            400
+``qht_lane_prep``      top    phi at column 0, step, injection register, two lanes             3,500
+``qht_stub_store``     top    two SRAM wrappers, write gating, the tag written into each half  600
+``qht_readout``        top    five return registers, two 16-entry banks                        6,000
+``qht_fetch``          top    two engines, read cap counters, staleness check, header words    3,000
+``qht_out_stream``     top    output FIFO on an SRAM, credit counter, output registers         800 each
+``qht_tap``            top    IEEE 1149.1 controller, IR, BYPASS, IDCODE, BIST and STATUS       1,200
+``qht_mbist``          top    March C- on the four SRAMs, result flags                         1,700
+``qht_status``         top    twelve 16-bit saturating counters and their snapshot             2,400
+``qht_top``            top    units above, eight tiles, clock mux, reset synchronizer, reset   26,000 own
+                              pipeline, chain return
+=====================  =====  ===============================================================  ================
+
+The top also uses four small wrappers. ``qht_clock_mux`` selects ``scan_clk`` at
+the root of the core clock tree, and ``qht_reset_sync`` is the two-register
+synchronizer of ``rst_n``. ``qht_sram_128x64`` wraps the macro with its BIST muxes,
+and ``qht_clock_gate`` wraps the integrated clock-gating cell. The handshakes
+between ``tck`` and ``clk`` go through ``qht_sync``. None of the wrappers is larger
+than a few hundred cells.
+
+Memories
+--------
+
+All four SRAMs are ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits, 8.36 x 33.6
+um, every signal pin on M4 on its west edge). Each sits behind
+``qht_sram_128x64``, which holds the BIST muxes and holds both enables low during
+scan shift, so shift never writes the array.
+
+=====================  ==============================================  =================  ==============
+instance               contents                                        writer             reader
+=====================  ==============================================  =================  ==============
+stub store 0 and 1     stubs of stream 0 and 1, two events deep        decode, on accept  fetch
+output FIFO 0 and 1    candidate words for output stream 0 and 1       fetch engine 0, 1  output stream
+=====================  ==============================================  =================  ==============
+
+A stub store word is the stub as it arrived. Its address is ``{tag[0], index}``, so
+each store has one half for each event parity.
+
+The macro comes with a Liberty view at the typical corner only and has no GDS.
+Every figure that rests on it is an estimate. This includes the SRAM paths at SS
+and FF (timed from the typical view with sign-off's extra derate for a
+typical-only view), the SRAM share of power (3 mW each, from the requirements),
+and the layout checks around the macro, which see only its abstract.
+
+Clocks, resets and modes
+------------------------
+
+==============  ================================================  =========  ====================
+clock           source                                            period     modes
+==============  ================================================  =========  ====================
+``clk``         port ``clk``                                      740.7 ps   func, capture, bist
+``scan_clk``    port ``scan_clk``, the tile's ``clk`` in shift    5 ns       shift
+``tck``         port ``tck``                                      40 ns      every mode
+==============  ================================================  =========  ====================
+
+The three clocks are asynchronous to each other. ``qht_clock_mux`` at the root of
+the core tree selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both
+high, and the tester stops both clocks while ``scan_en`` changes. The tiles have
+no clock of their own, so in shift their ``clk`` port carries ``scan_clk``. Every
+clock gate takes ``scan_en`` as its test enable.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``trst_n`` the TAP, and neither touches the other
+domain. The duplication bus has no reset at all, so the neighbor sector's stubs
+keep flowing through every reset and through BIST. It is a plain register chain
+with no handshake, so it is the one port that keeps working in reset.
+
+``rst_n`` passes ``qht_reset_sync`` and is then used as a synchronous reset. The
+top's logic is in reset two cycles after the first low sample, and the tiles two
+cycles later, because the reset passes one register in the strip under the tile
+row and one in each tile. The three ready outputs are registered and fall with the
+top's reset, so the link and the fitter see every port closed while the logic
+behind it is in reset. While ``stub_ready`` is low the stream inputs are ignored,
+and while ``candN_ready`` is low the output stream sends nothing and ignores
+credits. After the release the top accepts its first word at edge e+3 (for the
+first high sample at edge e). That word reaches tile 0 in cycle e+8, four cycles
+after the tiles have left reset.
+
+The core reset clears every event, candidate, counter, credit, window, top
+register and the BIST engine, and it aborts a BIST run. The TAP keeps running and
+keeps its instruction. Its view of the core shows the cleared state. A STATUS
+snapshot taken during a core reset reads zeros, and the BIST register reads done,
+pass and fail low once the cleared flags have crossed, two ``tck`` cycles later.
+
+``trst_n`` puts the controller into Test-Logic-Reset and sets the instruction to
+IDCODE.
+The core sees the TAP's BIST and STATUS requests fall. Because the core acts only
+on a rising request, a BIST run goes on, and its flags can be read once the TAP is
+back.
+
+The minimum lengths come from the registers that each reset must clear or flush.
+
+* ``rst_n`` must be low for at least 4 cycles of ``clk``. A level that changes
+  near an edge can resolve either way in the synchronizer, so a low of L cycles
+  can give as few as L-1 cycles of core reset. The top and the tiles must be in
+  reset together for at least one cycle, or the tiles, still running, would send
+  chain words of an old event into a top that has already left reset (and counted
+  them as lost on a counter that should read zero). The tiles' reset lags the top's
+  by two cycles, so the core reset must last at least 3 cycles, and ``rst_n`` at
+  least 4. The same 4 cycles also flush the two registers of each ``clk``-side
+  ``qht_sync``, which carry no reset.
+* ``trst_n`` must be low for at least two ``tck`` periods with ``tck`` running. The
+  controller itself is reset asynchronously, but the ``tck``-side registers of the
+  handshakes (the acknowledgements and the BIST flags) carry no reset, and two
+  edges are needed to fill them with the core's current levels. Otherwise a stale
+  acknowledgement could be taken for the acknowledgement of the next start.
+
+Modes
+~~~~~
+
+=========  ================  =====================================================  ===========
+mode       clocks            case analysis                                          levels
+=========  ================  =====================================================  ===========
+func       clk, tck          ``test_mode`` 0, ``scan_en`` 0                         tile, top
+shift      scan_clk, tck     ``test_mode`` 1, ``scan_en`` 1                         tile, top
+capture    clk, tck          ``test_mode`` 1, ``scan_en`` 0                         tile, top
+bist       clk, tck          ``test_mode`` 0, ``scan_en`` 0, SRAM wrappers on BIST   top
+=========  ================  =====================================================  ===========
+
+In shift the clock mux select is fixed to ``scan_clk`` and in the other modes to
+``clk``. In ``test_mode`` the reset synchronizer is bypassed, so the tester drives
+the core reset directly. The tile has no memory, so it has no bist mode. During
+BIST the tiles run in func with idle lanes.
+
+Event timeline and fetch deadline
+---------------------------------
+
+The readout has to fetch every kept candidate of event N before event N+2 starts
+to overwrite N's half of the stub stores. Take E as the cycle in which the later
+EOE of N is in the input register. E can be the last cycle of N's frame. Event
+N+1's frame then runs from E+1 to E+128, and N+2's first stub is sampled in E+129
+and written in its decode cycle E+130. A read in E+130 is already stale, so
+the last read of N must be issued in E+129 at the latest. An earlier EOE only moves
+E earlier and leaves the deadline where it is, so the late EOE is the worst case.
+
+Counted stage by stage for event N:
+
+====================  ========================================================
+cycle                 event N
+====================  ========================================================
+E                     later EOE in the input register
+E+1                   decode, EOE enters the hold FIFO
+E+2                   both EOE words leave the barrier, gap counter set to 4
+E+3 to E+6            gap, nothing leaves
+E+4                   EOE item in the injection register
+E+5+k                 EOE in column k's lane register
+E+6+k                 column k marks its cells
+E+7+k to E+10+k       column k moves up to four candidates into its queue
+E+8+k                 first candidate of column k can be loaded by the chain
+====================  ========================================================
+
+For tiles 6 and 7 (columns 18 to 23) the first candidates can enter the chain from
+E+26 on. The chain moves one word a cycle from tile to tile and gives the west word
+priority, and each tile drops its own entries of a tag once 16 words of that tag
+have passed its chain register. A word in tile 7's chain register in cycle c is in
+the five return registers in c+1 to c+5 and in its bank from c+6.
+
+Fetch engines
+~~~~~~~~~~~~~
+
+Each engine works on one candidate at a time and owns one output FIFO. An engine
+takes a candidate in cycle s, writes its header and issues its first read in s+1,
+and issues one read a cycle after that. Each stub word is written in the cycle
+after its read. The FIFO has one write port, so a candidate with n stubs keeps its
+engine for n+1 cycles, and one engine alone can use at most six of every seven
+cycles of a store. Each store serves one read a cycle. When both engines want the
+same store, the older event's read goes first, and among equals the engine that
+took its candidate first.
+
+An idle engine takes the oldest waiting candidate whose reads fall mostly on the
+store that the other engine is not reading, and otherwise the oldest waiting one.
+A candidate whose reads would take either store past 72 for its event is dropped
+when an engine comes to it. An engine does not take a candidate of the newer bank
+until 64 cycles after the barrier released the older event. By then every candidate that the older event can still
+place in its bank has arrived (the latest arrives 63 cycles after the release, in
+the combined case below), so the newer event can never hold an engine that the
+older one needs. The newer event loses nothing by waiting, because its own deadline
+lies a full frame later.
+
+The case analysis below counts on the fitter taking words at the rate we send them,
+so that an engine always finds room in its FIFO. A fitter that withholds credit
+delays the fetch, and the candidates that miss the deadline are counted as stale.
+
+Case A: all stubs on one store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first 16 candidates of N lie in tiles 6 and 7, every candidate has six stubs,
+all on stream 0, and N+1 and N+2 follow back to back. N+1's EOE also comes at the
+end of its frame, so its candidates stay out of the way.
+
+==============  ====================================================================
+cycle           event N
+==============  ====================================================================
+E+23            EOE in column 18, tile 6's first column
+E+26            tile 6 loads its first candidate, and one more in each later cycle
+E+27 to E+38    tile 6's 12 candidates in its chain register
+E+28 to E+39    the same 12 in tile 7's chain register
+E+40 to E+43    tile 7's own four, after which tile 7 drops the rest of N
+E+34 to E+49    the 16 candidates arrive in bank ``N[0]``
+E+34            engine 0 takes the first candidate, engine 1 the second in E+35
+E+35 to E+106   store 0 serves 72 reads back to back for 12 candidates
+E+106           last read of N
+==============  ====================================================================
+
+Candidates 13 to 16 would take store 0 past its 72 reads and are dropped at the
+read cap. The two engines alternate on store 0 and keep it busy in every cycle.
+The last read comes 23 cycles before the deadline.
+
+Case B: stubs split between the stores, short N+1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight candidates of N have all their stubs on stream 0 and eight on stream 1, all
+in tiles 6 and 7, and the eight on stream 0 come first in chain order. Event N+1 is
+short. It has five stubs on each stream in E+1 to E+5 and both EOE words in E+6,
+and its 16 candidates lie in tiles 0 and 1.
+
+==============  ====================================================================
+cycle           events N and N+1
+==============  ====================================================================
+E+7 to E+11     N+1's held stubs leave the barrier
+E+12            N+1's EOE leaves (behind its five stubs)
+E+15            N+1's EOE in column 0
+E+20 to E+35    N+1's 16 candidates in tile 1's chain register, as one train
+E+25 to E+40    the train passes tile 6, which must let it through
+E+41 to E+52    tile 6's 12 candidates of N in its chain register
+E+42 to E+57    N's 16 candidates in tile 7's chain register
+E+48 to E+63    N's candidates arrive in bank ``N[0]``
+E+48 to E+60    both engines serve store 0 candidates, sharing store 0
+E+61            engine 1 takes the first stream 1 candidate (waiting since E+56)
+E+61 to E+101   engine 1 serves store 1 and engine 0 the rest of store 0
+E+102 to E+114  both engines finish store 1, last read of N in E+114
+==============  ====================================================================
+
+The train of N+1 costs N 14 cycles here. From E+61 each engine serves one store at
+one candidate every seven cycles, so the fetch takes about the larger store's
+share. The last read comes 15 cycles before the deadline. If the candidates are
+interleaved by store, the last read comes in E+104 instead.
+
+Combined case
+~~~~~~~~~~~~~
+
+Case A's event N with a short N+1 is the worst legal case we found. N+1 has six
+stubs on stream 0 in E+1 to E+6 and its later EOE in E+12, so the barrier releases
+it in E+14. Its 16 candidates leave tiles 0 and 1 and read store 0 too.
+
+The train then passes tile 6 just as N's candidates become ready, and N's 16
+candidates arrive in E+50 to E+65. Store 0 serves N's 72 reads in E+51 to E+122,
+seven cycles before the deadline.
+
+Without the 64-cycle hold on the newer bank, the engines take N+1's candidates as
+they arrive from E+34 on. When N's first candidate arrives, both engines are busy
+on store 0 for N+1. The one that later stays on N+1 only gets the store cycles that
+N's single engine leaves free, and keeps that engine from N's candidates for most of
+the event. Store 0 then serves N at six reads in seven cycles, and the last read of
+N comes in E+130, one cycle after the deadline.
+
+======================================  ================  ===========
+case                                    last read of N    margin
+======================================  ================  ===========
+A                                       E+106             23 cycles
+B, stream 0 candidates first            E+114             15 cycles
+B, interleaved                          E+104             25 cycles
+combined                                E+122             7 cycles
+combined, newer bank not held off       E+130             -1 cycle
+======================================  ================  ===========
+
+The ``test=deadline`` run drives cases A and B and the combined case.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized for its routed area. The first synthesis has not run, so the
+figures below are the architecture's estimates, with the flops counted from the
+registers that the interface specification implies at NPHI = 32.
+
+===========================================  ==============  ======================
+item                                         estimate        first synthesis
+===========================================  ==============  ======================
+cell state (96 cells, 6 x 9 bits, mark)      5,280 flops     not yet measured
+readout queues (3 x 8 entries, 63 bits)      1,512 flops     not yet measured
+lanes, windows, chain, bus, tag counts       880 flops       not yet measured
+flops, total                                 7,700           not yet measured
+gates                                        30,000          not yet measured
+cell area after synthesis                    4,900 um2       not yet measured
+routed cell area                             5,400 um2       not yet measured
+core area at 68%                             7,900 um2       not yet measured
+outline                                      109 x 72.9 um   not yet measured
+===========================================  ==============  ======================
+
+The flops take 0.36 um2 each and the gates about 0.07 um2, which gives the 4,900
+um2 after synthesis. On ASAP7, scan, the clock tree, hold buffers and repair add 8
+to 24% by the routed layout. We size for 10% (5,400 um2) and at 68% get a core of
+7,900 um2. At 1.5:1 with the long side east-west that is 109 x 72.9 um (270 rows
+of 0.27 um). If the growth reaches 24%, the same outline would route at 76%, and
+at 68% the tile would need about 115 x 77 um. The outline is set from the measured
+figures at RTL freeze.
+
+The three columns stand side by side as vertical stripes, with phi index rising
+from south to north, so a stub's hit fans out north-south inside its own stripe.
+Each column's lane registers and subtractor sit on its west side at mid-height and
+its readout queue at the south. The duplication-bus registers sit at mid-width.
+
+The west and east edges each carry 479 pins (two lanes of 45, the chain word of
+69, the bus of 288 and 32 scan bits) on 72.9 um, which is 6.6 pins per um. M4 and
+M6 run east-west in ASAP7. With pins on every third track (0.144 um on M4 and 0.192
+um on M6) an edge has about 880 places, so 54% of them are used, and the places
+under the M6 straps are left out. Every bus group keeps one order from south to
+north on both edges, so that each wire across a channel runs straight. The south
+edge carries ``clk``, ``rst``, ``scan_en`` and ``tile_id[2:0]``.
+
+Top
+~~~
+
+The top region of about 85 um stands at the west end of the die, followed by the
+eight tiles with a 10 um channel in front of each. A strip 10 um high runs under
+the row and carries the clock trunk, the reset pipeline, ``scan_en`` and the
+chain's return path with its five registers. M7 is vertical, so the top's
+east-west wires in the strip and the top region use M2, M4 and M6.
+
+* Width: 85 + 8 x (10 + 109) = 1,037 um, which is 1,040 um with the edge margins.
+* Height: 10 (strip) + 72.9 (tile) + margins = 87 um.
+
+The top region holds about 3,400 um2 of routed cells besides the four SRAMs
+(1,124 um2 of macro). At 85 x 83 um, less the macros and their halos, it runs at
+about 65%. The stub stores stand next to the link registers and the output FIFOs
+next to the output units, all with their pin edges toward the logic. The stream
+inputs, the duplication-bus input, the JTAG pins and the candidate outputs sit on
+the west part of the die's edges, and the duplication-bus output and the scan
+outputs on the east edge.
+
+Power grid
+----------
+
+The tile uses M1 and M2 rails along the rows, vertical M5 straps and horizontal M6
+straps, and has its power pins on M6. We start with straps on a 10.8 um pitch (40
+rows) and set their width from the first IR-drop run. The top adds M7, M8 and M9
+straps and feeds them from bumps on a 50 um grid over the whole block, VDD and
+VSS alternating. The IR analysis takes the bump positions as its sources.
+
+The requirements allow 3% static drop per rail at 1.25 times the power of the
+worst-case event, which is 2.4% at the workload's own power. The drops of the two
+levels add, so we split the 2.4% into 1.8% for the top and 0.6% for the tile. The
+top gets the larger share because it carries the current of all eight tiles from
+bumps of one net about 70 um apart, while no cell of a tile is more than a few um
+from an M6 strap that the top feeds from above. At 0.7 V the shares are 12.6 mV
+and 4.2 mV. The workload's power comes from the bench's activity and has not been
+measured yet.
+
+Clock tree
+----------
+
+The ``clk`` pin and the clock mux sit on the south edge at the middle of the tile
+row, in the channel between tiles 3 and 4 (x of about 566 um). From there a
+symmetric trunk in the strip branches to the middle of each half of the row, then
+of each quarter, and then to each tile's clock pin. The top region gets a ninth branch from the west
+side, and every branch has the same wire length and the same number of buffer
+stages. The balance then holds at SS and at FF alike, because it never trades wire
+against buffers, whose delays scale differently across corners.
+
+The top's registers are balanced to the tiles' registers, that is to the tile's
+clock pin plus the insertion delay from the tile's timing view. Adjacent tiles'
+clock pins must be within 40 ps of each other, which the hop needs (see below),
+and the top's own port registers within 37 ps of the mean of its registers at both
+corners. The whole hierarchy stays within the 120 ps that the requirements allow.
+
+Port budgets
+------------
+
+The top's budgets come from the requirements: 330 ps input delay on the streams,
+300 ps output delay on the candidate streams, and 370 ps each way on the
+duplication bus. The credit and ready signals take the candidate interface's 300
+ps. That leaves the top 389 ps from a stream pin to its input register and 419 ps
+from an output register to its pin. The duplication bus gets 349 ps on each side,
+in which its wires cross the top region to tile 0 or leave tile 7 at the east
+edge.
+
+The tile's budgets come from the hop between adjacent tiles, where every tile
+output is a register and the receiving tile's subtractor is the only logic. The
+sender's clock-to-output is taken as 80 ps and the channel wire as 30 ps, and the
+adjacent skew is 40 ps. With 22 ps of setup uncertainty:
+
+* The input delay is 80 + 30 + 40 = 150 ps. It leaves the receiving tile 740.7 -
+  150 - 22 = 569 ps for the subtractor and setup.
+* The output delay is 740.7 - 22 - 80 = 639 ps, rounded to 640 ps. It holds the
+  sending tile to the 80 ps that the input delay assumes.
+
+The two budgets must add up to at least the period plus the channel and the skew,
+less one uncertainty (789 ps). Otherwise the flat hop could fail while both tiles
+pass their own checks. An output delay of 600 ps would let the sender use 119 ps
+and leave the pair 39 ps short, so we take 640 ps.
+
+For hold, the same hop gives the tile a minimum input delay of about -20 ps
+(fast-corner clock-to-output and channel less the 40 ps skew, an estimate until
+the tile's timing view exists). The register-to-register bits (chain, bus, scan)
+need that much delay inside the tile, which the router's hold repair adds. The
+flat timing of the whole block checks the hop directly.
+
+Test
+----
+
+Scan
+~~~~
+
+The design uses 32 scan chains. Each starts with a segment of the top's flops in
+placement order and then runs through tiles 0 to 7, entering each tile at
+``scan_in[i]`` on its west edge and leaving at ``scan_out[i]`` on its east edge.
+Every tile has 32 segments, each a band of flops ordered west to east, so the
+segments differ by at most one flop. A lockup latch (``DLLx1``) ends every segment
+of the top and of every tile, which covers each crossing between the tiles' and the
+top's clock trees. The TAP's own flops stay out of the chains.
+
+With about 7,700 flops per tile and about 4,500 in the top, a chain holds about
+2,070 flops, and the chains differ by at most nine flops (0.5%, within the 2%
+target). One load takes 2,070 cycles of ``scan_clk``, about 10.4 us. In the RTL the
+tile's ``scan_out`` is driven low, and the scan stitching of the layout connects
+the chains.
+
+TAP
+~~~
+
+``qht_tap`` is an IEEE 1149.1 controller with a 4-bit instruction register and the
+IDCODE, BIST, STATUS and BYPASS data registers that the interface specification
+lists in its TAP section. It runs on ``tck`` in every mode. ``tdo`` changes on the
+falling edge.
+
+BIST
+~~~~
+
+``qht_mbist`` runs March C- on all four SRAMs at once at the core clock, on all 64
+bits of every word. March C- has ten operations per word. We give each read and
+each write its own cycle to avoid a read and a write of one address in the same
+cycle on the 1R1W macro, so a run takes 10 x 128 = 1,280 cycles plus a few of
+pipeline, about 1,300.
+
+The start crosses from ``tck`` to ``clk`` as a level request through ``qht_sync``.
+The core starts on the rising edge of the synchronized level and returns that
+level as the acknowledgement, and done, pass and fail cross back the same way. The
+STATUS snapshot uses the same handshake. The ``clk``-side synchronizers and the
+edge detector keep running through a core reset, so a request that rises while the
+core is in reset is seen as already high afterwards, and that start is lost, as
+the interface specification requires.
+
+Sizing parameter
+----------------
+
+``NPHI`` is the number of phi cells per column, 32 in the plan, and 16 to 40 are
+accepted. It moves the size and not the throughput. From the estimates above a
+column is about 2,500 cells plus 280 for each phi cell, so a tile is about 11,000
++ 840 x NPHI cells and the block about 114,000 + 6,720 x NPHI. NPHI = 32 gives
+329,000 cells. NPHI is set after the first synthesis so that the eight tiles and
+the top come nearest 330,000 cells, and the measured counts and the choice go into
+the table below.
+
+===========================  ==================  ==================
+figure                       plan (NPHI = 32)    first synthesis
+===========================  ==================  ==================
+cells per tile               38,000              not yet measured
+cells of the top, own        26,000              not yet measured
+cells, whole block           330,000             not yet measured
+NPHI chosen                  32 (planned)        to be set
+===========================  ==================  ==================
