@@ -1,0 +1,190 @@
+Quamash-HT design review
+========================
+
+The plan was reviewed before design work started, with each fault shown on a
+concrete failing case. The tables give each fault once, with the fix now in the
+design and the run that covers it. Bench runs are named by their ``test=`` setting.
+None of the runs or scripts below exists yet. The testbench, the flow records in
+runs/, the floorplan check and the flat timing script are still to be written, so
+every row is open until its run passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - A dense event keeps tile 7's queues full, and a small next event with a
+       track in the east columns loses 3 of its 5 candidates.
+     - high
+     - Each tile counts the words of every tag on its chain register and drops its
+       own entries of a tag after 16. Queues hold 8 entries.
+     - ``test=deadline``
+   * - R2
+     - A stream paced on alternate cycles with its EOE in the frame's last cycle
+       has the next event's first words refused.
+     - high
+     - A 5-entry hold FIFO per stream keeps words through the barrier and the gap.
+       A held stub is written in column 23 by cycle 33.
+     - ``test=paced``
+   * - R3
+     - With the EOE in the frame's last cycle, event N+2 overwrites N's stubs
+       about 129 cycles later, before 96 serial reads of N are done.
+     - high
+     - Two 16-entry banks, older event first, at most 72 reads per store and event,
+       release after the staleness check. The deadline is derived from E.
+     - ``test=deadline``
+   * - R4
+     - With credits withheld, a candidate is cut in FIFO 0, and strict alternation
+       stops stream 1 as well.
+     - high
+     - A candidate starts only in a FIFO with room for all its words and becomes
+       visible only after every read is fresh.
+     - ``test=credits``
+   * - R5
+     - A core reset in mid-event loses one stream's EOE, and every later event
+       pairs the wrong halves.
+     - high
+     - EOE words carry the event number. The barrier releases on equal numbers
+       only and discards the older stream's event on a mismatch.
+     - ``test=reset_core``, ``test=protocol``
+   * - R6
+     - After a core reset alone an idle output deadlocks at zero credit or a full
+       fitter overflows, and early stubs are lost silently.
+     - high
+     - Registered ``stub_ready`` and ``candN_ready``, low while the logic behind
+       the port is in reset. Credits reset to zero. The duplication bus has no
+       reset.
+     - ``test=reset_core``, ``test=credits``
+   * - R7
+     - A clock tree rooted in the top region and balanced at SS leaves tile 7
+       about 73 ps late at FF.
+     - high
+     - Root on the south edge at the middle of the row, symmetric trunk with equal
+       wire and stages, top registers balanced to the tiles' registers.
+     - flat timing (not yet run), sign-off's clock checks
+   * - R8
+     - A tile sized from synthesized area routes at 73 to 84%.
+     - high
+     - The tile is sized for routed area (about 7,900 um2, 109 x 72.9 um) and the
+       die follows (about 1,040 x 87 um).
+     - floorplan check (not yet written)
+   * - R9
+     - Window writes from both streams share lane 0 and need twelve cycles in
+       six.
+     - medium
+     - Each stream's writes use its own lane, in order with its stubs, in frames
+       of their own. Lane 0 wins on one register.
+     - ``test=config``
+   * - R10
+     - A 65th stub or an early word of a later event overwrites a stub that a
+       cell already holds.
+     - medium
+     - The store write uses the same checks as injection. Rejected words are only
+       counted.
+     - ``test=protocol``
+   * - R11
+     - Column k bins at column k+1's curvature and misses both edges of its
+       range.
+     - medium
+     - The lane carries phi at the previous column's lower edge, and each column
+       subtracts the step to get its own.
+     - ``test=lanes``
+   * - R12
+     - The tile-to-tile hop leaves 68 ps for skew against 120 ps allowed.
+     - medium
+     - Adjacent tiles within 40 ps, the hop's subtractor a fast prefix structure
+       in LVT or SLVT, tile port budgets derived from the hop.
+     - placed timing of the tile (runs/, not yet run), flat timing (not yet run)
+
+Second review
+-------------
+
+The second review worked four cases through the revised plan. Nothing was run for
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - failing case
+     - severity
+     - what the design now does
+     - covered by
+   * - S1
+     - Sixteen candidates of N in tiles 6 and 7, eight on each store, fetched one
+       after another, take 96 cycles. With a short N+1 whose candidates pass first,
+       about three are lost.
+     - high
+     - Two fetch engines, one per output FIFO, read both stores at once and
+       prefer a candidate on the store that the other engine is not reading. The
+       fetch then takes about the larger store's read count.
+     - ``test=deadline``
+   * - S2
+     - After a lost EOE or a mid-event reset, two events mix in the columns,
+       because only EOE words carried the event number.
+     - high
+     - Every stub word carries its tag (event number mod 8). When either stream
+       shows a newer tag while an event is open, the barrier sends an ABORT, which
+       clears the columns without extraction, and discards the rest of the old
+       event.
+     - ``test=protocol``, ``test=reset_core``
+   * - S3
+     - Granting full credit after a core reset overflows a fitter that still holds
+       words.
+     - high
+     - The fitter grants credit only while ``candN_ready`` is high, and after each
+       rise only its free places. Words it still holds return their credit as they
+       leave.
+     - ``test=credits``, ``test=reset_core``
+   * - S4
+     - Stubs on one lane overtake window writes still waiting in the other
+       stream's hold FIFO.
+     - medium
+     - A stub never starts an event while the other stream's hold FIFO holds a
+       configuration word.
+     - ``test=config``
+
+Found while deriving the plan
+-----------------------------
+
+These came up while working the timeline and budgets of the plan through, and
+have not had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - failing case
+     - severity
+     - what the design now does
+     - covered by
+   * - P1
+     - Case A's event N with a short N+1 (six stubs on stream 0, later EOE in
+       E+12) whose candidates also read store 0. The engines take N+1's
+       candidates first, and N's last read comes in E+130, one cycle late.
+     - high
+     - The fetch takes no candidate of the newer bank until 64 cycles after the
+       older event's release. N's last read then comes in E+122.
+     - ``test=deadline``
+   * - P2
+     - The tile's 150 ps input and 600 ps output delays add to 39 ps less than the
+       hop needs, so both tiles can pass while the flat hop fails.
+     - medium
+     - The tile's output delay is 640 ps.
+     - flat timing (not yet run)
+   * - P3
+     - Behind an EOE release, a stream at full rate fills its hold FIFO, and its
+       sixth word would be rejected if the FIFO were judged before its head left.
+     - medium
+     - The decode stage counts the entry that leaves in the same cycle.
+     - ``test=paced``
