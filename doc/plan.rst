@@ -484,8 +484,8 @@ less one uncertainty (789 ps). Otherwise the flat hop could fail while both tile
 pass their own checks. An output delay of 600 ps would let the sender use 119 ps
 and leave the pair 39 ps short, so we take 640 ps.
 
-For hold, the same hop gives the tile a minimum input delay of about -20 ps
-(fast-corner clock-to-output and channel less the 40 ps skew, an estimate until
+For hold, the same hop gives the tile a minimum input delay of -15 ps (a
+fast-corner clock-to-output of about 25 ps less the 40 ps skew, an estimate until
 the tile's timing view exists). The register-to-register bits (chain, bus, scan)
 need that much delay inside the tile, which the router's hold repair adds. The
 flat timing of the whole block checks the hop directly.
