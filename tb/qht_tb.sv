@@ -217,6 +217,12 @@ module qht_tb;
     while (event_count < EVENT_DEPTH && !event_line[event_count][32])
       event_count++;
 
+    // first rst_n fall after the case's opening reset
+    core_reset_line = -1;
+    for (int i = 1; i < stim_count && core_reset_line < 0; i++)
+      if (!stim[i][131] && stim[i - 1][131])
+        core_reset_line = i;
+
     // format checks
     if (stim_count == 0)
       fail($sformatf("%s/stim.hex holds no line", folder));
@@ -255,6 +261,9 @@ module qht_tb;
 
   int stim_line = -1;
   bit stim_playing = 1'b0;
+  bit tap_ready = 1'b1;
+  bit trst_with_core_reset = 1'b0;
+  int core_reset_line = -1;
   int stall_from = 0;
   int stall_to = 0;
 
@@ -295,6 +304,8 @@ module qht_tb;
       if (reset_seen[3:0] == 4'b0000)
         bist_hold = 1'b0;
     end
+    while (!tap_ready)
+      @(posedge clk);
 
     stim_playing = 1'b1;
     for (int i = 0; i < stim_count; i++) begin
@@ -302,6 +313,8 @@ module qht_tb;
         @(posedge clk);
       stim_line = i;
       drive_line(stim[i][131:0]);
+      if (trst_with_core_reset && i == core_reset_line)
+        trst_n <= 1'b0;
     end
     @(posedge clk);
     rst_n <= 1'b1;
@@ -332,6 +345,8 @@ module qht_tb;
   int word_index [2] = '{0, 0};
   logic [447:0] assembly [2];
   int last_word_cycle = 0;
+  int starved [2] = '{0, 0};
+  int longest_starved [2] = '{0, 0};
   int received [2] = '{0, 0};
   int candidates_in = 0;
 
@@ -379,6 +394,7 @@ module qht_tb;
     end
     candidates_in = 0;
     received = '{0, 0};
+    longest_starved = '{0, 0};
   endtask
 
   always @(posedge clk) begin
@@ -441,6 +457,8 @@ module qht_tb;
         dut_credits[s] = 0;
       end
       if (!ready && was_ready) begin
+        $display("INFO cycle %0d: cand%0d_ready fell with %0d words held, %0d of them of a partial candidate",
+                 cycle, s, held[s], partial[s]);
         held[s] -= partial[s];
         partial[s] = 0;
         words_left[s] = 0;
@@ -486,6 +504,9 @@ module qht_tb;
         if (ready)
           to_grant[s]++;
       end
+      starved[s] = (ready && dut_credits[s] == 0 && to_grant[s] == 0) ? starved[s] + 1 : 0;
+      if (starved[s] > longest_starved[s])
+        longest_starved[s] = starved[s];
       if (ready && to_grant[s] > 0) begin
         to_grant[s]--;
         dut_credits[s]++;
@@ -539,6 +560,8 @@ module qht_tb;
     end
     $display("INFO %s: %0d candidates received (%0d words on cand0, %0d on cand1), %0d listed",
              pass, candidates_in, received[0], received[1], expected);
+    $display("INFO %s: longest run without credit %0d cycles on cand0, %0d on cand1",
+             pass, longest_starved[0], longest_starved[1]);
   endtask
 
   // mean interval between the ends of consecutive events' output
@@ -847,34 +870,48 @@ module qht_tb;
       report_event_cycles();
   endtask
 
+  // BYPASS selected and the TAP left in Shift-DR, so that a TAP reset has
+  // something to undo.
+  task automatic tap_park_in_bypass();
+    logic unused;
+    tap_ir(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, unused);
+  endtask
+
   task automatic run_reset_tap();
     logic unused;
     string pass;
 
-    // trst_n alone while the TAP shifts, in the middle of the traffic
-    pass = "reset_tap traffic with trst_n";
+    if (core_reset_line < 0) begin
+      fail("reset_tap: the case has no core reset in mid-traffic");
+      return;
+    end
+
+    // trst_n alone halfway to the case's core reset; the IDCODE scan that
+    // follows runs across that core reset
+    pass = "reset_tap traffic with trst_n alone";
     clear_scoreboard();
+    tap_ready = 1'b0;
     fork
       play_stim();
       begin
         tap_start();
-        tap_ir(IR_BYPASS);
-        wait (stim_line >= stim_count / 2);
-        tap_step(1'b1, 1'b0, unused);
-        tap_step(1'b0, 1'b0, unused);
-        tap_step(1'b0, 1'b0, unused);
-        repeat (3) tap_step(1'b0, 1'b1, unused);
+        tap_park_in_bypass();
+        tap_ready = 1'b1;
+        wait (stim_line >= core_reset_line / 2);
         #(13.7);
         tap_trst(2.0 * TCK_PERIOD);
         tap_step(1'b0, 1'b0, unused);
-        check_idcode("after trst_n in Shift-DR");
+        check_idcode("after trst_n alone in traffic");
       end
     join
     wait_output();
     check_status(pass);
     check_events(pass);
 
-    // both resets at once, each at its minimum length
+    // both resets at once on an idle core, each at its minimum length
     @(posedge clk);
     #(0.31 * period_ns);
     rst_n = 1'b0;
@@ -890,10 +927,27 @@ module qht_tb;
 
     bist_handshake_sweep();
 
-    // traffic after the sweep, from the case's own reset
-    pass = "reset_tap traffic after the sweep";
-    traffic_pass(pass);
+    // trst_n together with the case's own core reset
+    pass = "reset_tap traffic with both resets";
+    clear_scoreboard();
+    tap_ready = 1'b0;
+    trst_with_core_reset = 1'b1;
+    fork
+      play_stim();
+      begin
+        tap_park_in_bypass();
+        tap_ready = 1'b1;
+        wait (!trst_n);
+        #(2.0 * TCK_PERIOD);
+        trst_n = 1'b1;
+        tap_step(1'b0, 1'b0, unused);
+        check_idcode("after both resets in traffic");
+      end
+    join
+    trst_with_core_reset = 1'b0;
+    wait_output();
     check_status(pass);
+    check_events(pass);
   endtask
 
   task automatic run_bist(bit fault);
