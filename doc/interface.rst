@@ -139,7 +139,7 @@ stub, not open, ``expect`` set and not = tag    rejected
 EOE                                             accepted     not ``open``, ``expect`` = EOE tag + 1
 configuration, fields in range                  accepted     not ``open``, ``expect`` none
 configuration, a field out of range             rejected
-any word while the hold FIFO holds 5 words      rejected
+any word while the hold FIFO holds 6 words      rejected
 ==============================================  ===========  ===========================================
 
 A rejected word is neither written to the stub store nor sent on, and adds one
@@ -155,8 +155,11 @@ at address ``{tag[0], index}``, where ``index`` is ``count`` before the update
 Hold FIFOs and the EOE barrier
 ------------------------------
 
-Each stream has a 5-entry hold FIFO. An accepted word enters it at the end of
-its decode cycle and can leave from the head from cycle c+2 on. Every cycle the
+Each stream has a 6-entry hold FIFO. An accepted word enters it at the end of
+its decode cycle and can leave from the head from cycle c+2 on. Decode judges
+the FIFO's fill at the start of the cycle. After an EOE release and its gap, a
+stream sending in every cycle has five words waiting while the sixth is
+decoded, so the sixth entry is what keeps that legal word. Every cycle the
 barrier looks at both heads and decides what leaves, at most one word per
 stream. A word that leaves in cycle b is in the lane-prep stages in cycles b and
 b+1 and in the injection register in cycle b+2, so an unheld word is injected in
@@ -167,21 +170,24 @@ The barrier keeps ``cur`` (the tag of the event now in the array, or none),
 none) and a gap counter. For a tag t, "newer" means (t - ``cur``) mod 8 is 1, 2
 or 3, and "older" means it is 4 to 7. In each cycle, in this order:
 
-1. While the gap counter is above zero, it counts down and nothing leaves.
+1. While the gap counter is above zero, it counts down and nothing else
+   happens, not even a discard.
 2. For each stream with ``drop[s]`` set and a stub or EOE at its head: if the
-   head's tag equals ``drop[s]`` the head is discarded, otherwise ``drop[s]`` is
-   cleared and the head is judged below.
+   head's tag equals ``drop[s]`` the head is discarded and that stream does
+   nothing else in the cycle, otherwise ``drop[s]`` is cleared and the head is
+   judged below.
 3. With ``cur`` set:
 
    a. A stub or EOE head with an older tag is discarded.
    b. If a head is a stub or EOE with a newer tag, or a configuration word, the
-      event ``cur`` is aborted: an ABORT item leaves on both lanes, both
-      ``drop[s]`` become ``cur``, ``cur`` becomes none, the gap counter is set to
-      4, and nothing else leaves.
+      event ``cur`` is aborted: an ABORT item carrying tag ``cur`` leaves on both
+      lanes, both ``drop[s]`` become ``cur``, ``cur`` becomes none, the gap
+      counter is set to 4, and nothing else leaves. A discard by rule 3a on the
+      other stream can happen in the same cycle.
    c. Otherwise every stub head of tag ``cur`` leaves into its lane. If both
       heads are EOE words of tag ``cur`` they leave together: with equal
       numbers as an EOE item on both lanes (the event is released), with
-      different numbers as an ABORT item on both lanes. In both cases ``cur``
+      different numbers as an ABORT item of tag ``cur`` on both lanes. In both cases ``cur``
       becomes none and the gap counter is set to 4. An EOE head whose partner
       has not arrived waits.
 
@@ -190,13 +196,16 @@ or 3, and "older" means it is 4 to 7. In each cycle, in this order:
    a. Two EOE heads with equal numbers leave as an EOE item on both lanes (an
       event with no stubs is released), and the gap counter is set to 4. With
       different numbers, the older one (by 8-bit number: older when
-      (other - this) mod 256 is 1 to 127) is discarded.
-   b. A configuration head leaves, on its own lane for a window write. Top
-      register writes take effect for every stub that leaves after them.
+      (other - this) mod 256 is 1 to 127, and stream 0's when they differ by
+      128) is discarded.
+   b. A configuration head leaves, on its own lane for a window write, and
+      both streams' configuration heads can leave in one cycle. Top register
+      writes take effect for every stub that leaves after them.
    c. A stub head may start an event only when the other stream's hold FIFO
       held no configuration word at the start of the cycle. If both heads are
-      stubs with different tags, the older one (stream 0's if they differ by 4)
-      is discarded and its stream's ``drop[s]`` set to that tag. The starting
+      stubs that may start and their tags differ, the older one (stream 0's if
+      they differ by 4) is discarded and its stream's ``drop[s]`` set to that
+      tag. The starting
       stub leaves, and ``cur`` becomes its tag. An EOE on the other stream waits.
 
 Every discarded word adds one to the discard counter, and every ABORT to the
@@ -245,7 +254,7 @@ window      17:13   column
 window      12:10   layer
 window      9:5     bend_lo
 window      4:0     bend_hi
-ABORT               all 0
+ABORT       2:0     tag of the aborted event; other bits 0
 ==========  ======  ============================================================
 
 The EOE item on lane 0 and on lane 1 is always in the same cycle, and so is the
@@ -279,7 +288,8 @@ the lane register from cycle t+1 on.
 
 A candidate is ``{tag, column, phi index, layer mask, address of layer 5 ..
 layer 0}``, with address 0 for a layer whose bit is clear. The readout queue has
-8 entries. A candidate that finds the queue full is dropped and not counted.
+8 entries. A candidate that finds the queue holding 8 entries at the start of
+the cycle is dropped and not counted, even when the head leaves in that cycle.
 
 Readout chain
 -------------
@@ -300,24 +310,34 @@ bits     field
 Each tile's chain register loads, every cycle, the west word when it is valid.
 Otherwise it loads the head of one of its three readout queues: the head of the
 oldest event (tag a is older than tag b when (b - a) mod 8 is 1 to 3), and of
-the lowest column among equals. The tile counts, for each tag, the words that
-its chain register loads, and clears a tag's count when an EOE of that tag is in
-its first column's lane-0 register. Each queue head whose tag has a count of 16
-or more is removed and dropped in that cycle. The chain has no backpressure.
+the lowest column among equals. Where three heads carry three tags that do not
+order, the choice is free; legal traffic never has more than two events in a
+tile's queues. The tile counts, for each tag, the words that its chain register
+loads. When an EOE or ABORT item of tag t is in its first column's lane-0
+register, the count of tag (t + 4) mod 8 is cleared, and a word of that tag
+loaded in the same cycle is not counted. The clear runs four events ahead
+because the chain is faster than the lanes: words of an event pass a tile
+before the event's EOE reaches that tile's first column. Each queue head whose
+tag has a count of 16 or more is removed and dropped in that cycle, and is not
+a choice for the chain. The chain has no backpressure.
 
 From tile 7 the chain returns to the top through five registers. The top keeps
 two banks of 16 entries, one for each event parity. When the barrier releases
 event n, bank ``n[0]`` takes tag ``n[2:0]`` and number n, and any entries still
 waiting there are dropped (counted as lost). A returning candidate is written
-into the bank of its tag's parity when that bank holds its tag and has fewer
-than 16 entries; otherwise it is dropped and counted as lost. So the first 16
+into the bank of its tag's parity when that bank holds its tag and has taken
+fewer than 16 candidates since it was assigned; otherwise it is dropped and
+counted as lost. So the first 16
 candidates of an event to reach the top are kept.
 
 Fetch
 -----
 
 The fetch serves the older bank (that of the event released earlier) before the
-newer. It has two engines, engine 0 writing output FIFO 0 and engine 1 writing
+newer. It takes a candidate of the newer bank only when the older bank has no
+waiting candidate and at least 64 cycles have passed since the older event was
+released, because the older event's last candidates can reach the top up to 63
+cycles after its release, behind the newer event's in the chain. It has two engines, engine 0 writing output FIFO 0 and engine 1 writing
 output FIFO 1, each working on one candidate at a time. An idle engine whose
 FIFO has room for the candidate's words takes a waiting candidate. Which of the
 event's waiting candidates it takes, and which engine takes it, is free, so a
