@@ -14,7 +14,7 @@
 # For hold, the receiving side carries the skew: its earliest input is the
 # sending register's fast clock-to-output (25) less the adjacent skew (40).
 # rst comes from a register of the top's reset pipeline, so it gets the same
-# budget, and tile_id is tied at the top and gets it as well.
+# budget, and so does tile_id.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
@@ -29,3 +29,8 @@ set_input_delay {*}$outside -min -15 $south_inputs
 set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out* scan_out*}]
 set_output_delay {*}$outside -max 600 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
+
+# tile_id is tied to constants at the top and never switches, so its paths into the
+# column-number compares get two cycles. Hold stays on the launching edge.
+set_multicycle_path -setup 2 -from [get_ports tile_id*]
+set_multicycle_path -hold 1 -from [get_ports tile_id*]
