@@ -84,7 +84,7 @@ check-tile: $(TILE_DIR)/placed.def
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 picture-tile: $(TILE_DIR)/placed.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=doc/figures/qht_tile_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_tile_placed.png \
 	PICTURE_LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
 	openroad -no_splash -exit flow/common/picture.tcl
 

@@ -66,7 +66,7 @@
   "flow": {
     "config": "flow/qht_tile/config.mk",
     "sdc": [
-      "constraints/qht_tile/func.sdc"
+      "constraints/qht_tile/layout.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,51 @@
+# Layout settings of qht_top, read by the stock flow
+
+FLOW_SETTINGS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_SETTINGS)/../..)
+TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_top/tile
+
+export PLATFORM = asap7
+export DESIGN_NAME = qht_top
+export DESIGN_NICKNAME = qht_top
+
+# libraries: slow corner, LVT first, and the tile's barred cells but for the
+# flop with asynchronous set and reset, which the TAP needs for trst_n
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+
+# macros: the placed tile's views and the register-file SRAM
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/qht_tile.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/qht_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# synthesis result and the layout constraints
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+TOP_SDC ?= $(PROJECT_DIR)/constraints/qht_top/layout.sdc
+export SDC_FILE = $(TOP_SDC)
+
+# floorplan
+# x: an 84 um top region from the core edge at 1.08, then eight tiles of 113.94
+# um on a 123.84 um pitch (9.9 um channels, the pitch snapped to the 0.192 um grid
+# on which the tiles' pin tracks meet the top's), and a 15 um column east of tile
+# 7 for the port buffers of thru_out and scan_out. Tile 0 stands at 95.04, so tile
+# 7 ends at 1,075.86 and the core at 1,090.854 (20,181 sites).
+# y: the strip under the row holds 38 rows (1.08 to 11.34), tiles stand at 11.52
+# and end at 88.20, and 323 rows take the core to 88.29.
+export DIE_AREA = 0 0 1091.934 89.37
+export CORE_AREA = 1.08 1.08 1090.854 88.29
+export TOP_REGION_WIDTH = 84.06
+export TILE_CHANNEL = 9.9
+export TILE_ROW_Y = 11.52
+export SRAM_HALO = 2.0
+export FOOTPRINT_TCL = $(FLOW_SETTINGS)/floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
+
+# scan flops and taps
+export TAPCELL_TCL = $(FLOW_SETTINGS)/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+include $(FLOW_SETTINGS)/place.mk

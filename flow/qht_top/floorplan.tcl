@@ -1,0 +1,88 @@
+# Top floorplan: the tile row, the four SRAMs with their keep-outs, then the pins
+
+global block tech dbu pin_length
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+
+# pin-track grid
+# The tile and the top share the track offsets, so a tile whose origin lies on a
+# common multiple of the M4 to M7 pitches has every pin on a track of the top.
+set grid 1
+foreach layer_name {M4 M5 M6 M7} {
+    set pitch [[$tech findLayer $layer_name] getPitch]
+    set grid [expr {$grid * $pitch / [gcd $grid $pitch]}]
+}
+utl::info FLW 20 "tiles snap to a grid of [expr {double($grid) / $dbu}] um"
+
+# tile row, west to east by tile number
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "qht_tile" && [regexp {^u_tile_(\d+)$} [$inst getName] -> index]} {
+        lappend tiles [list $index $inst]
+    }
+}
+if {[llength $tiles] != 8} {
+    utl::error FLW 21 "expected eight tiles, found [llength $tiles]"
+}
+set tile_width [[[lindex $tiles 0 1] getMaster] getWidth]
+set channel [expr {round($::env(TILE_CHANNEL) * $dbu)}]
+set first_x [expr {[$core xMin] + round(($::env(TOP_REGION_WIDTH) + $::env(TILE_CHANNEL)) * $dbu)}]
+set first_x [expr {round(double($first_x) / $grid) * $grid}]
+set tile_pitch [expr {round(double($tile_width + $channel) / $grid) * $grid}]
+set row_y [expr {round($::env(TILE_ROW_Y) * $dbu / $grid) * $grid}]
+foreach entry [lsort -integer -index 0 $tiles] {
+    lassign $entry index inst
+    set x [expr {$first_x + $index * $tile_pitch}]
+    if {$x + $tile_width > [$core xMax]} {
+        utl::error FLW 22 "[$inst getName] ends beyond the core"
+    }
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]] \
+        -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f um" \
+    [expr {double($first_x) / $dbu}] [expr {double($tile_pitch) / $dbu}] [expr {double($tile_pitch - $tile_width) / $dbu}]]
+
+# SRAMs
+# Two columns in the top region with the logic between them. Each column has its
+# pin edge toward the middle: the west column is mirrored so its pins face east.
+# The stub stores stand north, next to the stream inputs, and the output FIFOs
+# south, next to the candidate outputs. Each column keeps 14 um of rows on its
+# outer side, because shorter row pieces get no taps.
+set srams {
+    u_stub_store.u_sram0.u_macro    18.0 48.72 MY
+    u_out_stream_0.u_sram.u_macro   18.0  6.72 MY
+    u_stub_store.u_sram1.u_macro    58.0 48.72 R0
+    u_out_stream_1.u_sram.u_macro   58.0  6.72 R0
+}
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach {name x y orientation} $srams {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        utl::error FLW 24 "no SRAM $name"
+    }
+    # sites in x, and the M4 pitch in y so that the macro's pins meet tracks
+    set x [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {round($y * $dbu / 48) * 48}]
+    place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+
+    # The keep-out is soft because the rows under it keep their taps and end caps.
+    set box [$inst getBBox]
+    set keep_out [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    $keep_out setSoft
+}
+
+source [file join [file dirname [info script]] pins.tcl]

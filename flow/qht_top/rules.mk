@@ -1,0 +1,115 @@
+# Build of qht_top: tile views, synthesis, floorplan and placement
+# Included by the Makefile after the tile's rules, whose variables it reuses.
+
+TOP_BUILD := $(PROJECT)/build/flow_top
+TOP_DIR := $(TOP_BUILD)/qht_top
+TOP_CONFIG := $(PROJECT)/flow/qht_top/config.mk
+TOP_RESULTS := $(TOP_DIR)/results
+VIEW_DIR := $(TOP_BUILD)/tile
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: views-tile synth-top floorplan-top place-top early-top check-top picture-top
+
+# Every layout and synthesis run of the top uses six threads.
+$(TOP_BUILD)/%: TOOL_THREADS = 6
+views-tile synth-top floorplan-top place-top early-top check-top picture-top: TOOL_THREADS = 6
+
+# tile views
+# The views come from the tile's placed database, or from its floorplan until
+# that exists. Both are copied, so the tile's own build is never touched.
+TILE_SOURCE_DB := $(firstword $(wildcard $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/2_floorplan.odb))
+
+$(VIEW_DIR)/views.inputs: FORCE
+	@test -n "$(TILE_SOURCE_DB)" || { echo "views-tile: the tile has no floorplan yet"; exit 1; }
+	$(call record_inputs,$(TILE_SOURCE_DB) $(TILE_SDC) flow/qht_top/views.tcl,$(notdir $(TILE_SOURCE_DB)))
+
+# Each corner is written in a session of its own, from constraints without the
+# driving cell, which would otherwise be counted into every arc of the view.
+$(VIEW_DIR)/qht_tile.lef: $(VIEW_DIR)/views.inputs
+	cp $(TILE_SOURCE_DB) $(VIEW_DIR)/qht_tile.odb
+	rm -rf $(VIEW_DIR)/constraints
+	for file in $(TILE_SDC); do \
+	    mkdir -p $(VIEW_DIR)/$$(dirname $$file); \
+	    sed '/set_driving_cell/d' $$file > $(VIEW_DIR)/$$file; \
+	done
+	$(TILE_FLOW) -s print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES > $(VIEW_DIR)/libs.txt
+	for corner in slow:WC typical:TC fast:BC; do \
+	    VIEW_CORNER=$${corner%%:*} VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DIR)/qht_tile.odb \
+	    VIEW_SDC=$(VIEW_DIR)/constraints/qht_tile/layout.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_LIBS="$$(sed -n "s/^$${corner##*:}_NLDM_LIB_FILES: //p" $(VIEW_DIR)/libs.txt)" \
+	    $(LAYOUT_RUN) flow/qht_top/views.tcl > $(VIEW_DIR)/views_$${corner%%:*}.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$${corner%%:*}.log; exit 1; }; \
+	done
+
+views-tile: $(VIEW_DIR)/qht_tile.lef ;
+
+# qht_top
+# The constraints of the top can be taken from another folder of the same layout
+# (TOP_SDC_DIR), which keeps the constraints' own relative paths.
+TOP_SDC_DIR ?= $(PROJECT)/constraints
+TOP_SDC := $(TOP_SDC_DIR)/qht_top/layout.sdc
+TOP_SDC_FILES = $(wildcard $(TOP_SDC_DIR)/common/*.sdc $(TOP_SDC_DIR)/qht_top/*.sdc)
+TOP_ALL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qht_top.json"))["files"]))')
+TOP_RTL := $(filter-out $(TILE_RTL),$(TOP_ALL_RTL))
+TOP_HOOKS := $(wildcard flow/common/*.tcl flow/qht_top/*.tcl)
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+    WORK_HOME=$(TOP_DIR) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_DIR)/logs \
+    REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects \
+    TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(VIEW_DIR) $(LAYOUT_TOOL_VARS)
+TOP_LEFS = $$($(TOP_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')
+TOP_LIBS = $$(sed -n 's/^LIB_FILES: //p' $(TOP_DIR)/synth/flow_vars.txt)
+
+# The tiles are black boxes by their slow view, so the tile's RTL is left out.
+$(TOP_DIR)/synth.inputs: $(VIEW_DIR)/qht_tile.lef FORCE
+	$(call record_inputs,$(TOP_RTL) $(TOP_SDC_FILES) $(VIEW_DIR)/qht_tile_slow.lib tools/synth.tcl tools/tools.mk $(TOP_CONFIG),)
+
+$(TOP_DIR)/synth/qht_top.v: $(TOP_DIR)/synth.inputs
+	@mkdir -p $(@D)
+	$(TOP_FLOW) -s print-LIB_FILES print-DONT_USE_CELLS > $(@D)/flow_vars.txt
+	SYNTH_TOP=qht_top SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS= \
+	SYNTH_LIBS="$(TOP_LIBS)" \
+	SYNTH_DONT_USE="$$(sed -n 's/^DONT_USE_CELLS: //p' $(@D)/flow_vars.txt) SDF*" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(TOP_SDC_DIR) \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log || true
+
+synth-top: $(TOP_DIR)/synth/qht_top.v ;
+
+$(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth/qht_top.v FORCE
+	$(call record_inputs,$< $(TOP_SDC_FILES) $(TOP_HOOKS) $(TOP_CONFIG) $(VIEW_DIR)/qht_tile.lef tools/tools.mk tools/write_def.tcl,)
+
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_DIR)/synth/qht_top.v $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(TOP_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	DEF_DB=$(TOP_RESULTS)/2_floorplan.odb DEF_OUT=$@ $(LAYOUT_DEF)
+
+floorplan-top: $(TOP_DIR)/floorplan.def ;
+
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
+	$(call record_inputs,$< flow/qht_top/place.mk flow/common/report_timing.tcl,)
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/place.inputs
+	$(TOP_FLOW) do-place
+	DEF_DB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$@ $(LAYOUT_DEF)
+	TIMING_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_DB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(TOP_SDC) \
+	TIMING_OUT=$(TOP_DIR)/placed_timing.txt $(LAYOUT_RUN) flow/common/report_timing.tcl
+	@grep -E '^(wns|tns|worst hold)' $(TOP_DIR)/placed_timing.txt
+
+place-top: $(TOP_DIR)/placed.def ;
+
+# sign-off configuration of the top (another one can be given for a trial)
+TOP_SIGNOFF ?= signoff/qht_top.toml
+
+early-top: $(TOP_DIR)/placed.def
+	signoff run $(TOP_SIGNOFF) --early $< --out $(TOP_BUILD)/signoff_early
+
+check-top: $(TOP_DIR)/placed.def
+	LEVEL=qht_top DEF=$< MAX_LAYER=M7 PENDING=signoff/pending LEFS="$(TOP_LEFS)" \
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+picture-top: $(TOP_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_placed.png \
+	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/common/picture.tcl

@@ -1,0 +1,5 @@
+date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+2026-12-23,qht_tile,place,-14.19,-28.74,11.45,0.182,,5409,71,first core 106.92 x 71.28 um from a 15% allowance; too dense after scan and port buffers
+2026-12-23,qht_tile,place,-13.95,-39.30,11.64,0.182,,5416,65,core 111.78 x 74.52 um from a 25% allowance
+2026-12-23,qht_tile,place,-40.38,-232.34,-8.94,0.180,,5470,66,RTL revised under us (28682 cells); tile_id setup cut; early sign-off failed on tile_id cut in every mode
+2026-12-23,qht_tile,place,8.41,0.00,-5.29,0.099,,5461,66,tile_id given two cycles in place of the cut; early sign-off PARTIAL with no failing item
