@@ -125,8 +125,11 @@ module qht_tile #(
         assign tag_capped[tag] = tag_count[tag] >= 5'(CAP);
     end
 
-    assign count_clear = lane0_valid[1] && lane0_kind[1] == 2'd1;
-    assign clear_tag = lane0_data[1][2:0];
+    // The chain outruns the lanes, so an event's words pass this tile before its
+    // EOE reaches our first column. We clear the count four tags ahead instead,
+    // on EOE and ABORT alike, so an aborted event still clears its successor's.
+    assign count_clear = lane0_valid[1] && (lane0_kind[1] == 2'd1 || lane0_kind[1] == 2'd3);
+    assign clear_tag = lane0_data[1][2:0] + 3'd4;
 
     // Queue arbitration
 
@@ -217,8 +220,8 @@ module qht_tile #(
         ro_out_data <= chain_word;
     end
 
-    // A word of the same tag loaded in the clearing cycle belongs to the event
-    // eight tags back, so the clear wins.
+    // A word of the cleared tag loaded in the clearing cycle belongs to the event
+    // four tags back, so the clear wins.
     for (genvar tag = 0; tag < 8; tag++) begin : g_count
         always_ff @(posedge clk) begin
             if (reset) begin
