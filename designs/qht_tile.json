@@ -24,6 +24,7 @@
       "rtl/qht_sync.sv",
       "rtl/qht_clock_mux.sv",
       "rtl/qht_reset_sync.sv",
+      "rtl/macros/fakeregfile_128x64.sv",
       "rtl/qht_sram_128x64.sv",
       "rtl/qht_link_rx.sv",
       "rtl/qht_config.sv",
