@@ -7,3 +7,9 @@ files = ["tb/qht_tb.sv"]
 inc = ["tb"]
 defines = ["QHT_SRAM_FAULT"]
 plusargs = ["+test=bist_fault +fault_mask=2"]
+
+# Power comes from the workload's traffic only, not from the STATUS read that follows it.
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -313,6 +313,8 @@ module qht_tb;
         @(posedge clk);
       stim_line = i;
       drive_line(stim[i][131:0]);
+      if (first_stub_ns < 0 && stim[i][130:129] != 2'b00)
+        first_stub_ns = $realtime;
       if (trst_with_core_reset && i == core_reset_line)
         trst_n <= 1'b0;
     end
@@ -345,6 +347,8 @@ module qht_tb;
   int word_index [2] = '{0, 0};
   logic [447:0] assembly [2];
   int last_word_cycle = 0;
+  realtime last_word_ns = 0;
+  realtime first_stub_ns = -1;
   int starved [2] = '{0, 0};
   int longest_starved [2] = '{0, 0};
   int received [2] = '{0, 0};
@@ -475,6 +479,7 @@ module qht_tb;
         held[s]++;
         partial[s]++;
         last_word_cycle = cycle;
+        last_word_ns = $realtime;
         if (held[s] > fitter_words)
           fail($sformatf("cand%0d: fitter buffer of %0d words overflows", s, fitter_words));
         if (words_left[s] == 0) begin
@@ -866,8 +871,11 @@ module qht_tb;
     wait_output();
     check_status(test_name);
     check_events(test_name);
-    if (test_name == "workload")
+    if (test_name == "workload") begin
       report_event_cycles();
+      $display("FIGURE traffic_start_ns %0.1f", first_stub_ns);
+      $display("FIGURE traffic_end_ns %0.1f", last_word_ns);
+    end
   endtask
 
   // BYPASS selected and the TAP left in Shift-DR, so that a TAP reset has
