@@ -2,7 +2,7 @@
 
 READ_CAP = 72
 BANK_SIZE = 16
-FIFO_DEPTH = 5
+FIFO_DEPTH = 6
 QUEUE_DEPTH = 8
 TILE_CAP = 16
 GAP = 4
@@ -222,24 +222,24 @@ class Model:
         self.injection = self.prep[1]
         self.prep = [None, self.prep[0]]
 
-        # Decode sees the FIFO after this cycle's barrier step, so a word is taken
-        # while the head of a full FIFO leaves. Without that, a legal frame that
-        # follows an EOE in the last cycle of its frame would lose words.
+        # Decode judges the FIFO's fill at the start of the cycle; the sixth
+        # entry keeps the word decoded while the head leaves after a gap.
+        fill = [len(self.fifo[0]), len(self.fifo[1])]
         self.prep[0] = self.barrier()
         for stream in (0, 1):
-            self.decode(stream, self.input_register[stream])
+            self.decode(stream, self.input_register[stream], fill[stream])
         self.input_register = words
 
     # link
 
-    def decode(self, stream, value):
+    def decode(self, stream, value, fill):
         if value is None:
             return
         kind = word_type(value)
         state_open = self.open[stream]
         tag = word_tag(value)
         verdict = False
-        if len(self.fifo[stream]) >= FIFO_DEPTH:
+        if fill >= FIFO_DEPTH:
             verdict = False
         elif kind == 3:
             verdict = False
@@ -340,20 +340,22 @@ class Model:
             if abort:
                 if any(done):
                     self.note("discard and ABORT in one cycle")
+                aborted = self.cur
                 self.drop = [self.cur, self.cur]
                 self.cur = None
                 self.gap = GAP
                 self.count_up(5)
-                return [LaneItem(KIND_ABORT), LaneItem(KIND_ABORT)]
+                return [LaneItem(KIND_ABORT, tag=aborted), LaneItem(KIND_ABORT, tag=aborted)]
             if all(h is not None and h.kind == 1 and h.tag == self.cur for h in heads):
                 first, second = leave(0), leave(1)
+                aborted = self.cur
                 self.cur = None
                 self.gap = GAP
                 if first.number == second.number:
                     self.release(first.number)
                     return [LaneItem(KIND_EOE, tag=first.tag)] * 2
                 self.count_up(5)
-                return [LaneItem(KIND_ABORT), LaneItem(KIND_ABORT)]
+                return [LaneItem(KIND_ABORT, tag=aborted), LaneItem(KIND_ABORT, tag=aborted)]
             for s in (0, 1):
                 head = heads[s]
                 if head is not None and head.kind == 0 and head.tag == self.cur:
@@ -466,8 +468,8 @@ class Model:
             extracted[k] = self.column_cycle(column, lanes[k])
             if k % 3 == 0:
                 item = lanes[k][0]
-                if item is not None and item.kind == KIND_EOE:
-                    eoe_tags[k // 3] = item.tag
+                if item is not None and item.kind in (KIND_EOE, KIND_ABORT):
+                    eoe_tags[k // 3] = (item.tag + 4) & 7
 
         # readout chain
         new_chain = [None] * 8
@@ -475,6 +477,7 @@ class Model:
             counts = self.tile_counts[tile]
             west = self.chain[tile - 1] if tile > 0 else None
             queues = [self.columns[3 * tile + j].queue for j in range(3)]
+            start_fill = [len(queue) for queue in queues]
             popped = [False] * 3
             heads = []
             for j, queue in enumerate(queues):
@@ -496,10 +499,10 @@ class Model:
                 loaded = queues[choice].pop(0)
                 popped[choice] = True
             new_chain[tile] = loaded
-            # The chain runs three times as fast as the lanes, so from tile 2 on
-            # words of an event pass before its EOE reaches the first column and
-            # are cleared from the count. A word loaded in the cycle of the clear
-            # is not counted either, unless clear_tie_counts is set.
+            # The chain runs three times as fast as the lanes, so an EOE or ABORT
+            # of tag t clears the count of tag t + 4, four events ahead. A word of
+            # that tag loaded in the cycle of the clear is not counted, unless
+            # clear_tie_counts is set; words of other tags count as usual.
             if tile in eoe_tags:
                 tag = eoe_tags[tile]
                 counts[tag] = 0
@@ -507,11 +510,13 @@ class Model:
                     self.count_race = True
                     if self.clear_tie_counts:
                         counts[tag] = 1
+                elif loaded is not None:
+                    counts[loaded.tag] += 1
             elif loaded is not None:
                 counts[loaded.tag] += 1
             for j in range(3):
                 for candidate in extracted[3 * tile + j]:
-                    if len(queues[j]) >= QUEUE_DEPTH:
+                    if start_fill[j] >= QUEUE_DEPTH:
                         self.note("readout queue full, column %d" % (3 * tile + j))
                         continue
                     queues[j].append(candidate)
