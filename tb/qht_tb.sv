@@ -9,7 +9,7 @@ module qht_tb;
   localparam int COUNTERS = 12;
   localparam int PREAMBLE = 8;
   localparam int QUIET_CYCLES = 400;
-  localparam int OUTPUT_TIMEOUT = 40000;
+  localparam int OUTPUT_TIMEOUT = 8000;
   localparam int RESET_MIN = 4;
   localparam int RESERVE_WORDS = 10;
   localparam real TCK_PERIOD = 40.0;
@@ -89,7 +89,7 @@ module qht_tb;
   string cases_dir = "tests/cases";
   real period_ns = 0.7407;
   int fitter_words = 32;
-  int max_cycles = 3000000;
+  int max_cycles = 0;
   logic [3:0] fault_mask = 4'b0001;
   consume_t consume_mode [2] = '{CONSUME_EVERY, CONSUME_EVERY};
 
@@ -145,6 +145,8 @@ module qht_tb;
 
   // watchdog
   initial begin
+    #1;
+    max_cycles = test_name == "reset_tap" ? 600000 : 200000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     repeat (max_cycles) @(posedge clk);
     fail($sformatf("watchdog: no verdict after %0d cycles", max_cycles));
@@ -201,6 +203,7 @@ module qht_tb;
       if (!file_exists({folder, "/", case_files[i]})) begin
         fail($sformatf("case file %s/%s is missing", folder, case_files[i]));
         finish_bench();
+        return;
       end
     $readmemh({folder, "/stim.hex"}, stim);
     $readmemh({folder, "/cand.hex"}, cand_line);
@@ -535,7 +538,8 @@ module qht_tb;
   task automatic wait_output();
     int start;
     start = cycle;
-    while (!(bounds_met() && cycle - last_word_cycle >= QUIET_CYCLES && cycle - start >= QUIET_CYCLES)) begin
+    // Once a check has failed, quiet output is enough to end the wait.
+    while (!((bounds_met() || errors > 0) && cycle - last_word_cycle >= QUIET_CYCLES && cycle - start >= QUIET_CYCLES)) begin
       @(posedge clk);
       if (cycle - start > OUTPUT_TIMEOUT) begin
         for (int j = 0; j < event_count; j++)
