@@ -12,11 +12,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off.
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST engine holds every SRAM wrapper's select high for the whole run, so the
-# wrappers' functional address and data paths are off. The select is found as the
-# driver of each wrapper's bist_sel net.
-set bist_select [get_pins -quiet -of_objects [get_nets -hierarchical *u_sram*bist_sel] -filter "direction == output"]
-set_case_analysis 1 $bist_select
+# The BIST engine's bist_active register drives every SRAM wrapper's select and
+# stays high for the whole run, so the wrappers' functional address and data paths
+# are off. The register may hold its value on an inverting output.
+set bist_register [get_cells -hierarchical *u_mbist*bist_active*]
+foreach bist_output [get_pins -of_objects $bist_register -filter "direction == output"] {
+    set_case_analysis [expr {[get_property $bist_output name] eq "QN" ? 0 : 1}] $bist_output
+}
 
 source $constraint_dir/../common/environment.sdc
 set port_clock clk
