@@ -1,6 +1,7 @@
 {
   "top": "qht_top",
   "files": [
+    "rtl/qht_pkg.sv",
     "rtl/qht_clock_gate.sv",
     "rtl/qht_column.sv",
     "rtl/qht_tile.sv",

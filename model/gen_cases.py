@@ -19,12 +19,15 @@ RADII = [150, 300, 450, 600, 750, 900]
 
 
 def rtl_nphi():
-    path = os.path.join(ROOT, "rtl", "qht_tile.sv")
-    if not os.path.exists(path):
-        return 32
+    path = os.path.join(ROOT, "rtl", "qht_pkg.sv")
     with open(path) as source:
-        match = re.search(r"parameter\s+(?:int\s+(?:unsigned\s+)?)?NPHI\s*=\s*(\d+)", source.read())
-    return int(match.group(1)) if match else 32
+        match = re.search(r"localparam\s+int\s+NPHI\s*=\s*(\d+)", source.read())
+    if not match:
+        raise SystemExit("no NPHI in rtl/qht_pkg.sv")
+    return int(match.group(1))
+
+
+NPHI = rtl_nphi()
 
 
 class Stimulus:
@@ -101,7 +104,9 @@ def track(tag, column, cell, fraction=0.5, q0=-96, dq=8, layers=range(6), bend=0
     stubs = []
     for layer in layers:
         r = RADII[layer]
-        phi = centre + int(round(r * curvature / 64))
+        # phi as sent, so that lane prep's scaling by NPHI / 32 lands on the cell
+        scaled = centre + int(round(r * curvature / 64))
+        phi = -(-scaled * 32 // NPHI)
         assert 0 <= phi < 16384, (column, cell, layer, phi)
         stubs.append(stub_word(tag, layer, phi, r, bend, user + layer))
     return stubs
@@ -110,7 +115,7 @@ def track(tag, column, cell, fraction=0.5, q0=-96, dq=8, layers=range(6), bend=0
 def random_track(rng, tag, q0=-96, dq=8, column=None, cell=None, **fields):
     while True:
         chosen_column = rng.randrange(24) if column is None else column
-        chosen_cell = rng.randrange(1, 31) if cell is None else cell
+        chosen_cell = rng.randrange(1, NPHI - 1) if cell is None else cell
         try:
             return track(tag, chosen_column, chosen_cell, rng.random(), q0, dq, **fields)
         except AssertionError:
@@ -140,7 +145,7 @@ def alone(number, words0, words1, nphi, setup=()):
 
 def dense_event(rng, tag, q0=-96, dq=8):
     stubs = []
-    cells = rng.sample(range(1, 31), 20)
+    cells = rng.sample(range(1, NPHI - 1), 20)
     for cell in cells:
         stubs += random_track(rng, tag, q0, dq, cell=cell, shift=rng.randrange(40, 470),
                               user=rng.randrange(1 << 20))
@@ -248,7 +253,7 @@ def case_lanes(nphi):
     rng.shuffle(order)
     for group in range(0, len(order), 5):
         words = []
-        cells = rng.sample(range(1, 31), 5)
+        cells = rng.sample(range(1, NPHI - 1), 5)
         for cell, index in zip(cells, order[group:group + 5]):
             column, fraction = edges[index]
             while True:
@@ -256,7 +261,7 @@ def case_lanes(nphi):
                     words += track(number & 7, column, cell, fraction, q0, dq, user=index)
                     break
                 except AssertionError:
-                    cell = rng.randrange(1, 31)
+                    cell = rng.randrange(1, NPHI - 1)
         words0, words1 = split(rng, words, len(words) // 2)
         link.frame(packed(words0), packed(words1), number=number)
         number += 1
@@ -354,7 +359,7 @@ def east_tracks(rng, tag, count, columns, q0, dq, cells):
     words = []
     for i in range(count):
         column = columns[i % len(columns)]
-        for cell in sorted(range(1, 31), key=lambda c: abs(c - cells[i])):
+        for cell in sorted(range(1, NPHI - 1), key=lambda c: abs(c - cells[i])):
             try:
                 words += track(tag, column, cell, 0.5, q0, dq, user=i)
                 break

@@ -418,7 +418,7 @@ class Model:
 
     def stub_item(self, word):
         value = word.value
-        phi = (value >> 42) & 0x3FFF
+        phi = ((value >> 42) & 0x3FFF) * self.nphi >> 5
         r = (value >> 32) & 0x3FF
         step = (r * self.dq) >> 6
         p0 = phi - (r * self.q0) // 64

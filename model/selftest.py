@@ -9,8 +9,12 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 from gen_cases import ROOT, Link, Stimulus, packed, track
 from qht_model import Model, stub_word
+
+# The hand-worked figures below are for 32 cells, where lane prep's scaling is one.
+gen_cases.NPHI = 32
 
 failures = []
 

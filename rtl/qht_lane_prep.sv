@@ -1,5 +1,6 @@
 // Lane prep turns each stub into its lane word: phi at column 0's lower curvature
-// edge plus one column step, and the step itself. For a word that leaves the barrier
+// edge plus one column step, and the step itself. Phi is first scaled by NPHI / 32
+// so that the sector spans exactly NPHI cells of 512 units. For a word that leaves the barrier
 // in cycle b we take the products from the FIFO head in cycle b, sum the lane phi in
 // cycle b+1, and the injection register drives tile 0's lanes in cycle b+2. Q0 and DQ
 // are sampled with the products, so a register write counts from the next word on.
@@ -84,7 +85,7 @@ module qht_lane_prep (
     // first stage: products, r * Q0 in two halves of Q0 to keep the stage short
     logic [1:0]         prep_valid;
     logic [1:0]         prep_kind [2];
-    logic [13:0]        prep_phi [2];
+    logic [14:0]        prep_phi [2];
     logic signed [14:0] prep_edge_high [2];
     logic [13:0]        prep_edge_low [2];
     logic [15:0]        prep_step [2];
@@ -98,7 +99,7 @@ module qht_lane_prep (
                 prep_valid[s] <= in_valid[s] || in_window[s];
             end
             prep_kind[s] <= in_window[s] ? KIND_WINDOW : in_kind[s];
-            prep_phi[s] <= in_phi[s];
+            prep_phi[s] <= 15'((20'(in_phi[s]) * 20'(qht_pkg::NPHI)) >> 5);
             prep_edge_high[s] <= $signed({1'b0, in_r[s]}) * $signed(q0[7:4]);
             prep_edge_low[s] <= in_r[s] * q0[3:0];
             prep_step[s] <= in_r[s] * dq;
@@ -118,7 +119,7 @@ module qht_lane_prep (
             logic [15:0] edge_offset;
             logic [15:0] step;
 
-            phi = {2'd0, prep_phi[s]};
+            phi = {1'd0, prep_phi[s]};
             edge_product = {prep_edge_high[s], 4'd0} + {{5{1'b0}}, prep_edge_low[s]};
 
             // floor(r * Q0 / 64) as an arithmetic shift

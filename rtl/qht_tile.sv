@@ -5,7 +5,7 @@
 // and drop queued candidates of a tag once 16 of its words have passed.
 
 module qht_tile #(
-    parameter int NPHI = 32
+    parameter int NPHI = qht_pkg::NPHI
 ) (
     input  logic         lane0_in_valid,
     input  logic [1:0]   lane0_in_kind,

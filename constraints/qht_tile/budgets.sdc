@@ -6,8 +6,10 @@
 #   input delay  150 = sending register clock-to-output and wire to its pin   80
 #                    + 10 um channel                                          30
 #                    + skew between adjacent tiles' clock pins                40
-#   output delay 600 = 740.7 - 140 kept for the sending side
-#                      (clock-to-output 80, uncertainty 22, derate and slack 38)
+#   output delay 640   the flat hop spends one period with one uncertainty, so the
+#                      two budgets must add up to 740.7 - 22 + 30 + 40 = 789 at least;
+#                      the sending side keeps 740.7 - 640 - 22 = 79 for its
+#                      clock-to-output and the wire to its pin
 #
 # So a lane word has 740.7 - 150 - 22 = 568 ps in the receiving tile for the
 # subtractor, the bin compare and the lane register setup.
@@ -27,7 +29,7 @@ set_input_delay {*}$outside -max 150 $south_inputs
 set_input_delay {*}$outside -min -15 $south_inputs
 
 set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out* scan_out*}]
-set_output_delay {*}$outside -max 600 $east_outputs
+set_output_delay {*}$outside -max 640 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # tile_id is tied to constants at the top and never switches, so its paths into the
