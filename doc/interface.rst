@@ -221,15 +221,21 @@ Lane prep and lanes
 For a stub, lane prep computes, with the Q0 and DQ values current when it left
 the hold FIFO:
 
+* ``phi_cell = floor(phi * NPHI / 32)``, which spreads the sector's 16384 phi
+  units over exactly NPHI cells of 512 units (with NPHI = 40, ``phi + floor(phi / 4)``);
 * ``step = (r * DQ) >> 6``, unsigned, at most 1007;
-* ``p0 = phi - floor(r * Q0 / 64)``, signed (phi at column 0's lower edge);
+* ``p0 = phi_cell - floor(r * Q0 / 64)``, signed (phi at column 0's lower edge);
 * the lane phi ``p0 + step``, 16-bit signed.
+
+Q0 and DQ are therefore given in curvature units that already include the factor
+NPHI / 32. NPHI is 40.
 
 The lane phi on a lane word is always the phi at the lower curvature edge of
 the column before the one that receives it. Each column's lane register loads
 ``lo = in.phi - in.step`` from the word it receives, and passes its own lane
 register on unchanged. Column k therefore holds ``lo_k = p0 - k * step``. No
-value leaves the 16-bit range: ``lo_23`` is at least -26,200.
+value leaves the 16-bit range: ``p0 + step`` is at most 23,600 and the upper
+edge of column 23 at least -26,200.
 
 Lane word (``laneN_in_*``, ``laneN_out_*`` at the tile):
 
