@@ -24,16 +24,18 @@ TOP_SDC ?= $(PROJECT_DIR)/constraints/qht_top/layout.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # floorplan
-# x: an 84 um top region from the core edge at 1.08, then eight tiles of 113.94
-# um on a 123.84 um pitch (9.9 um channels, the pitch snapped to the 0.192 um grid
-# on which the tiles' pin tracks meet the top's), and a 15 um column east of tile
-# 7 for the port buffers of thru_out and scan_out. Tile 0 stands at 95.04, so tile
-# 7 ends at 1,075.86 and the core at 1,090.854 (20,181 sites).
+# x: a 100 um top region from the core edge at 1.08, which holds the top's 4,000
+# um2 of placed cells at 68% beside the four SRAMs and their keep-outs. Then the
+# eight tiles of 113.94 um on a 123.84 um pitch (9.9 um channels, the pitch snapped
+# to the 0.192 um grid on which the tiles' pin tracks meet the top's), and a 15 um
+# column east of tile 7 for the port buffers of thru_out and scan_out. Tile 0
+# stands at 110.976, so tile 7 ends at 1,091.796 and the core at 1,106.784
+# (20,476 sites).
 # y: the strip under the row holds 38 rows (1.08 to 11.34), tiles stand at 11.52
 # and end at 88.20, and 323 rows take the core to 88.29.
-export DIE_AREA = 0 0 1091.934 89.37
-export CORE_AREA = 1.08 1.08 1090.854 88.29
-export TOP_REGION_WIDTH = 84.06
+export DIE_AREA = 0 0 1107.864 89.37
+export CORE_AREA = 1.08 1.08 1106.784 88.29
+export TOP_REGION_WIDTH = 100.0
 export TILE_CHANNEL = 9.9
 export TILE_ROW_Y = 11.52
 export SRAM_HALO = 2.0
@@ -46,6 +48,6 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 
 # scan flops and taps
 export TAPCELL_TCL = $(FLOW_SETTINGS)/tapcell.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_swap.tcl
 
 include $(FLOW_SETTINGS)/place.mk

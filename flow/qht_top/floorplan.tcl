@@ -61,8 +61,8 @@ utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f
 set srams {
     u_stub_store.u_sram0.u_macro    18.0 48.72 MY
     u_out_stream_0.u_sram.u_macro   18.0  6.72 MY
-    u_stub_store.u_sram1.u_macro    58.0 48.72 R0
-    u_out_stream_1.u_sram.u_macro   58.0  6.72 R0
+    u_stub_store.u_sram1.u_macro    70.0 48.72 R0
+    u_out_stream_1.u_sram.u_macro   70.0  6.72 R0
 }
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

@@ -59,11 +59,13 @@ proc bus {name width} {
     return $bits
 }
 
-spread [list stub0_valid {*}[bus stub0_data 64]] 4.0 40.0 $north_y
-spread [list stub1_valid {*}[bus stub1_data 64]] 46.0 82.0 $north_y
-spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] 3.0 37.0 $south_y
-spread {stub_ready rst_n tck tms tdi trst_n tdo} 39.0 45.0 $south_y
-spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] 47.0 83.0 $south_y
+set region [expr {$::env(TOP_REGION_WIDTH) + double([$core xMin]) / $dbu}]
+set half [expr {$region / 2}]
+spread [list stub0_valid {*}[bus stub0_data 64]] 4.0 [expr {$half - 2.0}] $north_y
+spread [list stub1_valid {*}[bus stub1_data 64]] [expr {$half + 2.0}] [expr {$region - 4.0}] $north_y
+spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] 3.0 [expr {$half - 5.0}] $south_y
+spread {stub_ready rst_n tck tms tdi trst_n tdo} [expr {$half - 3.0}] [expr {$half + 3.0}] $south_y
+spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] [expr {$half + 5.0}] [expr {$region - 3.0}] $south_y
 
 # clocks and test controls
 # The core clock enters at the middle of the tile row, in the channel between

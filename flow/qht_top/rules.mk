@@ -50,7 +50,7 @@ TOP_SDC_DIR ?= $(PROJECT)/constraints
 TOP_SDC := $(TOP_SDC_DIR)/qht_top/layout.sdc
 TOP_SDC_FILES = $(wildcard $(TOP_SDC_DIR)/common/*.sdc $(TOP_SDC_DIR)/qht_top/*.sdc)
 TOP_ALL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qht_top.json"))["files"]))')
-TOP_RTL := $(filter-out $(TILE_RTL),$(TOP_ALL_RTL))
+TOP_RTL := $(filter-out $(filter-out %_pkg.sv,$(TILE_RTL)),$(TOP_ALL_RTL))
 TOP_HOOKS := $(wildcard flow/common/*.tcl flow/qht_top/*.tcl)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
     WORK_HOME=$(TOP_DIR) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_DIR)/logs \
@@ -59,7 +59,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_LEFS = $$($(TOP_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')
 TOP_LIBS = $$(sed -n 's/^LIB_FILES: //p' $(TOP_DIR)/synth/flow_vars.txt)
 
-# The tiles are black boxes by their slow view, so the tile's RTL is left out.
+# The tiles are black boxes by their slow view, so the tile's RTL is left out but
+# for the packages that both levels share.
 $(TOP_DIR)/synth.inputs: $(VIEW_DIR)/qht_tile.lef FORCE
 	$(call record_inputs,$(TOP_RTL) $(TOP_SDC_FILES) $(VIEW_DIR)/qht_tile_slow.lib tools/synth.tcl tools/tools.mk $(TOP_CONFIG),)
 
@@ -88,7 +89,7 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.def ;
 
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
-	$(call record_inputs,$< flow/qht_top/place.mk flow/common/report_timing.tcl,)
+	$(call record_inputs,$< flow/qht_top/place.mk flow/qht_top/regions.tcl flow/common/report_timing.tcl,)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.inputs
 	$(TOP_FLOW) do-place
