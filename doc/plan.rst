@@ -364,22 +364,22 @@ Floorplan
 Tile
 ~~~~
 
-The tile is sized for its routed area. The first synthesis has not run, so the
-figures below are the architecture's estimates, with the flops counted from the
-registers that the interface specification implies at NPHI = 32.
+The tile is sized for its routed area. The table gives the architecture's
+estimates at NPHI = 32, with the flops counted from the registers that the
+interface specification implies, beside the first synthesis at NPHI = 40.
 
 ===========================================  ==============  ======================
 item                                         estimate        first synthesis
 ===========================================  ==============  ======================
-cell state (96 cells, 6 x 9 bits, mark)      5,280 flops     not yet measured
-readout queues (3 x 8 entries, 63 bits)      1,512 flops     not yet measured
-lanes, windows, chain, bus, tag counts       880 flops       not yet measured
-flops, total                                 7,700           not yet measured
-gates                                        30,000          not yet measured
-cell area after synthesis                    4,900 um2       not yet measured
-routed cell area                             5,400 um2       not yet measured
-core area at 68%                             7,900 um2       not yet measured
-outline                                      109 x 72.9 um   not yet measured
+cell state (96 cells, 6 x 9 bits, mark)      5,280 flops     (120 cells) 6,600
+readout queues (3 x 8 entries, 63 bits)      1,512 flops     not counted apart
+lanes, windows, chain, bus, tag counts       880 flops       not counted apart
+flops, total                                 7,700           9,500
+gates                                        30,000          23,699
+cell area after synthesis                    4,900 um2       5,416 um2
+routed cell area                             5,400 um2       6,770 um2 (25%)
+core area at 68%                             7,900 um2       9,956 um2
+outline                                      109 x 72.9 um   122.2 x 81.5 um
 ===========================================  ==============  ======================
 
 The flops take 0.36 um2 each and the gates about 0.07 um2, which gives the 4,900
@@ -546,11 +546,22 @@ column is about 2,500 cells plus 280 for each phi cell, so a tile is about 11,00
 the top come nearest 330,000 cells, and the measured counts and the choice go into
 the table below.
 
-===========================  ==================  ==================
-figure                       plan (NPHI = 32)    first synthesis
-===========================  ==================  ==================
-cells per tile               38,000              not yet measured
-cells of the top, own        26,000              not yet measured
-cells, whole block           330,000             not yet measured
-NPHI chosen                  32 (planned)        to be set
-===========================  ==================  ==================
+=============================  ==================  ==================  ==================
+figure                         plan (NPHI = 32)    first synthesis 32  first synthesis 40
+=============================  ==================  ==================  ==================
+cells per tile                 38,000              28,582              33,199
+flops per tile                 7,700               8,084               9,500
+cell area per tile             4,900 um2           4,583 um2           5,416 um2
+cells of the top, own          26,000              21,678              21,678
+cells, whole block             330,000             250,334             287,270
+=============================  ==================  ==================  ==================
+
+NPHI is 40, the largest accepted value, because it brings the block nearest
+330,000 cells. Even so the tile stays about 13% under its estimate and the top's
+own logic about 17% under, so the block has about 287,000 cells. We do not pad
+the design to close the gap. The counts come from the first synthesis at the slow
+corner (runs/runs.csv). The top's own count was taken with the tiles as black
+boxes and does not change with NPHI.
+
+Lane prep scales each stub's phi by NPHI / 32, so the sector's 16,384 phi units
+always span exactly NPHI cells of 512 units and every cell of a column can be hit.

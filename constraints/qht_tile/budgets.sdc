@@ -2,34 +2,32 @@
 
 # Budgets follow the tile-to-tile hop, which is one cycle. Every tile output leaves
 # straight from a register, and the 16-bit subtractor sits on the receiving side.
+# The flat hop spends one period with one uncertainty, so the two budgets must add
+# up to 740.7 - 22 + 30 + 40 = 789 at least (10 um channel 30, adjacent skew 40).
 #
-#   input delay  150 = sending register clock-to-output and wire to its pin   80
-#                    + 10 um channel                                          30
-#                    + skew between adjacent tiles' clock pins                40
-#   output delay 640   the flat hop spends one period with one uncertainty, so the
-#                      two budgets must add up to 740.7 - 22 + 30 + 40 = 789 at least;
-#                      the sending side keeps 740.7 - 640 - 22 = 79 for its
-#                      clock-to-output and the wire to its pin
+#   output delay 600   leaves the sending side 740.7 - 600 - 22 = 119 for its
+#                      register's clock-to-output and the wire to its pin
+#   input delay  190 = that sending side 119 + channel 30 + adjacent skew 40
 #
-# So a lane word has 740.7 - 150 - 22 = 568 ps in the receiving tile for the
+# So a lane word has 740.7 - 190 - 22 = 529 ps in the receiving tile for the
 # subtractor, the bin compare and the lane register setup.
 # For hold, the receiving side carries the skew: its earliest input is the
 # sending register's fast clock-to-output (25) less the adjacent skew (40).
-# rst comes from a register of the top's reset pipeline, so it gets the same
-# budget, and so does tile_id.
+# rst comes from a register of the top's reset pipeline across the strip under the
+# row, with no channel skew of its own, so it gets 150, and so does tile_id.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
 
 set west_inputs [get_ports {lane0_in_* lane1_in_* ro_in_* thru_in* scan_in*}]
 set south_inputs [get_ports {rst tile_id*}]
-set_input_delay {*}$outside -max 150 $west_inputs
+set_input_delay {*}$outside -max 190 $west_inputs
 set_input_delay {*}$outside -min -15 $west_inputs
 set_input_delay {*}$outside -max 150 $south_inputs
 set_input_delay {*}$outside -min -15 $south_inputs
 
 set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out* scan_out*}]
-set_output_delay {*}$outside -max 640 $east_outputs
+set_output_delay {*}$outside -max 600 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # tile_id is tied to constants at the top and never switches, so its paths into the
