@@ -180,11 +180,11 @@ have not had a review of their own.
      - The tile's 150 ps input and 600 ps output delays add to 39 ps less than the
        hop needs, so both tiles can pass while the flat hop fails.
      - medium
-     - The tile's output delay is 640 ps.
+     - The tile's budgets are 190 ps in and 600 ps out, which add up to 790 ps.
      - flat timing (not yet run)
    * - P3
      - Behind an EOE release, a stream at full rate fills its hold FIFO, and its
        sixth word would be rejected if the FIFO were judged before its head left.
      - medium
-     - The decode stage counts the entry that leaves in the same cycle.
+     - The hold FIFO has six entries, judged at the start of the cycle.
      - ``test=paced``

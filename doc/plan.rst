@@ -25,7 +25,7 @@ Data flow and pipeline
 Each stream has its own path through the top, and the array has two lanes, one
 for each stream, so a stub never waits for a stub of the other stream. A word is
 sampled into the stream's input register, judged and written to the stub store in
-the decode stage, and placed in a 5-entry hold FIFO. The EOE barrier takes words
+the decode stage, and placed in a 6-entry hold FIFO. The EOE barrier takes words
 from the two FIFO heads. For a stub, lane prep then computes the phi at column 0's
 lower curvature edge and the step to the next edge (a two-stage pipelined
 multiply), and the injection register drives lane 0 or lane 1 into tile 0.
@@ -471,18 +471,20 @@ edge.
 
 The tile's budgets come from the hop between adjacent tiles, where every tile
 output is a register and the receiving tile's subtractor is the only logic. The
-sender's clock-to-output is taken as 80 ps and the channel wire as 30 ps, and the
-adjacent skew is 40 ps. With 22 ps of setup uncertainty:
+channel wire takes about 30 ps and the adjacent skew 40 ps. The two budgets must
+add up to at least the period plus the channel and the skew, less one
+uncertainty (789 ps). Otherwise the flat hop could fail while both tiles pass
+their own checks. We split them so that the sending side keeps some room, since
+its register drives the pin straight through a port buffer:
 
-* The input delay is 80 + 30 + 40 = 150 ps. It leaves the receiving tile 740.7 -
-  150 - 22 = 569 ps for the subtractor and setup.
-* The output delay is 740.7 - 22 - 80 = 639 ps, rounded to 640 ps. It holds the
-  sending tile to the 80 ps that the input delay assumes.
+* The output delay is 600 ps. It leaves the sending tile 740.7 - 600 - 22 = 119 ps
+  for its clock-to-output and the wire to its pin.
+* The input delay is 119 + 30 + 40 = 189 ps, rounded to 190 ps. It leaves the
+  receiving tile 740.7 - 190 - 22 = 529 ps for the subtractor and setup, which is
+  plenty for a 16-bit prefix subtractor.
 
-The two budgets must add up to at least the period plus the channel and the skew,
-less one uncertainty (789 ps). Otherwise the flat hop could fail while both tiles
-pass their own checks. An output delay of 600 ps would let the sender use 119 ps
-and leave the pair 39 ps short, so we take 640 ps.
+The south inputs ``rst`` and ``tile_id`` come across the strip from the top's
+registers, with no channel skew, and take 150 ps.
 
 For hold, the same hop gives the tile a minimum input delay of -15 ps (a
 fast-corner clock-to-output of about 25 ps less the 40 ps skew, an estimate until
