@@ -65,13 +65,12 @@ own count. A window write backlog behind a release is also four words long, so r
 4c of the barrier holds a stub for at most the same four cycles. Both cases stay
 one cycle inside the 34 cycles that the interface specification promises.
 
-Note that the hold FIFO is exactly full in this case. The stream's words sampled
-in E+1 to E+5 fill all five entries by the start of E+7, and the word sampled in
-E+6 is decoded in E+7 while the head leaves. The decode stage must therefore count
-the entry that leaves in the same cycle. If it judged the FIFO by its content at
-the start of the cycle, the sixth word of a stream that sends at full rate after a
-release would be rejected, although the traffic is legal. The ``test=paced`` run
-covers this case.
+Note that five words wait in the hold FIFO in this case. The stream's words
+sampled in E+1 to E+5 fill five entries by the start of E+7, and the word sampled
+in E+6 is decoded in E+7 while the head leaves. The FIFO therefore has a sixth
+entry, so the decode stage can judge it by its content at the start of the cycle
+and still keep that legal word, without waiting for the barrier's decision. The
+``test=paced`` run covers this case.
 
 Units
 -----
