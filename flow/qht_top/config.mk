@@ -26,18 +26,19 @@ export SDC_FILE = $(TOP_SDC)
 # floorplan
 # x: a 100 um top region from the core edge at 1.08, which holds the top's 4,000
 # um2 of placed cells at 68% beside the four SRAMs and their keep-outs. Then the
-# eight tiles of 113.94 um on a 123.84 um pitch (9.9 um channels, the pitch snapped
-# to the 0.192 um grid on which the tiles' pin tracks meet the top's), and a 15 um
-# column east of tile 7 for the port buffers of thru_out and scan_out. Tile 0
-# stands at 110.976, so tile 7 ends at 1,091.796 and the core at 1,106.784
-# (20,476 sites).
-# y: the strip under the row holds 38 rows (1.08 to 11.34), tiles stand at 11.52
-# and end at 88.20, and 323 rows take the core to 88.29.
-export DIE_AREA = 0 0 1107.864 89.37
-export CORE_AREA = 1.08 1.08 1106.784 88.29
+# eight tiles on a pitch of one tile and a 9.9 um channel, snapped to the 0.192 um
+# grid on which the tiles' pin tracks meet the top's, and a 15 um column east of
+# tile 7 for the port buffers of thru_out and scan_out.
+# y: a strip of 38 rows under the tile row, the tiles at 11.52 um, and whole rows
+# over them.
+# The outline follows the tile's abstract: for a tile of 124.362 x 83.7 um the die
+# is 1,190.916 x 96.39 um.
 export TOP_REGION_WIDTH = 100.0
 export TILE_CHANNEL = 9.9
 export TILE_ROW_Y = 11.52
+OUTLINE = python3 $(FLOW_SETTINGS)/outline.py $(1) $(TILE_VIEWS)/qht_tile.lef $(TOP_REGION_WIDTH) $(TILE_CHANNEL) $(TILE_ROW_Y) 15
+export DIE_AREA := $(shell $(call OUTLINE,die))
+export CORE_AREA := $(shell $(call OUTLINE,core))
 export SRAM_HALO = 2.0
 export FOOTPRINT_TCL = $(FLOW_SETTINGS)/floorplan.tcl
 export MIN_ROUTING_LAYER = M2

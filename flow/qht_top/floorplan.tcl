@@ -59,21 +59,27 @@ utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f
 # south, next to the candidate outputs. Each column keeps 14 um of rows on its
 # outer side, because shorter row pieces get no taps.
 set srams {
-    u_stub_store.u_sram0.u_macro    18.0 48.72 MY
-    u_out_stream_0.u_sram.u_macro   18.0  6.72 MY
-    u_stub_store.u_sram1.u_macro    70.0 48.72 R0
-    u_out_stream_1.u_sram.u_macro   70.0  6.72 R0
+    u_stub_store.u_sram0.u_macro    18.0 north MY
+    u_out_stream_0.u_sram.u_macro   18.0 south MY
+    u_stub_store.u_sram1.u_macro    70.0 north R0
+    u_out_stream_1.u_sram.u_macro   70.0 south R0
 }
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set edge_gap [expr {round(5.64 * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach {name x y orientation} $srams {
+foreach {name x side orientation} $srams {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
         utl::error FLW 24 "no SRAM $name"
     }
     # sites in x, and the M4 pitch in y so that the macro's pins meet tracks
     set x [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {round($y * $dbu / 48) * 48}]
+    if {$side eq "south"} {
+        set y [expr {[$core yMin] + $edge_gap}]
+    } else {
+        set y [expr {[$core yMax] - $edge_gap - [[$inst getMaster] getHeight]}]
+    }
+    set y [expr {($y / 48) * 48}]
     place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM

@@ -77,7 +77,7 @@ $(TOP_DIR)/synth/qht_top.v: $(TOP_DIR)/synth.inputs
 synth-top: $(TOP_DIR)/synth/qht_top.v ;
 
 $(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth/qht_top.v FORCE
-	$(call record_inputs,$< $(TOP_SDC_FILES) $(TOP_HOOKS) $(TOP_CONFIG) $(VIEW_DIR)/qht_tile.lef tools/tools.mk tools/write_def.tcl,)
+	$(call record_inputs,$< $(TOP_SDC_FILES) $(TOP_HOOKS) $(TOP_CONFIG) flow/qht_top/outline.py $(VIEW_DIR)/qht_tile.lef tools/tools.mk tools/write_def.tcl,)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 	@mkdir -p $(TOP_RESULTS)
@@ -91,8 +91,11 @@ floorplan-top: $(TOP_DIR)/floorplan.def ;
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
 	$(call record_inputs,$< flow/qht_top/place.mk flow/qht_top/regions.tcl flow/common/report_timing.tcl,)
 
+# Setup repair after placement is the flow's optional step, and its result takes
+# the place of 3_place.odb, so the clock tree starts from the repaired layout.
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.inputs
-	$(TOP_FLOW) do-place
+	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	DEF_DB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$@ $(LAYOUT_DEF)
 	TIMING_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	TIMING_DB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(TOP_SDC) \
