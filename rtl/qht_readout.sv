@@ -3,8 +3,8 @@
 // one of two 16-entry banks, chosen by the parity of their tag. A release from
 // the barrier hands bank n[0] to event n and drops whatever it still holds, so
 // each bank keeps the first 16 candidates of its event to reach the top. Every
-// cycle we offer the fetch one waiting candidate, from the older bank first and
-// preferring the read store that the fetch asks for.
+// cycle we offer the fetch one waiting candidate, older bank first, and the
+// newer bank only once the older is empty and 64 cycles past its release.
 
 module qht_readout (
   input  logic        clk,
@@ -104,30 +104,39 @@ module qht_readout (
     end
   end
 
+  // Read counts of the last stage, worked out one stage early to keep them off
+  // the offer path
+  logic [2:0] return_reads0;
+  logic [2:0] return_reads1;
+
+  always_ff @(posedge clk) begin
+    if (return_valid[RETURN_STAGES-2]) begin
+      return_reads0 <= count_reads(return_data[RETURN_STAGES-2][53:48], return_data[RETURN_STAGES-2][47:0], 1'b0);
+      return_reads1 <= count_reads(return_data[RETURN_STAGES-2][53:48], return_data[RETURN_STAGES-2][47:0], 1'b1);
+    end
+  end
+
   // Incoming candidate
 
   logic        incoming_valid;
   logic [2:0]  incoming_tag;
   logic        incoming_bank;
   entry_t      incoming_entry;
+  logic        incoming_major;
 
   assign incoming_valid = return_valid[RETURN_STAGES-1];
   assign incoming_tag = return_data[RETURN_STAGES-1][67:65];
   assign incoming_bank = incoming_tag[0];
+  assign incoming_major = return_reads1 > return_reads0;
 
   always_comb begin
     incoming_entry.column = return_data[RETURN_STAGES-1][64:60];
     incoming_entry.phi = return_data[RETURN_STAGES-1][59:54];
     incoming_entry.mask = return_data[RETURN_STAGES-1][53:48];
     incoming_entry.address = return_data[RETURN_STAGES-1][47:0];
-    incoming_entry.reads0 = count_reads(incoming_entry.mask, incoming_entry.address, 1'b0);
-    incoming_entry.reads1 = count_reads(incoming_entry.mask, incoming_entry.address, 1'b1);
+    incoming_entry.reads0 = return_reads0;
+    incoming_entry.reads1 = return_reads1;
   end
-
-  // Store holding most reads
-  logic incoming_major;
-
-  assign incoming_major = incoming_entry.reads1 > incoming_entry.reads0;
 
   // Bank state
 
@@ -217,37 +226,88 @@ module qht_readout (
     end
   end
 
-  // Offer selection
+  // Cycles since each bank's release
 
-  // Both banks pick an entry side by side and the bank to serve only steers
-  // the last mux, which keeps the bank choice off the priority path.
-  logic [1:0]              bank_waiting;
-  logic                    serve_bank;
-  logic [BANK_ENTRIES-1:0] preferred [2];
-  logic [BANK_ENTRIES-1:0] choice [2];
-  logic [3:0]              choice_index [2];
-  entry_t                  choice_entry [2];
-  logic [1:0]              choice_major;
-  logic                    select_valid;
+  // The age saturates at 64, which is all the newer-bank rule needs, and
+  // starts there so that the first event after reset is not held.
+  logic [6:0] release_age [2];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_waiting[bank] = entry_valid[bank] != '0;
-      preferred[bank] = entry_valid[bank] & (pref_store ? entry_major[bank] : ~entry_major[bank]);
-      choice[bank] = (pref_valid && preferred[bank] != '0) ? preferred[bank] : entry_valid[bank];
-      choice_index[bank] = lowest_index(choice[bank]);
-      choice_entry[bank] = entry[bank][choice_index[bank]];
-      choice_major[bank] = entry_major[bank][choice_index[bank]];
+      if (rst) begin
+        release_age[bank] <= 7'd64;
+      end else if (bank_clear[bank]) begin
+        release_age[bank] <= 7'd1;
+      end else if (release_age[bank] != 7'd64) begin
+        release_age[bank] <= release_age[bank] + 7'd1;
+      end
     end
   end
 
-  assign serve_bank = bank_waiting[older_bank] ? older_bank : !older_bank;
+  // Offer selection
 
-  // After a take the offer stays empty for one cycle, so the taken entry is
-  // never offered twice and the take needs no path into the selection.
-  assign select_valid = bank_waiting != 2'b00 && !offer_take && !bank_clear[serve_bank];
+  // The offer for the next cycle is chosen from the banks as they will be
+  // then, once for the case that the present offer is taken and once for the
+  // case that it is not, and the take only steers the final index mux. A
+  // candidate written in this cycle is offered at once when its bank holds
+  // nothing else to offer.
+  logic                    older_next;
+  logic                    newer_open;
+  logic [1:0]              incoming_here;
+  logic [BANK_ENTRIES-1:0] offered_slot [2];
+  logic [BANK_ENTRIES-1:0] left [2][2];
+  logic [BANK_ENTRIES-1:0] preferred [2][2];
+  logic [BANK_ENTRIES-1:0] choice [2][2];
+  logic [3:0]              choice_index [2][2];
+  logic [1:0]              stored_waiting [2];
+  logic [1:0]              waiting [2];
+  logic [1:0]              serve_bank;
+  logic [1:0]              serve_valid;
 
-  entry_t offer_entry;
+  // The fetch's preference does not yet know of a take in this cycle, and the
+  // engine that takes will read mostly the taken candidate's store.
+  logic [1:0] prefer_valid;
+  logic [1:0] prefer_store;
+
+  assign prefer_valid = {1'b1, pref_valid};
+  assign prefer_store = {!offer_major, pref_store};
+
+  assign older_next = rel_valid ? !rel_event[0] : older_bank;
+  assign newer_open = release_age[older_next] >= 7'd63;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      offered_slot[bank] = '0;
+      if (offer_valid && offer_bank == 1'(bank)) begin
+        offered_slot[bank][offer_index] = 1'b1;
+      end
+      incoming_here[bank] = incoming_keep && incoming_bank == 1'(bank);
+    end
+
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        left[taken][bank] = bank_clear[bank] ? '0 : entry_valid[bank] & ~(taken != 0 ? offered_slot[bank] : '0);
+        preferred[taken][bank] = left[taken][bank] & (prefer_store[taken] ? entry_major[bank] : ~entry_major[bank]);
+        choice[taken][bank] = (prefer_valid[taken] && preferred[taken][bank] != '0) ? preferred[taken][bank] : left[taken][bank];
+        choice_index[taken][bank] = lowest_index(choice[taken][bank]);
+        stored_waiting[taken][bank] = left[taken][bank] != '0;
+        waiting[taken][bank] = stored_waiting[taken][bank] || incoming_here[bank];
+      end
+      serve_bank[taken] = waiting[taken][older_next] ? older_next : !older_next;
+      serve_valid[taken] = waiting[taken][older_next] || (newer_open && waiting[taken][!older_next]);
+    end
+  end
+
+  logic       select_valid;
+  logic       select_bank;
+  logic       select_incoming;
+  logic [3:0] select_index;
+  entry_t     offer_entry;
+
+  assign select_valid = serve_valid[offer_take];
+  assign select_bank = serve_bank[offer_take];
+  assign select_incoming = !stored_waiting[offer_take][select_bank];
+  assign select_index = select_incoming ? incoming_slot : choice_index[offer_take][select_bank];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,12 +319,12 @@ module qht_readout (
 
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      offer_bank <= serve_bank;
-      offer_index <= choice_index[serve_bank];
-      offer_event <= bank_event[serve_bank];
-      offer_tag <= bank_tag[serve_bank];
-      offer_entry <= choice_entry[serve_bank];
-      offer_major <= choice_major[serve_bank];
+      offer_bank <= select_bank;
+      offer_index <= select_index;
+      offer_event <= bank_clear[select_bank] ? rel_event : bank_event[select_bank];
+      offer_tag <= bank_clear[select_bank] ? rel_event[2:0] : bank_tag[select_bank];
+      offer_entry <= select_incoming ? incoming_entry : entry[select_bank][select_index];
+      offer_major <= select_incoming ? incoming_major : entry_major[select_bank][select_index];
     end
   end
 
