@@ -1,11 +1,9 @@
 // Stub fetch for the two output streams.
-// Engine e takes one offered candidate at a time, reserves its words in output
-// FIFO e, writes the header at once and then one stub word per set layer bit as
-// the reads come back from the two stub stores. The store ports are shared, the
-// engine with the older candidate winning a port and the other moving to its
-// other store when it can. A candidate is committed to the stream only when all
-// its reads were fresh, and a candidate that would pass either store's read cap
-// for its event is dropped before it starts.
+// Engine e takes one offered candidate at a time into output FIFO e. We let the
+// take cycle carry the header and every later cycle one read, so a six-stub
+// candidate holds its engine for seven cycles and the next one follows at once.
+// The staleness flags of the reads decide, at the last word, whether the
+// candidate is committed or discarded.
 
 module qht_fetch (
   input  logic        clk,
@@ -101,25 +99,28 @@ module qht_fetch (
 
   // Engine state
 
-  logic [1:0]  busy;
+  logic [5:0]  pending [2];
   logic        engine_bank [2];
   logic [2:0]  engine_tag [2];
   logic [5:0]  engine_mask [2];
   logic [47:0] engine_address [2];
   logic [2:0]  engine_words [2];
+  logic [63:0] engine_header [2];
   logic [1:0]  engine_major;
-  logic [5:0]  pending [2];
-  logic [1:0]  stale;
-  logic [6:0]  fill_pointer [2];
-  logic        engine0_first;
-  logic        first_next;
+  logic        last_taker;
   logic        next_engine;
+
+  logic [1:0]  issue_valid;
+  logic [1:0]  issue_header;
 
   // Start or drop the offer
 
+  // An engine whose header has not yet reached the return stage can't take
+  // again, because the header word is read from the engine registers there.
   logic [6:0] remaining [2][2];
   logic [2:0] offer_words;
   logic       cap_fits;
+  logic [1:0] idle;
   logic [1:0] room;
   logic [1:0] eligible;
   logic       cap_drop;
@@ -129,9 +130,11 @@ module qht_fetch (
 
   assign offer_words = 3'd1 + offer_reads0 + offer_reads1;
   assign cap_fits = 7'(offer_reads0) <= remaining[offer_bank][0] && 7'(offer_reads1) <= remaining[offer_bank][1];
+  assign idle[0] = pending[0] == '0 && !(issue_valid[0] && issue_header[0]);
+  assign idle[1] = pending[1] == '0 && !(issue_valid[1] && issue_header[1]);
   assign room[0] = fifo_free[0] >= 8'(offer_words);
   assign room[1] = fifo_free[1] >= 8'(offer_words);
-  assign eligible = ~busy & room;
+  assign eligible = idle & room;
   assign cap_drop = offer_valid && !cap_fits;
   assign start_any = offer_valid && cap_fits && eligible != 2'b00;
   assign start_engine = (eligible == 2'b11) ? next_engine : eligible[1];
@@ -158,6 +161,30 @@ module qht_fetch (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_taker <= 1'b1;
+      next_engine <= 1'b0;
+    end else if (start_any) begin
+      last_taker <= start_engine;
+      next_engine <= !start_engine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 2; engine++) begin
+      if (start[engine]) begin
+        engine_bank[engine] <= offer_bank;
+        engine_tag[engine] <= offer_tag;
+        engine_mask[engine] <= offer_mask;
+        engine_address[engine] <= offer_address;
+        engine_words[engine] <= offer_words;
+        engine_major[engine] <= offer_major;
+        engine_header[engine] <= {2'b11, offer_event, offer_column, offer_phi, offer_mask, 3'(offer_reads0 + offer_reads1), 34'd0};
+      end
+    end
+  end
+
   // Store port arbitration
 
   logic [5:0] store_of [2];
@@ -170,6 +197,7 @@ module qht_fetch (
   logic [1:0] grant;
   logic       grant_store [2];
   logic [2:0] grant_layer [2];
+  logic [5:0] grant_bit [2];
 
   always_comb begin
     for (int engine = 0; engine < 2; engine++) begin
@@ -187,8 +215,9 @@ module qht_fetch (
     end
   end
 
-  // Between two events the bank decides the age, within one event the start order
-  assign older_engine = (busy == 2'b11 && engine_bank[0] != engine_bank[1]) ? (engine_bank[0] != older_bank) : !engine0_first;
+  // Between two events the bank decides the age, within one event the order
+  // of the takes
+  assign older_engine = (engine_bank[0] != engine_bank[1]) ? (engine_bank[0] != older_bank) : !last_taker;
   assign younger_engine = !older_engine;
 
   always_comb begin
@@ -215,112 +244,136 @@ module qht_fetch (
         grant_layer[younger_engine] = lowest_layer(pending_on[younger_engine][!first_store[younger_engine]]);
       end
     end
+
+    for (int engine = 0; engine < 2; engine++) begin
+      grant_bit[engine] = grant[engine] ? 6'(1) << grant_layer[engine] : '0;
+    end
   end
 
-  // Issue and return registers
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 2; engine++) begin
+      if (rst) begin
+        pending[engine] <= '0;
+      end else if (start[engine]) begin
+        pending[engine] <= offer_mask;
+      end else begin
+        pending[engine] <= pending[engine] & ~grant_bit[engine];
+      end
+    end
+  end
 
-  logic [1:0] issue_valid;
-  logic       issue_owner [2];
-  logic [2:0] issue_layer [2];
-  logic [6:0] issue_addr [2];
-  logic [2:0] issue_tag [2];
-  logic [1:0] return_valid;
-  logic       return_owner [2];
-  logic [2:0] return_layer [2];
+  // Issue stage
+
+  // The store ports carry the reads, and each engine's item tells the return
+  // stage what comes back: its header or a read, the word's place in the
+  // candidate and whether it is the last.
+  logic [1:0] port_valid;
+  logic [6:0] port_addr [2];
+  logic [2:0] port_tag [2];
+  logic       issue_store [2];
+  logic [2:0] issue_place [2];
+  logic [1:0] issue_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      port_valid <= '0;
       issue_valid <= '0;
-      return_valid <= '0;
-      for (int store = 0; store < 2; store++) begin
-        issue_owner[store] <= 1'b0;
-        issue_layer[store] <= '0;
-        issue_addr[store] <= '0;
-        issue_tag[store] <= '0;
-      end
+      issue_header <= '0;
     end else begin
-      return_valid <= issue_valid;
       for (int store = 0; store < 2; store++) begin
-        issue_valid[store] <= 1'b0;
-        for (int engine = 0; engine < 2; engine++) begin
-          if (grant[engine] && grant_store[engine] == 1'(store)) begin
-            issue_valid[store] <= 1'b1;
-            issue_owner[store] <= 1'(engine);
-            issue_layer[store] <= grant_layer[engine];
-            issue_addr[store] <= read_address[engine][grant_layer[engine]];
-            issue_tag[store] <= engine_tag[engine];
-          end
-        end
+        port_valid[store] <= (grant[0] && grant_store[0] == 1'(store)) || (grant[1] && grant_store[1] == 1'(store));
       end
+      issue_valid <= start | grant;
+      issue_header <= start;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int store = 0; store < 2; store++) begin
-      if (issue_valid[store]) begin
-        return_owner[store] <= issue_owner[store];
-        return_layer[store] <= issue_layer[store];
+      for (int engine = 0; engine < 2; engine++) begin
+        if (grant[engine] && grant_store[engine] == 1'(store)) begin
+          port_addr[store] <= read_address[engine][grant_layer[engine]];
+          port_tag[store] <= engine_tag[engine];
+        end
+      end
+    end
+    for (int engine = 0; engine < 2; engine++) begin
+      if (start[engine]) begin
+        issue_place[engine] <= '0;
+        issue_last[engine] <= offer_mask == '0;
+      end else if (grant[engine]) begin
+        issue_store[engine] <= grant_store[engine];
+        issue_place[engine] <= 3'd1 + layers_below(engine_mask[engine], grant_layer[engine]);
+        issue_last[engine] <= (pending[engine] & ~grant_bit[engine]) == '0;
       end
     end
   end
 
-  assign rd_en0 = issue_valid[0];
-  assign rd_addr0 = issue_addr[0];
-  assign rd_tag0 = issue_tag[0];
-  assign rd_en1 = issue_valid[1];
-  assign rd_addr1 = issue_addr[1];
-  assign rd_tag1 = issue_tag[1];
+  assign rd_en0 = port_valid[0];
+  assign rd_addr0 = port_addr[0];
+  assign rd_tag0 = port_tag[0];
+  assign rd_en1 = port_valid[1];
+  assign rd_addr1 = port_addr[1];
+  assign rd_tag1 = port_tag[1];
 
-  // Engine progress
+  // Return stage
 
-  logic [1:0] issued_for;
-  logic [1:0] returned_for;
-  logic       returned_store [2];
-  logic [1:0] stale_now;
+  logic [1:0] return_valid;
+  logic [1:0] return_header;
+  logic       return_store [2];
+  logic [2:0] return_place [2];
+  logic [1:0] return_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 2; engine++) begin
+      if (issue_valid[engine]) begin
+        return_header[engine] <= issue_header[engine];
+        return_store[engine] <= issue_store[engine];
+        return_place[engine] <= issue_place[engine];
+        return_last[engine] <= issue_last[engine];
+      end
+    end
+  end
+
+  // Commit or discard
+
+  // Words go to base + place, and the base moves on only past a committed
+  // candidate, so the next one overwrites a discarded one and every
+  // candidate's words stay contiguous.
+  logic [6:0] base [2];
+  logic [1:0] stale_seen;
+  logic [2:0] candidate_words [2];
+  logic [1:0] stale_any;
+  logic [2:0] words_now [2];
   logic [1:0] finish;
   logic [1:0] fresh;
 
   always_comb begin
     for (int engine = 0; engine < 2; engine++) begin
-      issued_for[engine] = (issue_valid[0] && issue_owner[0] == 1'(engine)) || (issue_valid[1] && issue_owner[1] == 1'(engine));
-      returned_for[engine] = (return_valid[0] && return_owner[0] == 1'(engine)) || (return_valid[1] && return_owner[1] == 1'(engine));
-      returned_store[engine] = return_valid[1] && return_owner[1] == 1'(engine);
-      stale_now[engine] = returned_for[engine] && rd_stale[returned_store[engine]];
-      finish[engine] = busy[engine] && pending[engine] == '0 && !issued_for[engine];
-      fresh[engine] = !stale[engine] && !stale_now[engine];
+      stale_any[engine] = !return_header[engine] && (stale_seen[engine] || rd_stale[return_store[engine]]);
+      words_now[engine] = return_header[engine] ? engine_words[engine] : candidate_words[engine];
+      finish[engine] = return_valid[engine] && return_last[engine];
+      fresh[engine] = !stale_any[engine];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= '0;
-      stale <= '0;
-      engine0_first <= 1'b1;
-      next_engine <= 1'b0;
-      for (int engine = 0; engine < 2; engine++) begin
-        pending[engine] <= '0;
-        fill_pointer[engine] <= '0;
-      end
-    end else begin
-      engine0_first <= first_next;
-      if (start_any) begin
-        next_engine <= !start_engine;
-      end
-      for (int engine = 0; engine < 2; engine++) begin
-        if (start[engine]) begin
-          busy[engine] <= 1'b1;
-          stale[engine] <= 1'b0;
-          pending[engine] <= offer_mask;
-        end else if (finish[engine]) begin
-          busy[engine] <= 1'b0;
-          if (fresh[engine]) begin
-            fill_pointer[engine] <= fill_pointer[engine] + 7'(engine_words[engine]);
-          end
-        end else begin
-          stale[engine] <= stale[engine] || stale_now[engine];
-          if (grant[engine]) begin
-            pending[engine][grant_layer[engine]] <= 1'b0;
-          end
+    for (int engine = 0; engine < 2; engine++) begin
+      if (rst) begin
+        base[engine] <= '0;
+        stale_seen[engine] <= 1'b0;
+      end else if (return_valid[engine]) begin
+        stale_seen[engine] <= stale_any[engine];
+        if (finish[engine] && fresh[engine]) begin
+          base[engine] <= base[engine] + 7'(words_now[engine]);
         end
       end
     end
@@ -328,49 +381,14 @@ module qht_fetch (
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 2; engine++) begin
-      if (start[engine]) begin
-        engine_bank[engine] <= offer_bank;
-        engine_tag[engine] <= offer_tag;
-        engine_mask[engine] <= offer_mask;
-        engine_address[engine] <= offer_address;
-        engine_words[engine] <= offer_words;
-        engine_major[engine] <= offer_major;
+      if (return_valid[engine] && return_header[engine]) begin
+        candidate_words[engine] <= engine_words[engine];
       end
-    end
-  end
-
-  // Store preference for the next pick
-
-  // The offer after a start is chosen in the cycle when the new engine is
-  // first busy, so the preference is registered from the next engine state.
-  logic [1:0] busy_next;
-  logic [1:0] major_next;
-
-  always_comb begin
-    for (int engine = 0; engine < 2; engine++) begin
-      busy_next[engine] = start[engine] || (busy[engine] && !finish[engine]);
-      major_next[engine] = start[engine] ? offer_major : engine_major[engine];
-    end
-    first_next = start_any ? (start_engine ? busy[0] : !busy[1]) : engine0_first;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pref_valid <= 1'b0;
-      pref_store <= 1'b0;
-    end else begin
-      pref_valid <= busy_next != 2'b00;
-      case (busy_next)
-        2'b01: pref_store <= !major_next[0];
-        2'b10: pref_store <= !major_next[1];
-        default: pref_store <= first_next ? !major_next[1] : !major_next[0];
-      endcase
     end
   end
 
   // FIFO write registers
 
-  logic [63:0] header;
   logic [1:0]  wr_en;
   logic [6:0]  wr_addr [2];
   logic [63:0] wr_data [2];
@@ -380,8 +398,6 @@ module qht_fetch (
   logic [1:0]  discard;
   logic [2:0]  done_words [2];
 
-  assign header = {2'b11, offer_event, offer_column, offer_phi, offer_mask, 3'(offer_reads0 + offer_reads1), 34'd0};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_en <= '0;
@@ -389,27 +405,24 @@ module qht_fetch (
       commit <= '0;
       discard <= '0;
     end else begin
-      for (int engine = 0; engine < 2; engine++) begin
-        wr_en[engine] <= start[engine] || returned_for[engine];
-        reserve[engine] <= start[engine];
-        commit[engine] <= finish[engine] && fresh[engine];
-        discard[engine] <= finish[engine] && !fresh[engine];
-      end
+      wr_en <= return_valid;
+      reserve <= start;
+      commit <= finish & fresh;
+      discard <= finish & ~fresh;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 2; engine++) begin
       if (start[engine]) begin
-        wr_addr[engine] <= fill_pointer[engine];
-        wr_data[engine] <= header;
         reserve_words[engine] <= offer_words;
-      end else if (returned_for[engine]) begin
-        wr_addr[engine] <= fill_pointer[engine] + 7'd1 + 7'(layers_below(engine_mask[engine], return_layer[returned_store[engine]]));
-        wr_data[engine] <= rd_data[returned_store[engine]];
+      end
+      if (return_valid[engine]) begin
+        wr_addr[engine] <= base[engine] + 7'(return_place[engine]);
+        wr_data[engine] <= return_header[engine] ? engine_header[engine] : rd_data[return_store[engine]];
       end
       if (finish[engine]) begin
-        done_words[engine] <= engine_words[engine];
+        done_words[engine] <= words_now[engine];
       end
     end
   end
@@ -430,6 +443,37 @@ module qht_fetch (
   assign fifo1_commit = commit[1];
   assign fifo1_discard = discard[1];
   assign fifo1_done_words = done_words[1];
+
+  // Store preference for the next pick
+
+  // The offer after a take is chosen in the take cycle, so the preference is
+  // registered from the engines as they will be in the next cycle. The engine
+  // that stays busy longest is the one that took last.
+  logic [1:0] busy_next;
+  logic [1:0] major_next;
+  logic       taker_next;
+
+  always_comb begin
+    for (int engine = 0; engine < 2; engine++) begin
+      busy_next[engine] = start[engine] ? offer_mask != '0 : (pending[engine] & ~grant_bit[engine]) != '0;
+      major_next[engine] = start[engine] ? offer_major : engine_major[engine];
+    end
+    taker_next = start_any ? start_engine : last_taker;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pref_valid <= 1'b0;
+      pref_store <= 1'b0;
+    end else begin
+      pref_valid <= busy_next != 2'b00;
+      case (busy_next)
+        2'b01: pref_store <= !major_next[0];
+        2'b10: pref_store <= !major_next[1];
+        default: pref_store <= !major_next[taker_next];
+      endcase
+    end
+  end
 
   // Status increments
 
@@ -472,10 +516,8 @@ module qht_fetch (
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 2; engine++) begin
-      if (start[engine]) begin
-        words_written[engine] <= 3'd1;
-      end else if (returned_for[engine]) begin
-        words_written[engine] <= words_written[engine] + 3'd1;
+      if (return_valid[engine]) begin
+        words_written[engine] <= return_header[engine] ? 3'd1 : words_written[engine] + 3'd1;
       end
     end
   end
@@ -484,13 +526,14 @@ module qht_fetch (
     if (!rst && checks_on) begin
       for (int engine = 0; engine < 2; engine++) begin
         if (finish[engine]) begin
-          assert (words_written[engine] + 3'(returned_for[engine]) == engine_words[engine]);
+          assert ((return_header[engine] ? 3'd1 : words_written[engine] + 3'd1) == words_now[engine]);
         end
       end
     end
   end
 
   one_read_each: assert property (@(posedge clk) disable iff (rst || !checks_on) !(grant == 2'b11 && grant_store[0] == grant_store[1]));
+  one_item_each: assert property (@(posedge clk) disable iff (rst || !checks_on) (start & grant) == 2'b00);
   stale_bounded: assert property (@(posedge clk) disable iff (rst || !checks_on) stale_total <= 3'd3);
 
 endmodule
