@@ -336,12 +336,14 @@ module qht_column #(
     logic [QUEUE_DEPTH-1:0]  read_select;
     logic                    queue_full;
     logic                    queue_push;
+    logic [PAYLOAD_BITS-1:0] pick_payload;
     logic [PAYLOAD_BITS-1:0] head_entry;
 
     // A pick that finds the queue full is still unmarked and counts toward the
     // four picks of the event.
     assign queue_full = |(entry_valid & write_select);
     assign queue_push = pick_active && pick_found && !queue_full;
+    assign pick_payload = {extract_tag, pick_index[INDEX_BITS-1:0], pick_mask, pick_address};
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
         logic                    entry_clk;
@@ -355,7 +357,7 @@ module qht_column #(
         );
 
         always_ff @(posedge entry_clk) begin
-            payload <= {extract_tag, pick_index[INDEX_BITS-1:0], pick_mask, pick_address};
+            payload <= pick_payload;
         end
 
         assign queue_entry[entry] = payload;
@@ -378,14 +380,54 @@ module qht_column #(
         end
     end
 
+    // Head register
+
+    // We copy the head entry into a register to start the tile's chain choice at
+    // flops instead of behind the read-pointer mux. A pop loads the entry behind
+    // the head, or the pick when that entry is written in the same cycle. An
+    // empty queue loads the pick directly.
+    logic [QUEUE_DEPTH-1:0]  next_select;
+    logic [PAYLOAD_BITS-1:0] next_entry;
+    logic                    next_valid;
+    logic                    next_written;
+    logic                    head_load;
+    logic                    head_clk;
+    logic                    head_present;
+
+    assign next_select = {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
+    assign next_valid = |(entry_valid & next_select);
+    assign next_written = queue_push && |(write_select & next_select);
+    assign head_load = head_pop || (queue_push && !head_present);
+
     always_comb begin
-        head_entry = '0;
+        next_entry = '0;
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-            head_entry = head_entry | (queue_entry[entry] & {PAYLOAD_BITS{read_select[entry]}});
+            next_entry = next_entry | (queue_entry[entry] & {PAYLOAD_BITS{next_select[entry]}});
         end
     end
 
-    assign head_valid = |(entry_valid & read_select);
+    qht_clock_gate u_head_gate (
+        .clk     (clk),
+        .en      (head_load),
+        .test_en (test_en),
+        .gclk    (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head_entry <= head_present && !next_written ? next_entry : pick_payload;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_present <= 1'b0;
+        end else if (head_pop) begin
+            head_present <= next_valid || next_written;
+        end else if (queue_push) begin
+            head_present <= 1'b1;
+        end
+    end
+
+    assign head_valid = head_present;
     assign head_data = {head_entry[PAYLOAD_BITS-1 -: 3], column, 6'(head_entry[54 +: INDEX_BITS]), head_entry[53:0]};
 
 endmodule
