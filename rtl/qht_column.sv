@@ -1,6 +1,7 @@
 // One curvature column of the Hough array. Each lane register takes the word
 // from the west and moves its phi from the previous column's lower edge to our
-// own. A stub whose bend passes the layer's window sets that layer in the cells
+// own, and a second register beside it holds our upper edge. Both edges come in
+// already computed, which leaves no adder in front of the lane register. A stub whose bend passes the layer's window sets that layer in the cells
 // at both ends of our curvature range, one cycle after we register the decoded
 // hit. An EOE marks the cells with five or more layers, moves up to four of them
 // into the readout queue over the idle gap and then clears the column.
@@ -16,16 +17,22 @@ module qht_column #(
     input  logic        lane0_in_valid,
     input  logic [1:0]  lane0_in_kind,
     input  logic [41:0] lane0_in_data,
+    input  logic [15:0] lane0_in_lower,
+    input  logic [15:0] lane0_in_upper,
     input  logic        lane1_in_valid,
     input  logic [1:0]  lane1_in_kind,
     input  logic [41:0] lane1_in_data,
+    input  logic [15:0] lane1_in_lower,
+    input  logic [15:0] lane1_in_upper,
 
     output logic        lane0_valid,
     output logic [1:0]  lane0_kind,
     output logic [41:0] lane0_data,
+    output logic [15:0] lane0_upper,
     output logic        lane1_valid,
     output logic [1:0]  lane1_kind,
     output logic [41:0] lane1_data,
+    output logic [15:0] lane1_upper,
 
     output logic        head_valid,
     output logic [67:0] head_data,
@@ -47,10 +54,13 @@ module qht_column #(
     logic        in_valid [2];
     logic [1:0]  in_kind [2];
     logic [41:0] in_data [2];
+    logic [15:0] in_lower [2];
+    logic [15:0] in_upper [2];
 
     logic        lane_valid [2];
     logic [1:0]  lane_kind [2];
     logic [41:0] lane_data [2];
+    logic [15:0] lane_upper [2];
 
     assign in_valid[0] = lane0_in_valid;
     assign in_kind[0] = lane0_in_kind;
@@ -58,18 +68,18 @@ module qht_column #(
     assign in_valid[1] = lane1_in_valid;
     assign in_kind[1] = lane1_in_kind;
     assign in_data[1] = lane1_in_data;
+    assign in_lower[0] = lane0_in_lower;
+    assign in_lower[1] = lane1_in_lower;
+    assign in_upper[0] = lane0_in_upper;
+    assign in_upper[1] = lane1_in_upper;
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         logic        in_stub;
-        logic [15:0] difference;
         logic [15:0] lower_phi;
 
-        // The west hop carries the channel wire, so the subtractor alone sits
-        // between the pins and the register. The kind select settles while it
-        // computes and leaves the fields of other words unchanged.
+        // Words other than stubs pass their fields unchanged
         assign in_stub = in_kind[lane] == KIND_STUB;
-        assign difference = in_data[lane][41:26] - {6'd0, in_data[lane][25:16]};
-        assign lower_phi = in_stub ? difference : in_data[lane][41:26];
+        assign lower_phi = in_stub ? in_lower[lane] : in_data[lane][41:26];
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -82,15 +92,18 @@ module qht_column #(
         always_ff @(posedge clk) begin
             lane_kind[lane] <= in_kind[lane];
             lane_data[lane] <= {lower_phi, in_data[lane][25:0]};
+            lane_upper[lane] <= in_upper[lane];
         end
     end
 
     assign lane0_valid = lane_valid[0];
     assign lane0_kind = lane_kind[0];
     assign lane0_data = lane_data[0];
+    assign lane0_upper = lane_upper[0];
     assign lane1_valid = lane_valid[1];
     assign lane1_kind = lane_kind[1];
     assign lane1_data = lane_data[1];
+    assign lane1_upper = lane_upper[1];
 
     // Item decode
 
@@ -147,7 +160,6 @@ module qht_column #(
     logic [7:0]        hit_address [2];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_hit
-        logic [15:0]       low_phi;
         logic [6:0]        low_bin;
         logic [6:0]        high_bin;
         logic [2:0]        layer;
@@ -156,9 +168,8 @@ module qht_column #(
         logic [NPHI-1:0]   cells;
         logic [LAYERS-1:0] layer_select;
 
-        assign low_phi = lane_data[lane][41:26];
-        assign low_bin = low_phi[15:9];
-        assign high_bin = 7'((low_phi - {6'd0, lane_data[lane][25:16]}) >> 9);
+        assign low_bin = lane_data[lane][41:35];
+        assign high_bin = lane_upper[lane][15:9];
         assign layer = lane_data[lane][15:13];
         assign bend = lane_data[lane][12:8];
 

@@ -65,6 +65,12 @@ module qht_tile #(
     logic        lane1_valid [COLUMNS+1];
     logic [1:0]  lane1_kind [COLUMNS+1];
     logic [41:0] lane1_data [COLUMNS+1];
+    logic [15:0] lane0_lower [COLUMNS];
+    logic [15:0] lane0_upper [COLUMNS];
+    logic [15:0] lane1_lower [COLUMNS];
+    logic [15:0] lane1_upper [COLUMNS];
+    logic [15:0] lane0_edge [COLUMNS];
+    logic [15:0] lane1_edge [COLUMNS];
 
     logic        head_valid [COLUMNS];
     logic [67:0] head_data [COLUMNS];
@@ -81,6 +87,24 @@ module qht_tile #(
     assign lane1_kind[0] = lane1_in_kind;
     assign lane1_data[0] = lane1_in_data;
 
+    // Column edges
+
+    // Each column takes both its edges ready-made, so the register that drives
+    // the lane outputs at the east edge loads through a select alone. The first
+    // column's upper edge subtracts twice the step to keep the input pins one
+    // adder from their registers. Other words carry no step and ignore both.
+    assign lane0_lower[0] = lane0_in_data[41:26] - {6'd0, lane0_in_data[25:16]};
+    assign lane0_upper[0] = lane0_in_data[41:26] - {5'd0, lane0_in_data[25:16], 1'b0};
+    assign lane1_lower[0] = lane1_in_data[41:26] - {6'd0, lane1_in_data[25:16]};
+    assign lane1_upper[0] = lane1_in_data[41:26] - {5'd0, lane1_in_data[25:16], 1'b0};
+
+    for (genvar j = 1; j < COLUMNS; j++) begin : g_edge
+        assign lane0_lower[j] = lane0_edge[j-1];
+        assign lane0_upper[j] = lane0_edge[j-1] - {6'd0, lane0_data[j][25:16]};
+        assign lane1_lower[j] = lane1_edge[j-1];
+        assign lane1_upper[j] = lane1_edge[j-1] - {6'd0, lane1_data[j][25:16]};
+    end
+
     for (genvar j = 0; j < COLUMNS; j++) begin : g_column
         qht_column #(
             .NPHI (NPHI)
@@ -92,15 +116,21 @@ module qht_tile #(
             .lane0_in_valid (lane0_valid[j]),
             .lane0_in_kind  (lane0_kind[j]),
             .lane0_in_data  (lane0_data[j]),
+            .lane0_in_lower (lane0_lower[j]),
+            .lane0_in_upper (lane0_upper[j]),
             .lane1_in_valid (lane1_valid[j]),
             .lane1_in_kind  (lane1_kind[j]),
             .lane1_in_data  (lane1_data[j]),
+            .lane1_in_lower (lane1_lower[j]),
+            .lane1_in_upper (lane1_upper[j]),
             .lane0_valid    (lane0_valid[j+1]),
             .lane0_kind     (lane0_kind[j+1]),
             .lane0_data     (lane0_data[j+1]),
+            .lane0_upper    (lane0_edge[j]),
             .lane1_valid    (lane1_valid[j+1]),
             .lane1_kind     (lane1_kind[j+1]),
             .lane1_data     (lane1_data[j+1]),
+            .lane1_upper    (lane1_edge[j]),
             .head_valid     (head_valid[j]),
             .head_data      (head_data[j]),
             .head_pop       (head_pop[j])
