@@ -137,12 +137,35 @@ module qht_tile #(
         );
     end
 
-    assign lane0_out_valid = lane0_valid[COLUMNS];
-    assign lane0_out_kind = lane0_kind[COLUMNS];
-    assign lane0_out_data = lane0_data[COLUMNS];
-    assign lane1_out_valid = lane1_valid[COLUMNS];
-    assign lane1_out_kind = lane1_kind[COLUMNS];
-    assign lane1_out_data = lane1_data[COLUMNS];
+    // East lane registers
+
+    // The lane outputs come from copies of the last column's lane registers.
+    // Placement keeps the copies at the east pins and the column's own
+    // registers beside its hit decode, which they feed.
+    localparam int LAST = COLUMNS - 1;
+
+    logic [15:0] lane0_out_phi;
+    logic [15:0] lane1_out_phi;
+
+    assign lane0_out_phi = lane0_kind[LAST] == 2'd0 ? lane0_lower[LAST] : lane0_data[LAST][41:26];
+    assign lane1_out_phi = lane1_kind[LAST] == 2'd0 ? lane1_lower[LAST] : lane1_data[LAST][41:26];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lane0_out_valid <= 1'b0;
+            lane1_out_valid <= 1'b0;
+        end else begin
+            lane0_out_valid <= lane0_valid[LAST];
+            lane1_out_valid <= lane1_valid[LAST];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lane0_out_kind <= lane0_kind[LAST];
+        lane0_out_data <= {lane0_out_phi, lane0_data[LAST][25:0]};
+        lane1_out_kind <= lane1_kind[LAST];
+        lane1_out_data <= {lane1_out_phi, lane1_data[LAST][25:0]};
+    end
 
     // Per-tag word counts
 
