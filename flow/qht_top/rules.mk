@@ -89,12 +89,17 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.def ;
 
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
-	$(call record_inputs,$< flow/qht_top/place.mk flow/qht_top/regions.tcl flow/common/report_timing.tcl,)
+	$(call record_inputs,$< flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/common/report_timing.tcl,)
 
-# Setup repair after placement is the flow's optional step, and its result takes
-# the place of 3_place.odb, so the clock tree starts from the repaired layout.
+# The setup repair after placement takes the place of 3_place.odb, so the clock
+# tree starts from the repaired layout.
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.inputs
-	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	$(TOP_FLOW) do-place
+	REPAIR_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPAIR_DB=$(TOP_RESULTS)/3_place.odb \
+	REPAIR_SDC=$(TOP_SDC) REPAIR_OUT=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	REPAIR_DONT_USE="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
+	$(LAYOUT_RUN) flow/qht_top/repair.tcl > $(TOP_DIR)/logs/3_6_place_repair_timing.log 2>&1 \
+	|| { tail -20 $(TOP_DIR)/logs/3_6_place_repair_timing.log; exit 1; }
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	DEF_DB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$@ $(LAYOUT_DEF)
 	TIMING_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -116,4 +121,4 @@ check-top: $(TOP_DIR)/placed.def
 
 picture-top: $(TOP_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_placed.png \
-	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/common/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/qht_top/picture.tcl

@@ -1,0 +1,22 @@
+# Setup repair of the placed top at the slow corner: REPAIR_LIBS, REPAIR_DB, REPAIR_SDC, REPAIR_DONT_USE in, REPAIR_OUT out
+
+foreach lib $::env(REPAIR_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(REPAIR_DB)
+read_sdc $::env(REPAIR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(REPAIR_DONT_USE)
+estimate_parasitics -placement
+
+# The flow's own step reads the constraints as it wrote them and pads every cell
+# before legalizing, and on the top's fenced region it then undid its repair as a
+# loss. This step reads the project's constraints and legalizes without padding.
+repair_timing -repair_tns 100
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $::env(REPAIR_OUT)
