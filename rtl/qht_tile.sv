@@ -273,6 +273,25 @@ module qht_tile #(
         ro_out_data <= chain_word;
     end
 
+    // Count enables
+
+    // A winning head is never capped, so a local word needs no cap check here.
+    // Decoding each head's tag ahead of the win keeps the chain word's tag out
+    // of the count path.
+    logic [7:0] count_up;
+
+    always_comb begin
+        for (int tag = 0; tag < 8; tag++) begin
+            count_up[tag] = 1'b0;
+            for (int j = 0; j < COLUMNS; j++) begin
+                count_up[tag] = count_up[tag] || (head_win[j] && head_tag[j] == 3'(tag));
+            end
+            if (ro_in_valid) begin
+                count_up[tag] = ro_in_data[67:65] == 3'(tag) && !tag_capped[tag];
+            end
+        end
+    end
+
     // A word of the cleared tag loaded in the clearing cycle belongs to the event
     // four tags back, so the clear wins.
     for (genvar tag = 0; tag < 8; tag++) begin : g_count
@@ -281,7 +300,7 @@ module qht_tile #(
                 tag_count[tag] <= '0;
             end else if (count_clear && clear_tag == 3'(tag)) begin
                 tag_count[tag] <= '0;
-            end else if (chain_load && chain_word[67:65] == 3'(tag) && !tag_capped[tag]) begin
+            end else if (count_up[tag]) begin
                 tag_count[tag] <= tag_count[tag] + 5'd1;
             end
         end

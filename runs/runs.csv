@@ -7,3 +7,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_tile,place,-32.70,-108.58,3.54,0.100,,6553,66,queue heads held in registers; worst path now the lane hop into the last column's lane register at the east edge, then the chain's tag counts
 2026-12-23,qht_tile,place,-22.59,-283.95,8.96,0.099,,6585,66,column edges computed one column ahead so the lane registers load through a select; the last column's lane registers sit at the east pins and its hit decode now misses
 2026-12-23,qht_tile,place,-35.99,-209.93,11.71,0.099,,6602,66,lane outputs from copies of the last column's lane registers; lane and hit paths at +14 ps or better; every failing path ends in the chain's tag counts
+2026-12-23,qht_tile,place,8.75,0.00,4.89,0.100,,6613,66,tag-count enables decoded from each head's tag ahead of the win; worst path is lane 1's input pins into the first column's upper edge; chain paths +37 ps or better
