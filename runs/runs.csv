@@ -8,3 +8,10 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_tile,place,-22.59,-283.95,8.96,0.099,,6585,66,column edges computed one column ahead so the lane registers load through a select; the last column's lane registers sit at the east pins and its hit decode now misses
 2026-12-23,qht_tile,place,-35.99,-209.93,11.71,0.099,,6602,66,lane outputs from copies of the last column's lane registers; lane and hit paths at +14 ps or better; every failing path ends in the chain's tag counts
 2026-12-23,qht_tile,place,8.75,0.00,4.89,0.100,,6613,66,tag-count enables decoded from each head's tag ahead of the win; worst path is lane 1's input pins into the first column's upper edge; chain paths +37 ps or better
+2026-12-23,qht_top,place,-289.30,-568930.39,21.16,0.098,,3971,15,first die 1092 x 89 um with an 84 um top region and no fences; scan_en into the tiles at one cycle
+2026-12-23,qht_top,place,-215.70,-52420.20,-2.03,,,,,scan_en given two cycles in layout, TAP and synchronizer first stages kept out of scan, 100 um top region; candidate banks placed along the strip
+2026-12-23,qht_top,place,-2172.91,-5079834.41,28.33,0.096,,,,registers alone fenced into the top region; their gates spread over the strip and repair added 111% area
+2026-12-23,qht_top,place,-155.28,-26510.35,25.81,0.098,,,,every top cell fenced into the top region; the chain's five return stages bunched at the west end
+2026-12-23,qht_top,place,-62.91,-9162.08,0.23,,,,,return stages and the tiles' reset register in strip fences; tile grown to 124.362 x 83.7 um and the outline derived from it; setup repair after placement
+2026-12-23,qht_top,place,-10.03,-170.50,4.80,0.098,,4275,16,west column left free for the duplication bus's input buffers; own repair step
+2026-12-23,qht_top,place,-11.99,-86.07,20.17,0.098,,4275,16,same flow on the tile's next placement (22692 cells at synthesis); early sign-off PARTIAL with no failing item on scratch constraints and configuration
