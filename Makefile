@@ -3,6 +3,7 @@
 PROJECT := $(abspath .)
 BUILD := $(PROJECT)/build/flow
 include tools/tools.mk
+include tools/equivalence.mk
 
 .PHONY: all ci model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
         synth-top floorplan-top place-top early-top check-top FORCE
