@@ -6,7 +6,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 
 .PHONY: all ci model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
-        synth-top floorplan-top place-top early-top check-top FORCE
+        FORCE
 all: place-tile
 
 ci:
@@ -89,7 +89,5 @@ picture-tile: $(TILE_DIR)/placed.def
 	PICTURE_LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
 	openroad -no_splash -exit flow/common/picture.tcl
 
-# qht_top: the top's layout flow is not written yet
-synth-top floorplan-top place-top early-top check-top:
-	@echo "$@: the layout flow of qht_top does not exist yet (flow/qht_top/config.mk)"
-	@exit 1
+# qht_top
+include flow/qht_top/rules.mk

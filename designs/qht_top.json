@@ -79,7 +79,8 @@
   "spec": "doc/plan.rst",
   "model": "model/qht_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "qht_tile"
   ],
   "platform": "asap7",
   "flow": {

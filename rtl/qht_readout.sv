@@ -9,6 +9,7 @@
 module qht_readout (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_return,
 
   input  logic        ro_valid,
   input  logic [67:0] ro_data,
@@ -82,11 +83,14 @@ module qht_readout (
 
   // Return registers
 
+  // The stages stand along the strip under the tile row, so they take the tiles'
+  // registered reset, one cycle later than ours. The banks ignore them while we
+  // are in reset, and tile 7 sends nothing until it leaves reset after us.
   logic [RETURN_STAGES-1:0] return_valid;
   logic [67:0]              return_data [RETURN_STAGES];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_return) begin
       return_valid <= '0;
     end else begin
       return_valid <= {return_valid[RETURN_STAGES-2:0], ro_valid};

@@ -300,6 +300,7 @@ module qht_top (
     qht_readout u_readout (
         .clk(clk_core),
         .rst(rst),
+        .rst_return(rst_tiles),
         .ro_valid(ro_valid[8]),
         .ro_data(ro_data[8]),
         .rel_valid(rel_valid),

@@ -77,6 +77,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 
+# rows: the top drops its rows in the channels and under the tiles
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+
 # pins: side, layer, position
 array set side {}
 array set pin_y {}
@@ -84,6 +91,9 @@ array set pin_x {}
 set bad_layer {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
@@ -149,7 +159,8 @@ if {$level eq "qht_tile"} {
     }
     item pins/bus_order [expr {[llength $skewed] == 0}] "[llength $skewed] west pins off their east partner's track [lrange $skewed 0 3]"
 } else {
-    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the free core is cells (placed)" [expr {100 * $utilization}]]
+    set utilization [expr {$cell_area / $row_area}]
+    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the rows is cells (placed)" [expr {100 * $utilization}]]
 
     # tiles in one row, west to east, with narrow channels
     set tiles {}
@@ -181,8 +192,9 @@ if {$level eq "qht_tile"} {
     item tiles/row [expr {[llength [lsort -unique $rows]] == 1}] "[llength [lsort -unique $rows]] distinct rows"
     item tiles/channels [expr {[llength $tiles] == 8 && $widest <= 12.0}] [format "widest channel %.2f um" $widest]
 
-    # SRAM pins face the logic: their pin edge lies toward the top region's centre
-    set region_x [expr {[$die xMin] + 42.5 * $dbu}]
+    # SRAM pins face the logic: their pin edge lies toward the top region's centre,
+    # the region being the die west of tile 0
+    set region_x [expr {([$die xMin] + [lindex $tiles 0 0]) / 2}]
     set facing {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {

@@ -20,8 +20,17 @@ foreach bist_output [get_pins -of_objects $bist_register -filter "direction == o
     set_case_analysis [expr {[get_property $bist_output name] eq "QN" ? 0 : 1}] $bist_output
 }
 
+# scan_clk is stopped outside shift.
+set_case_analysis 0 [get_ports scan_clk]
+
 source $constraint_dir/../common/environment.sdc
 set port_clock clk
 source $constraint_dir/interfaces.sdc
 source $constraint_dir/tap.sdc
 source $constraint_dir/core_reset.sdc
+
+# The chains are idle outside shift, and get the duplication bus's budgets.
+set_input_delay {*}$outside -max 370 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

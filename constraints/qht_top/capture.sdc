@@ -12,8 +12,17 @@ set_case_analysis 1 [get_ports test_mode]
 # The capture pulse is taken with scan_en low.
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk is stopped outside shift.
+set_case_analysis 0 [get_ports scan_clk]
+
 source $constraint_dir/../common/environment.sdc
 set port_clock clk
 source $constraint_dir/interfaces.sdc
 source $constraint_dir/tap.sdc
 source $constraint_dir/core_reset.sdc
+
+# The chains are idle outside shift, and get the duplication bus's budgets.
+set_input_delay {*}$outside -max 370 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -23,3 +23,7 @@ set_input_delay {*}$outside -max 370 [get_ports thru_in*]
 set_input_delay {*}$outside -min 0 [get_ports thru_in*]
 set_output_delay {*}$outside -max 370 [get_ports thru_out*]
 set_output_delay {*}$outside -min 0 [get_ports thru_out*]
+
+# The register file has a typical view only, so its arcs get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]

@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# clk is stopped during shift.
+set_case_analysis 0 [get_ports clk]
+
 source $constraint_dir/../common/environment.sdc
 
 # The tester drives scan_in a fifth of the shift period after the edge and
