@@ -1,37 +1,59 @@
 #!/usr/bin/env bash
-# Runs the integration checks in order and ends with the count of passed and failed steps.
+# Runs the integration checks and ends with the count of passed and failed steps.
+# The sign-off bench and mutants run beside the layout flow, which is sequential.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
+results=$logs/results
+: > "$results"
 
+# A step passes on exit 0. A step given an open-item key fails unless that key
+# stands in signoff/pending, where it is reported as open.
 step() {
     local name=$1
-    shift
+    local key=$2
+    shift 2
     local start=$SECONDS
     if "$@" >"$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" >> "$results"
+    elif [ -n "$key" ] && grep -q "^$key[[:space:]]" signoff/pending; then
+        echo "OPEN $name ($((SECONDS - start)) s): listed as $key in signoff/pending" >> "$results"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+        echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log" >> "$results"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /' >> "$results"
     fi
 }
 
+signoff_group() {
+    step lock        "" signoff run signoff/qht_top.toml --only lock --out build/ci/so_lock
+    step top_bench   "" signoff run signoff/qht_top.toml --only design,bench,mutants -j 6 --out build/ci/so_top_bench
+    step tile_bench  "" signoff run signoff/qht_tile.toml --only lock,design,bench -j 2 --out build/ci/so_tile_bench
+}
 
-step lock          signoff run signoff/qht_top.toml --only lock --out build/ci/so_lock
-step top_bench     signoff run signoff/qht_top.toml --only design,bench,mutants --out build/ci/so_top_bench
-step tile_bench    signoff run signoff/qht_tile.toml --only lock,design,bench --out build/ci/so_tile_bench
-step model         make model
-step tile_place    make place-tile
-step tile_early    make early-tile
-step tile_checks   make check-tile
-step top_place     make place-top
-step top_early     make early-top
-step top_checks    make check-top
+flow_group() {
+    step model       "" make model
+    step tile_place  "" make place-tile
+    step tile_early  "" make early-tile
+    step tile_check  "" make check-tile
+    step tile_slack  "" python3 scripts/check_slack.py qht_tile build/flow/qht_tile/placed_timing.txt signoff/pending
+    step tile_equiv  "" make equiv-tile
+    step top_place   "" make place-top
+    step top_early   "" make early-top
+    step top_check   "" make check-top
+    step top_slack   "" python3 scripts/check_slack.py qht_top build/flow_top/qht_top/placed_timing.txt signoff/pending
+    step top_equiv   equiv/qht_top make equiv-top
+}
 
+signoff_group &
+signoff_pid=$!
+flow_group
+wait $signoff_pid
+
+cat "$results"
+passed=$(grep -c '^PASS' "$results")
+open=$(grep -c '^OPEN' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "$open steps open"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
