@@ -15,3 +15,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_top,place,-62.91,-9162.08,0.23,,,,,return stages and the tiles' reset register in strip fences; tile grown to 124.362 x 83.7 um and the outline derived from it; setup repair after placement
 2026-12-23,qht_top,place,-10.03,-170.50,4.80,0.098,,4275,16,west column left free for the duplication bus's input buffers; own repair step
 2026-12-23,qht_top,place,-11.99,-86.07,20.17,0.098,,4275,16,same flow on the tile's next placement (22692 cells at synthesis); early sign-off PARTIAL with no failing item on scratch constraints and configuration
+2026-12-23,qht_tile,place,6.84,0.00,3.62,,,,66,thru_in given 518 ps of input delay (200 ps inside the tile) so the bus registers stand toward the east edge and tile 0 leaves the top room for its 110 um of wire
+2026-12-23,qht_top,place,38.29,0.00,6.06,,,,44,committed constraints; return stages on the tiles' registered reset; tile views of the thru_in-bounded tile: the thru_in paths into tile 0 now meet

@@ -77,13 +77,6 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 
-# rows: the top drops its rows in the channels and under the tiles
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
-}
-
 # pins: side, layer, position
 array set side {}
 array set pin_y {}
@@ -159,8 +152,30 @@ if {$level eq "qht_tile"} {
     }
     item pins/bus_order [expr {[llength $skewed] == 0}] "[llength $skewed] west pins off their east partner's track [lrange $skewed 0 3]"
 } else {
-    set utilization [expr {$cell_area / $row_area}]
-    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the rows is cells (placed)" [expr {100 * $utilization}]]
+    # utilization of the top region, west of tile 0, where the top's logic stands
+    set region_east [lindex [lsort -integer [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "qht_tile" ? [[$inst getBBox] xMin] : [$die xMax]}
+    }]] 0]
+    set region_rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set east [expr {min([$box xMax], $region_east)}]
+        if {$east > [$box xMin]} {
+            set region_rows [expr {$region_rows + [um [expr {$east - [$box xMin]}]] * [um [$box dy]]}]
+        }
+    }
+    set region_cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            continue
+        }
+        if {[[$inst getBBox] xMax] <= $region_east} {
+            set region_cells [expr {$region_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set utilization [expr {$region_cells / $region_rows}]
+    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the top region's rows is cells (placed)" [expr {100 * $utilization}]]
 
     # tiles in one row, west to east, with narrow channels
     set tiles {}

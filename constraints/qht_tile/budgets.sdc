@@ -19,10 +19,16 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
 
-set west_inputs [get_ports {lane0_in_* lane1_in_* ro_in_* thru_in* scan_in*}]
+set west_inputs [get_ports {lane0_in_* lane1_in_* ro_in_* scan_in*}]
 set south_inputs [get_ports {rst tile_id*}]
 set_input_delay {*}$outside -max 190 $west_inputs
 set_input_delay {*}$outside -min -15 $west_inputs
+
+# Tile 0's thru_in comes from the top's port: 370 ps outside the block and about
+# 110 um across the top region leave 200 ps inside the tile. The bus registers
+# therefore stand toward the east, where the 600 ps output budget wants them too.
+set_input_delay {*}$outside -max 518 [get_ports thru_in*]
+set_input_delay {*}$outside -min -15 [get_ports thru_in*]
 set_input_delay {*}$outside -max 150 $south_inputs
 set_input_delay {*}$outside -min -15 $south_inputs
 
