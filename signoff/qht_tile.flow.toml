@@ -30,3 +30,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 input_ns = [-0.015, 0.150]
 output_ns = [0.0, 0.600]
+
+# The west hop inputs carry the sending tile's register and the channel, so their
+# budget is the larger 190 ps; rst and tile_id come from the top's strip at 150 ps.
+[[timing.port]]
+name = ["lane0_in_*", "lane1_in_*", "ro_in_*", "thru_in*"]
+input_ns = [-0.015, 0.190]
