@@ -69,13 +69,13 @@ First review
      - high
      - Root on the south edge at the middle of the row, symmetric trunk with equal
        wire and stages, top registers balanced to the tiles' registers.
-     - flat timing (not yet run), sign-off's clock checks
+     - flat timing and the skew script (not yet written, the clock tree is the next milestone), sign-off's clock checks (not yet run)
    * - R8
      - A tile sized from synthesized area routes at 73 to 84%.
      - high
      - The tile is sized for routed area (about 7,900 um2, 109 x 72.9 um) and the
        die follows (about 1,040 x 87 um).
-     - floorplan check (not yet written)
+     - floorplan check (``make check-tile``): 65.8% of the core placed, before the tree and routing; the routed figure is not yet measured
    * - R9
      - Window writes from both streams share lane 0 and need twelve cycles in
        six.
@@ -102,7 +102,7 @@ First review
      - medium
      - Adjacent tiles within 40 ps, the hop's subtractor a fast prefix structure
        in LVT or SLVT, tile port budgets derived from the hop.
-     - placed timing of the tile (runs/, not yet run), flat timing (not yet run)
+     - placed timing of the tile (runs/runs.csv: lane inputs into the first column +6.8 ps at SS with the 190 ps budget); flat timing and hold at FF not yet run
 
 Second review
 -------------

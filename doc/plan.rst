@@ -414,6 +414,14 @@ east-west wires in the strip and the top region use M2, M4 and M6.
 * Width: 85 + 8 x (10 + 109) = 1,037 um, which is 1,040 um with the edge margins.
 * Height: 10 (strip) + 72.9 (tile) + margins = 87 um.
 
+The first placement corrected these figures (flow/qht_top/outline.py derives the
+die from the tile's abstract). With the tile at 124.4 x 83.7 um for NPHI = 40, a
+top region of 100 um (its first 84 um left no room for the duplication bus's
+input buffers), tiles on a 134.2 um pitch (9.85 um channels, positions on the
+0.192 um track grid so that tile pins meet the top's tracks), a 10.4 um strip and
+a 15 um column east of tile 7 for the output port buffers, the die is 1,190.9 x
+96.4 um.
+
 The top region holds about 3,400 um2 of routed cells besides the four SRAMs
 (1,124 um2 of macro). At 85 x 83 um, less the macros and their halos, it runs at
 about 65%. The stub stores stand next to the link registers and the output FIFOs
