@@ -493,6 +493,11 @@ its register drives the pin straight through a port buffer:
 The south inputs ``rst`` and ``tile_id`` come across the strip from the top's
 registers, with no channel skew, and take 150 ps.
 
+``thru_in`` takes 518 ps. In tile 0 it comes from the top's port, which keeps 370
+ps outside the block, and crosses about 110 um of the top region, so the tile may
+spend only 200 ps from its pin to the bus register. Together with the 600 ps
+output budget this puts the bus registers toward the tile's east edge.
+
 For hold, the same hop gives the tile a minimum input delay of -15 ps (a
 fast-corner clock-to-output of about 25 ps less the 40 ps skew, an estimate until
 the tile's timing view exists). The register-to-register bits (chain, bus, scan)
