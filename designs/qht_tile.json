@@ -58,7 +58,9 @@
       "+test=credits",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_tap +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=bist"
+      "+test=bist",
+      "+test=cells",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

@@ -494,6 +494,329 @@ def case_bist(nphi):
     return stimulus, {"whole": [(0, alone(0, words0, words1, nphi))]}
 
 
+# Planned events of the cells and corners cases. A planned stub is
+# (layer, phi, r, bend) and a track is a list of them, one per layer.
+
+def stub_hits(phi, r, q0, dq):
+    """The cells that one stub hits in each column."""
+    phi_cell = phi * NPHI >> 5
+    step = (r * dq) >> 6
+    p0 = phi_cell - (r * q0) // 64
+    hits = []
+    for k in range(24):
+        low = p0 - k * step
+        hits.append({b for b in (low >> 9, (low - step) >> 9) if 0 <= b < NPHI})
+    return hits
+
+
+class Planned:
+    """A track with the cells it hits, and the candidates it makes on its own."""
+
+    def __init__(self, stubs, q0, dq, lanes=None, accepted=range(6)):
+        self.stubs = stubs
+        self.lanes = lanes
+        layers = {}
+        for layer, phi, r, _ in stubs:
+            for k, cells in enumerate(stub_hits(phi, r, q0, dq)):
+                for cell in cells:
+                    layers.setdefault((k, cell), set()).add(layer)
+        self.hits = set(layers)
+        self.candidates = {key for key, found in layers.items() if len(found & set(accepted)) >= 5}
+        self.full = {key for key, found in layers.items() if len(found) == 6}
+        self.reads = [0, 0]
+        for key in self.candidates:
+            for layer in layers[key] & set(accepted):
+                self.reads[lanes[layer] if lanes else 0] += 1
+
+
+def phi_for(phi_cell):
+    """The stub phi that lane prep scales to phi_cell, or None where no phi does."""
+    phi = -(-phi_cell * 32 // NPHI)
+    if 0 <= phi < 16384 and phi * NPHI >> 5 == phi_cell:
+        return phi
+    return None
+
+
+def aimed_track(column, cell, fraction, shift, radii, q0, dq, bends):
+    curvature = q0 + (column + fraction) * dq
+    stubs = []
+    for layer, r in enumerate(radii):
+        phi = phi_for(512 * cell + shift + int(round(r * curvature / 64)))
+        if phi is None:
+            return None
+        stubs.append((layer, phi, r, bends[layer]))
+    return stubs
+
+
+def random_radii(rng):
+    scale = rng.choice((1.0, 1.0, 0.6, 0.3, 0.2, 0.15, 0.06))
+    return [max(1, min(1023, int(base * scale) + rng.randrange(-7, 8))) for base in RADII]
+
+
+def pick_tracks(pool, wanted, budget=16, stub_budget=120, read_cap=72):
+    """Greedy choice of tracks for one event: most wanted keys first, with no
+    two tracks on one cell of a column, at most four candidates a column,
+    `budget` an event and `read_cap` reads on each store."""
+    chosen, used, per_column, count, stubs, reads = [], set(), [0] * 24, 0, 0, [0, 0]
+    while True:
+        best, best_gain = None, 0
+        for planned, keys in pool:
+            gain = len(keys & wanted)
+            if gain <= best_gain or planned.hits & used or stubs + len(planned.stubs) > stub_budget:
+                continue
+            if count + len(planned.candidates) > budget:
+                continue
+            if read_cap is not None and any(reads[s] + planned.reads[s] > read_cap for s in (0, 1)):
+                continue
+            if any(per_column[k] + sum(1 for c, _ in planned.candidates if c == k) > 4
+                   for k, _ in planned.candidates):
+                continue
+            best, best_gain = (planned, keys), gain
+        if best is None:
+            return chosen
+        planned, keys = best
+        chosen.append(planned)
+        wanted -= keys
+        used |= planned.hits
+        count += len(planned.candidates)
+        stubs += len(planned.stubs)
+        reads = [reads[s] + planned.reads[s] for s in (0, 1)]
+        for k, _ in planned.candidates:
+            per_column[k] += 1
+
+
+def lay_out(rng, tracks, spread=False, dud=None):
+    """Places the stubs of one event on the streams, each track's own lane
+    choice applied. With spread set every stream carries 60 words, the stubs
+    at random places from 4 to 59 and duds in the rest, so that the indexes
+    and their complements (index ^ 63) both fit."""
+    streams = [[], []]
+    for planned in tracks:
+        for (layer, phi, r, bend), lane in zip(planned.stubs, planned.lanes):
+            streams[lane].append((layer, phi, r, bend))
+    laid = []
+    for stream in streams:
+        rng.shuffle(stream)
+        if not spread:
+            laid.append(stream)
+            continue
+        places = set(rng.sample(range(4, 60), len(stream)))
+        words, remaining = [], iter(stream)
+        for place in range(60):
+            words.append(next(remaining) if place in places else dud(rng))
+        laid.append(words)
+    return laid
+
+
+def render(tag, laid, user):
+    return [[stub_word(tag, layer, phi, r, bend, user + i) for i, (layer, phi, r, bend) in enumerate(words)]
+            for words in laid]
+
+
+def split_lanes(rng, count0=3):
+    lanes = [0] * count0 + [1] * (6 - count0)
+    rng.shuffle(lanes)
+    return lanes
+
+
+def cells_dud(rng):
+    return (rng.randrange(6), rng.randrange(16384), rng.randrange(1024), -16)
+
+
+def case_cells(nphi):
+    rng = random.Random(1111)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    q0, dq = -117, 10
+
+    # Every window at -15 to 15 turns bend -16 into a dud that hits nothing.
+    windows = [[], []]
+    for column in range(24):
+        for layer in range(6):
+            windows[layer & 1].append(window_word(column, layer, -15, 15))
+    link.config(packed([register_word(0, q0 & 0xFF)] + windows[0]),
+                packed([register_word(1, dq)] + windows[1]))
+
+    # Tracks chosen greedily until every cell of every column has made a
+    # candidate with all six layers. Each track sends five layers on one lane
+    # and one on the other, so that a stray copy of one lane's hits in a
+    # wrong cell is a candidate too.
+    wanted = {(k, cell) for k in range(24) for cell in range(NPHI)}
+    plan = []
+    while wanted and len(plan) < 90:
+        pool = []
+        targets = sorted(wanted)
+        for _ in range(500):
+            k, cell = rng.choice(targets)
+            stubs = aimed_track(k, cell, rng.random(), rng.randrange(512), random_radii(rng), q0, dq,
+                                [rng.randrange(-15, 16) for _ in range(6)])
+            if stubs is None:
+                continue
+            planned = Planned(stubs, q0, dq, split_lanes(rng, rng.choice((1, 5))))
+            pool.append((planned, planned.full))
+        tracks = pick_tracks(pool, set(wanted))
+        if not tracks:
+            break
+        for planned in tracks:
+            wanted -= planned.full
+        plan.append(lay_out(rng, tracks, spread=True, dud=cells_dud))
+
+    # Four passes: as planned, streams swapped, indexes complemented, and
+    # both. Each pass starts after a configuration frame, which lets the event
+    # number jump to the parity that pass needs, so every cell layer is also
+    # seen from each lane with both values of the address's tag bit.
+    number = 0
+    for swap, complement, parity in ((0, 0, 0), (1, 0, 1), (0, 1, 1), (1, 1, 0)):
+        if number:
+            link.config([(0, register_word(swap, (q0 & 0xFF, dq)[swap]))],
+                        [(0, register_word(1 - swap, (q0 & 0xFF, dq)[1 - swap]))])
+        number += (parity - number) % 2
+        for laid in plan:
+            if complement:
+                laid = [words[:4] + [words[place ^ 63] for place in range(4, 60)] for words in laid]
+            words0, words1 = render(number & 7, laid[::-1] if swap else laid, number << 8)
+            link.frame(packed(words0), packed(words1), number=number)
+            number += 1
+    return stimulus, {"whole": [], "cover_cells": True}
+
+
+def plan_frames(rng, link, number, wanted, make, limit=12):
+    """Events of tracks from make(k, cell), chosen until no key of `wanted`
+    is left. make returns (Planned, keys) or None."""
+    while wanted and limit > 0:
+        limit -= 1
+        pool = []
+        columns = sorted({key[0] for key in wanted})
+        for _ in range(300):
+            made = make(rng.choice(columns), rng.randrange(NPHI))
+            if made is not None:
+                pool.append(made)
+        tracks = pick_tracks(pool, wanted)
+        assert tracks, "no track serves %s" % sorted(wanted)[:4]
+        words0, words1 = render(number & 7, lay_out(rng, tracks), number << 8)
+        link.frame(packed(words0), packed(words1), number=number)
+        number += 1
+    assert not wanted, "left over: %s" % sorted(wanted)[:4]
+    return number
+
+
+def boundary_track(rng, column, cell, kind, q0, dq):
+    """A track whose stubs all sit on a cell edge in one column: with kind
+    "low" the lower edge phi is exactly 512 * cell, with "high" the upper edge
+    phi is one unit below it. The radius puts r * Q0 / 64 just below (low) or
+    at (high) a whole number where Q0 is odd, so that an error of one in the
+    products moves a hit across the edge."""
+    stubs = []
+    for layer in range(6):
+        for _ in range(40):
+            if q0 & 1:
+                residue = (63 if kind == "low" else 0) * pow(q0, -1, 64) % 64
+                r = residue + 64 * max(0, min(15, RADII[layer] // 64 + rng.randrange(-2, 3)))
+            else:
+                r = max(1, RADII[layer] + rng.randrange(-40, 41))
+            step = (r * dq) >> 6
+            low = 512 * cell if kind == "low" else 512 * cell - 1 + step
+            phi = phi_for(low + (r * q0) // 64 + column * step)
+            if phi is not None:
+                break
+        else:
+            return None
+        stubs.append((layer, phi, r, rng.randrange(-16, 16)))
+    return stubs
+
+
+WINDOW_VALUES = [(-15, -2), (-15, -2), (-6, 9), (-6, 9), (5, 6), (5, 6)]
+
+
+def case_corners(nphi):
+    rng = random.Random(1212)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    number = 0
+
+    # default windows: stubs at bends -16 and 15 in every column and layer
+    q0, dq = -96, 8
+
+    def bound_track(column, cell):
+        pattern = rng.randrange(2)
+        bends = [(-16, 15)[(layer + pattern) & 1] for layer in range(6)]
+        stubs = aimed_track(column, cell, rng.random(), rng.randrange(512), RADII, q0, dq, bends)
+        if stubs is None:
+            return None
+        planned = Planned(stubs, q0, dq, split_lanes(rng))
+        return planned, {(k, pattern) for k, _ in planned.full}
+
+    number = plan_frames(rng, link, number, {(k, p) for k in range(24) for p in range(2)}, bound_track)
+
+    # more than 72 reads on stub store 1
+    def store1_track(column, cell):
+        stubs = aimed_track(column, cell, 0.5, 256, RADII, q0, dq, [0] * 6)
+        if stubs is None:
+            return None
+        planned = Planned(stubs, q0, dq, [1] * 6)
+        return planned, set(planned.full)
+
+    pool = [made for made in (store1_track(k, rng.randrange(NPHI)) for k in range(24) for _ in range(8)) if made]
+    tracks = pick_tracks(pool, {(k, x) for k in range(24) for x in range(NPHI)}, read_cap=None)
+    words0, words1 = render(number & 7, lay_out(rng, tracks), number << 8)
+    link.frame(packed(words0), packed(words1), number=number)
+    capped = number
+    number += 1
+
+    # rejected configuration words on both streams, then Q0 and DQ with low
+    # bits set and tracks on cell edges
+    rejected = [[window_word(24, 0, -16, 15), window_word(31, 5, 0, 0), window_word(5, 6, 0, 0),
+                 register_word(2, 1), register_word(0x40, 1)],
+                [window_word(27, 2, -3, 3), window_word(8, 7, 0, 0), window_word(23, 6, 1, 1),
+                 register_word(0x81, 5), register_word(3, 0)]]
+    for q0, dq in ((-93, 13), (-75, 7), (37, 5), (-1, 63)):
+        first, second = rejected if number & 1 else rejected[::-1]
+        link.config(packed([register_word(0, q0 & 0xFF)] + first), packed([register_word(1, dq)] + second))
+
+        def edge_track(column, cell):
+            kind = rng.choice(("low", "high"))
+            stubs = boundary_track(rng, column, cell, kind, q0, dq)
+            if stubs is None:
+                return None
+            planned = Planned(stubs, q0, dq, split_lanes(rng))
+            edge_cell = cell if kind == "low" else cell - 1
+            return planned, {(column, kind)} if (column, edge_cell) in planned.full else set()
+
+        wanted = {(k, kind) for k in rng.sample(range(24), 4) for kind in ("low", "high")}
+        number = plan_frames(rng, link, number, wanted, edge_track)
+
+    # two rounds of window writes to every column and layer, both streams
+    # writing, with the values moved by two layers and the lanes swapped
+    q0, dq = -96, 8
+    for turn in range(2):
+        values = [WINDOW_VALUES[(layer + 2 * turn) % 6] for layer in range(6)]
+        writes = [[register_word(0, q0 & 0xFF)], [register_word(1, dq)]]
+        for column in range(24):
+            for layer in range(6):
+                writes[(layer + turn) & 1].append(window_word(column, layer, *values[layer]))
+        link.config(packed(writes[0]), packed(writes[1]))
+
+        def window_track(column, cell):
+            kind = rng.randrange(8)
+            side = kind & 1
+            bends = [values[layer][side] for layer in range(6)]
+            accepted = set(range(6))
+            if kind >= 2:
+                pair = (kind >> 1) - 1
+                for layer in (2 * pair, 2 * pair + 1):
+                    bends[layer] += 1 if side else -1
+                    accepted.discard(layer)
+            stubs = aimed_track(column, cell, rng.random(), rng.randrange(512), RADII, q0, dq, bends)
+            if stubs is None:
+                return None
+            planned = Planned(stubs, q0, dq, split_lanes(rng), accepted)
+            return planned, {(k, kind) for k, _ in planned.full}
+
+        number = plan_frames(rng, link, number, {(k, kind) for k in range(24) for kind in range(8)},
+                             window_track, limit=20)
+    return stimulus, {"whole": [], "capped": capped}
+
+
 CASES = [
     ("workload", case_workload),
     ("config", case_config),
@@ -505,6 +828,8 @@ CASES = [
     ("reset_core", case_reset_core),
     ("reset_tap", case_reset_tap),
     ("bist", case_bist),
+    ("cells", case_cells),
+    ("corners", case_corners),
 ]
 
 
@@ -528,7 +853,9 @@ def build(name, function, nphi):
         raise SystemExit("%s: the case meets an open point of the model: %s" % (name, notes[:3]))
     by_number = {}
     for event in result["events"]:
-        assert event["number"] not in by_number, "%s: event %d released twice" % (name, event["number"])
+        # event numbers repeat only after 256 events
+        assert event["number"] not in by_number or len(result["events"]) > 256, \
+            "%s: event %d released twice" % (name, event["number"])
         by_number[event["number"]] = event
         if event["timing_loose"]:
             print("%s: event %d has loose bounds" % (name, event["number"]), file=sys.stderr)
@@ -540,6 +867,18 @@ def build(name, function, nphi):
             assert signature(event) == expected, "%s: event %d not whole" % (name, number)
     if "expect_events" in options:
         assert sorted(by_number) == list(options["expect_events"]), (name, sorted(by_number))
+    if "capped" in options:
+        event = by_number[options["capped"]]
+        assert event["least"] == event["most"] < len(event["candidates"]), (name, "read cap does not bind")
+    if options.get("cover_cells"):
+        seen = set()
+        for event in result["events"]:
+            for candidate in event["candidates"]:
+                for layer, entry in enumerate(candidate.entries):
+                    if entry is not None:
+                        seen.add((candidate.column, candidate.phi_index, layer, entry[0] >> 7))
+        missing = 24 * nphi * 12 - len(seen)
+        assert missing == 0, "%s: %d cell layers not seen from one lane alone" % (name, missing)
     if options.get("clean"):
         counters = result["counters"]
         assert counters[2] == counters[3] == counters[5] == counters[6] == 0, (name, counters)

@@ -712,6 +712,65 @@ module qht_tb;
         fail($sformatf("%s: status counter %s is %0d, expected 0", when, counter_name[i], counter[i]));
   endtask
 
+  // TAP walks through both pause states and the empty scans
+  task automatic tap_moves(string path);
+    logic unused;
+    for (int i = 0; i < path.len(); i++)
+      tap_step(path[i] == "1", 1'b0, unused);
+  endtask
+
+  task automatic tap_shift(int count, int first, logic [255:0] value_in, inout logic [255:0] value_out);
+    for (int i = first; i < first + count; i++)
+      tap_step(i == first + count - 1, value_in[i], value_out[i]);
+  endtask
+
+  task automatic tap_walk();
+    logic [255:0] captured;
+    logic [255:0] value;
+    logic [15:0] pattern;
+    pattern = 16'h6d39;
+
+    // empty data scan, then BYPASS shifted in two halves with Pause-IR between
+    tap_moves("10110");
+    captured = '0;
+    tap_moves("1100");
+    tap_shift(2, 0, {252'h0, IR_BYPASS}, captured);
+    tap_moves("0010");
+    tap_shift(2, 2, {252'h0, IR_BYPASS}, captured);
+    tap_moves("0110");
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("Capture-IR through Pause-IR gave %b, expected 0001", captured[3:0]));
+
+    // bypass register shifted in two halves with Pause-DR between
+    value = '0;
+    tap_moves("100");
+    tap_shift(8, 0, {240'h0, pattern}, value);
+    tap_moves("0010");
+    tap_shift(8, 8, {240'h0, pattern}, value);
+    tap_moves("10");
+    if (value[15:0] !== {pattern[14:0], 1'b0})
+      fail($sformatf("BYPASS through Pause-DR shifted out %h for %h", value[15:0], pattern));
+
+    // empty instruction scan selects IDCODE, read in three parts
+    value = '0;
+    tap_moves("110111");
+    tap_moves("00");
+    tap_shift(13, 0, '0, value);
+    tap_moves("010");
+    tap_shift(10, 13, '0, value);
+    tap_moves("0010");
+    tap_shift(9, 23, '0, value);
+    tap_moves("0111");
+    tap_moves("0110");
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR read %h, expected %h", value[31:0], IDCODE_VALUE));
+
+    // Test-Logic-Reset from Select-IR-Scan brings IDCODE back
+    tap_ir(IR_BYPASS);
+    tap_moves("11110");
+    check_idcode("after Test-Logic-Reset from Select-IR-Scan");
+  endtask
+
   // Both resets are asserted from time zero, so the run starts from the random
   // state only until the first edges have cleared it.
   task automatic tap_start();
@@ -884,7 +943,11 @@ module qht_tb;
   task automatic run_traffic();
     fork
       play_stim();
-      tap_start();
+      begin
+        tap_start();
+        if (test_name == "corners")
+          tap_walk();
+      end
     join
     wait_output();
     check_status(test_name);
