@@ -824,38 +824,56 @@ module qht_tb;
   // a fresh start once the handshake is over. The fresh start must take the
   // memories, which drops the ready outputs. A full run to done and pass is
   // only waited for in every eighth step, because it costs about 1,300 cycles.
+  //
+  // When the next step's k is at least FALL_CYCLES, the fresh start also
+  // serves as that step's start: its ready outputs must fall within
+  // FALL_CYCLES, and the next step's reset follows at its own k. This saves
+  // the next step its clearing reset and scan.
+  localparam int FALL_CYCLES = 200;
+
   int started_after_reset [$];
+  int chained_start = -1;
+  int chained_steps = 0;
 
-  task automatic bist_reset_at(int k, bit full);
-    logic [7:0] result;
-    logic [2:0] ready_before;
-    int updated;
-    int waited;
-    string when;
-    when = $sformatf("reset %0d cycles after the BIST start", k);
-    updated = 0;
-    ready_before = '0;
-
-    // clear the previous run
-    @(posedge clk);
+  task automatic core_reset_pulse();
     rst_n <= 1'b0;
     repeat (RESET_MIN) @(posedge clk);
     rst_n <= 1'b1;
-    repeat (8) @(posedge clk);
+  endtask
 
-    fork
-      bist_scan(1'b1, result);
-      begin
-        @(dr_updated);
-        updated = cycle;
-        repeat (k) @(posedge clk);
-        rst_n <= 1'b0;
-        repeat (RESET_MIN) @(posedge clk);
-        rst_n <= 1'b1;
-      end
-    join
-    if (result[5:0] != 6'b000000)
-      fail($sformatf("%s: BIST register %b after a core reset, expected done, pass and fail clear", when, result));
+  task automatic bist_reset_at(int k, bit full, int next_k);
+    logic [7:0] result;
+    logic [2:0] ready_before;
+    int updated;
+    bit chained;
+    string when;
+    when = $sformatf("reset %0d cycles after the BIST start", k);
+    ready_before = '0;
+    chained = 1'b0;
+
+    if (chained_start >= 0) begin
+      updated = chained_start;
+      chained_start = -1;
+      chained_steps++;
+    end else begin
+      // clear the previous run
+      @(posedge clk);
+      core_reset_pulse();
+      repeat (8) @(posedge clk);
+
+      updated = 0;
+      fork
+        bist_scan(1'b1, result);
+        begin
+          @(dr_updated);
+          updated = cycle;
+          repeat (k) @(posedge clk);
+          core_reset_pulse();
+        end
+      join
+      if (result[5:0] != 6'b000000)
+        fail($sformatf("%s: BIST register %b after a core reset, expected done, pass and fail clear", when, result));
+    end
 
     // The fresh start's Update-DR comes 11.5 tck after its scan begins and must
     // fall after the handshake, while its Capture-DR must follow the reset.
@@ -866,7 +884,17 @@ module qht_tb;
       bist_scan(1'b1, result);
       begin
         @(dr_updated);
+        updated = cycle;
         ready_before = {cand1_ready, cand0_ready, stub_ready};
+        if (!full && next_k >= FALL_CYCLES && ready_before == 3'b111) begin
+          chained = 1'b1;
+          for (int waited = 1; waited <= next_k; waited++) begin
+            @(posedge clk);
+            if (waited == FALL_CYCLES && {cand1_ready, cand0_ready, stub_ready} != 3'b000)
+              fail($sformatf("%s: the next start did not take the memories within %0d cycles", when, FALL_CYCLES));
+          end
+          core_reset_pulse();
+        end
       end
     join
     if (result[5:0] != 6'b000000)
@@ -880,14 +908,13 @@ module qht_tb;
       bist_wait_done(when, 4'b0000, result);
     end else if (ready_before != 3'b111) begin
       started_after_reset.push_back(k);
+    end else if (chained) begin
+      chained_start = updated;
     end else begin
-      waited = 0;
-      while ({cand1_ready, cand0_ready, stub_ready} != 3'b000 && waited < 200) begin
+      while ({cand1_ready, cand0_ready, stub_ready} != 3'b000 && cycle - updated < FALL_CYCLES)
         @(posedge clk);
-        waited++;
-      end
       if ({cand1_ready, cand0_ready, stub_ready} != 3'b000)
-        fail($sformatf("%s: the next start did not take the memories within 200 cycles", when));
+        fail($sformatf("%s: the next start did not take the memories within %0d cycles", when, FALL_CYCLES));
     end
   endtask
 
@@ -923,8 +950,9 @@ module qht_tb;
     bist_cycles = cycle - start;
 
     foreach (k_list[i])
-      bist_reset_at(k_list[i], i % 8 == 7 || i == k_list.size() - 1);
-    $display("INFO reset_tap: core reset at %0d points of the BIST handshake", k_list.size());
+      bist_reset_at(k_list[i], i % 8 == 7 || i == k_list.size() - 1, i + 1 < k_list.size() ? k_list[i + 1] : -1);
+    $display("INFO reset_tap: core reset at %0d points of the BIST handshake, %0d of them on the last fresh start",
+             k_list.size(), chained_steps);
     if (started_after_reset.size() > 0)
       $display("INFO reset_tap: the start ran after the reset for k = %0d to %0d (%0d points)",
                started_after_reset[0], started_after_reset[$], started_after_reset.size());
