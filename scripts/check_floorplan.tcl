@@ -52,6 +52,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # cells and macros
 set cell_area 0.0
+set cell_extents {}
 set macros {}
 set flops 0
 set scan_flops 0
@@ -67,6 +68,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
+    lappend cell_extents [list [[$inst getBBox] xMax] $area]
     set name [$master getName]
     if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} $name]} {
         incr flops
@@ -152,10 +154,17 @@ if {$level eq "qht_tile"} {
     }
     item pins/bus_order [expr {[llength $skewed] == 0}] "[llength $skewed] west pins off their east partner's track [lrange $skewed 0 3]"
 } else {
+    # tiles, west to east
+    set tiles {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "qht_tile"} {
+            lappend tiles [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set tiles [lsort -integer -index 0 $tiles]
+
     # utilization of the top region, west of tile 0, where the top's logic stands
-    set region_east [lindex [lsort -integer [lmap inst $macros {
-        expr {[[$inst getMaster] getName] eq "qht_tile" ? [[$inst getBBox] xMin] : [$die xMax]}
-    }]] 0]
+    set region_east [expr {[llength $tiles] > 0 ? [lindex $tiles 0 0] : [$die xMax]}]
     set region_rows 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -165,26 +174,16 @@ if {$level eq "qht_tile"} {
         }
     }
     set region_cells 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-            continue
-        }
-        if {[[$inst getBBox] xMax] <= $region_east} {
-            set region_cells [expr {$region_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    foreach extent $cell_extents {
+        lassign $extent east area
+        if {$east <= $region_east} {
+            set region_cells [expr {$region_cells + $area}]
         }
     }
     set utilization [expr {$region_cells / $region_rows}]
     item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the top region's rows is cells (placed)" [expr {100 * $utilization}]]
 
     # tiles in one row, west to east, with narrow channels
-    set tiles {}
-    foreach inst $macros {
-        if {[[$inst getMaster] getName] eq "qht_tile"} {
-            lappend tiles [list [[$inst getBBox] xMin] $inst]
-        }
-    }
-    set tiles [lsort -integer -index 0 $tiles]
     set order {}
     set widest 0.0
     set rows {}
@@ -209,7 +208,7 @@ if {$level eq "qht_tile"} {
 
     # SRAM pins face the logic: their pin edge lies toward the top region's centre,
     # the region being the die west of tile 0
-    set region_x [expr {([$die xMin] + [lindex $tiles 0 0]) / 2}]
+    set region_x [expr {([$die xMin] + $region_east) / 2}]
     set facing {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
