@@ -1,8 +1,15 @@
-# Floorplan and scan targets of one placed level, read from its DEF.
-# Environment: LEVEL (qht_tile or qht_top), DEF, LEFS (space-separated), MAX_LAYER, PENDING (signoff/pending).
-# Each item prints PASS, OPEN (listed in PENDING under floorplan/LEVEL/ITEM) or FAIL, and any FAIL exits 1.
+# Floorplan and scan targets of one placed or routed level, read from its DEF.
+# Environment: LEVEL (qht_tile or qht_top), DEF, LEFS (space-separated), MAX_LAYER, PENDING (signoff/pending),
+# and STAGE (placed, the default, or routed).
+# Each item prints PASS, OPEN (listed in PENDING under floorplan/LEVEL/ITEM, or floorplan/LEVEL/routed/ITEM
+# for a routed DEF) or FAIL, and any FAIL exits 1.
 
 set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+    puts "FAIL floorplan/$level: STAGE is $stage, not placed or routed"
+    exit 1
+}
 set max_layer $::env(MAX_LAYER)
 foreach lef $::env(LEFS) {
     read_lef $lef
@@ -26,8 +33,8 @@ if {[file exists $::env(PENDING)]} {
 }
 
 proc item {name ok figure} {
-    global level listed failures
-    set key "floorplan/$level/$name"
+    global level stage listed failures
+    set key [expr {$stage eq "placed" ? "floorplan/$level/$name" : "floorplan/$level/routed/$name"}]
     if {$ok} {
         puts "PASS $key: $figure"
     } elseif {[lsearch -exact $listed $key] >= 0} {
@@ -137,7 +144,11 @@ item layers/pins [expr {[llength $bad_layer] == 0}] "pins above $max_layer: [lle
 if {$level eq "qht_tile"} {
     set ratio [expr {$die_w / $die_h}]
     item aspect [expr {abs($ratio - 1.5) <= 0.05}] [format "%.1f x %.1f um, %.3f:1" $die_w $die_h $ratio]
-    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.45}] [format "%.1f%% of the core is cells (placed)" [expr {100 * $utilization}]]
+
+    # The tile is sized to route at 68%, so the routed figure is held close below it.
+    set lowest [expr {$stage eq "placed" ? 0.45 : 0.64}]
+    item utilization [expr {$utilization <= 0.68 && $utilization >= $lowest}] \
+        [format "%.1f%% of the core is cells (%s), from %.0f%% to 68%% allowed" [expr {100 * $utilization}] $stage [expr {100 * $lowest}]]
     side_item pins/west_inputs  {*_in*} {west}
     side_item pins/east_outputs {*_out*} {east}
     foreach pattern {clk rst scan_en tile_id*} {
@@ -181,7 +192,7 @@ if {$level eq "qht_tile"} {
         }
     }
     set utilization [expr {$region_cells / $region_rows}]
-    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the top region's rows is cells (placed)" [expr {100 * $utilization}]]
+    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the top region's rows is cells (%s)" [expr {100 * $utilization}] $stage]
 
     # tiles in one row, west to east, with narrow channels
     set order {}
@@ -235,7 +246,7 @@ lassign [pins_on {scan_out*} {east south north}] scan_out_count -
 item scan/ports [expr {$scan_in_count == 32 && $scan_out_count == 32}] "$scan_in_count scan inputs, $scan_out_count scan outputs"
 
 if {$failures > 0} {
-    puts "floorplan check of $level: $failures failing items"
+    puts "floorplan check of $level ($stage): $failures failing items"
     exit 1
 }
-puts "floorplan check of $level: no failing item"
+puts "floorplan check of $level ($stage): no failing item"
