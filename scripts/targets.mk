@@ -1,0 +1,102 @@
+# Targets of the requirements that the sign-off command does not measure
+# Included by the Makefile after the layout rules of both levels, whose variables it reuses.
+
+include tools/sim.mk
+
+.PHONY: targets-tile targets-top xcheck-top bist-gate-top
+
+# The including Makefile keeps its own default goal, restored at the end.
+targets_default_goal := $(.DEFAULT_GOAL)
+
+TARGETS_DIR := $(PROJECT)/build/targets
+TARGETS_PENDING ?= signoff/pending
+TARGETS_CHECK = python3 scripts/check_targets.py --pending $(TARGETS_PENDING)
+
+# final layouts, netlists and sign-off reports of both levels
+TARGETS_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+TARGETS_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+TARGETS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+TARGETS_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TARGETS_TILE_REPORT ?= $(PROJECT)/build/signoff/qht_tile/report.json
+TARGETS_TOP_REPORT ?= $(PROJECT)/build/signoff/qht_top/report.json
+
+TARGETS_TILE_LEFS = $$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')
+
+# Each step runs even when an earlier one failed, and the target fails if any did.
+# A report goes to $(TARGETS_DIR)/NAME.txt and its verdict lines to the console.
+# $(1) report name, $(2) step, $(3) command
+define targets_step
+	@{ $(3); } >> $(TARGETS_DIR)/$(1).txt 2>&1 || echo "FAIL step $(2) of $(1): exit status $$?" >> $(TARGETS_DIR)/$(1).txt
+endef
+
+define targets_report
+	@grep -E '^(PASS|OPEN|FAIL) ' $(TARGETS_DIR)/$(1).txt; \
+	echo "report: $(TARGETS_DIR)/$(1).txt"; \
+	! grep -q '^FAIL ' $(TARGETS_DIR)/$(1).txt
+endef
+
+# SLVT share and hold buffers of the tile, and its routed floorplan
+targets-tile:
+	@mkdir -p $(TARGETS_DIR)
+	@: > $(TARGETS_DIR)/tile.txt
+	$(call targets_step,tile,cells,$(TARGETS_CHECK) cells --def $(TARGETS_TILE_DEF) $(TARGETS_TILE_LEFS))
+	$(call targets_step,tile,floorplan,STAGE=routed LEVEL=qht_tile DEF=$(TARGETS_TILE_DEF) MAX_LAYER=M6 PENDING=$(TARGETS_PENDING) \
+	    LEFS="$(TARGETS_TILE_LEFS)" openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl)
+	$(call targets_report,tile)
+
+# The same for the top and the whole block (top and its eight tiles), its channels,
+# and the static drops of both levels added.
+targets-top:
+	@mkdir -p $(TARGETS_DIR)
+	@: > $(TARGETS_DIR)/top.txt
+	$(call targets_step,top,cells,$(TARGETS_CHECK) cells --def $(TARGETS_TILE_DEF) --def $(TARGETS_TOP_DEF) $(TOP_LEFS))
+	$(call targets_step,top,floorplan,STAGE=routed LEVEL=qht_top DEF=$(TARGETS_TOP_DEF) MAX_LAYER=M7 PENDING=$(TARGETS_PENDING) \
+	    LEFS="$(TOP_LEFS)" openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl)
+	$(call targets_step,top,ir,$(TARGETS_CHECK) ir --tile $(TARGETS_TILE_REPORT) --top $(TARGETS_TOP_REPORT))
+	$(call targets_report,top)
+
+# Gate-level runs of the top's final netlist with the tile's, in four states.
+# The platform ships cell models of the RVT flavor alone. The other flavors have
+# the same functions, so their models are the RVT files with the cell names
+# changed, written here and never committed. The copies keep the kit's guards
+# around its primitives, so they must follow the RVT files in one compilation unit.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS_RVT := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+CELL_MODEL_COPIES := $(foreach flavor,LVT SLVT,$(patsubst $(CELL_MODEL_DIR)/%,$(TARGETS_DIR)/cells/%,$(subst _RVT_,_$(flavor)_,$(CELL_MODELS_RVT))))
+CELL_MODELS := $(CELL_MODELS_RVT) $(CELL_MODEL_COPIES)
+
+$(TARGETS_DIR)/cells/models.done: $(CELL_MODELS_RVT) scripts/targets.mk
+	@test -n "$(CELL_MODELS_RVT)" || { echo "FAIL: no RVT cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for file in $(CELL_MODELS_RVT); do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/$$(basename $$file | sed 's/_RVT_/_LVT_/'); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(@D)/$$(basename $$file | sed 's/_RVT_/_SLVT_/'); \
+	done
+	touch $@
+
+GATE_SOURCES = $(TARGETS_TOP_NETLIST) $(TARGETS_TILE_NETLIST) rtl/macros/fakeregfile_128x64.sv
+
+# $(1) name, $(2) bench, $(3) top, $(4) plusargs, $(5) start of the pass line, $(6) figure line
+define gate_run
+	@mkdir -p $(TARGETS_DIR)/$(1)
+	@for file in $(2) $(GATE_SOURCES); do \
+	    test -f $$file || { echo "FAIL targets/qht_top/$(1): $$file is missing"; exit 1; }; \
+	done
+	@$(call sim_file_list,$(2) $(GATE_SOURCES),$(CELL_MODELS),$(TARGETS_DIR)/$(1)/files.f)
+	@$(call gate_sim,$(TARGETS_DIR)/$(1)/files.f,$(3),$(4)) > $(TARGETS_DIR)/$(1)/sim.log 2>&1; \
+	$(TARGETS_CHECK) simulation --key targets/qht_top/$(1) --status $$? --passed '$(5)' --figure '$(6)' \
+	    $(TARGETS_DIR)/$(1)/sim.log > $(TARGETS_DIR)/$(1).txt; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL) ' $(TARGETS_DIR)/$(1).txt; \
+	echo "report: $(TARGETS_DIR)/$(1).txt"; \
+	exit $$status
+endef
+
+# No control output is unknown after both resets of their minimum lengths.
+xcheck-top: $(TARGETS_DIR)/cells/models.done
+	$(call gate_run,xcheck,tb/xcheck_tb.sv,xcheck_tb,,XCHECK PASS,)
+
+# The testbench's BIST run through the TAP, on the netlists.
+bist-gate-top: $(TARGETS_DIR)/cells/models.done
+	$(call gate_run,bist,tb/qht_tb.sv,qht_tb,+test=bist,BENCH PASS,BIST done)
+
+.DEFAULT_GOAL := $(targets_default_goal)
