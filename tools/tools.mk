@@ -12,7 +12,9 @@ SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_HELPER_DIR=/opt/signoff $(GATESY
 SYNTH_VERSION = $(GATESYN) --version
 
 # place and route: the stock flow with the layout tool standing in for openroad
-LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+# The tree builder's skew bound, in ps, keeps it from spending skew on timing.
+CTS_TOOL_ARGS = -max_skew 25
+LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 LAYOUT_VERSION = $(LAYPNR) -version
 
 # A database of the layout tool can't be read by openroad, so every stage is
