@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 
 .PHONY: all ci model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
+        cts-tile grt-tile route-tile final-tile \
         FORCE
 all: place-tile
 
@@ -64,7 +65,7 @@ $(TILE_DIR)/floorplan.def: $(TILE_DIR)/floorplan.inputs
 floorplan-tile: $(TILE_DIR)/floorplan.def
 
 $(TILE_DIR)/place.inputs: $(TILE_DIR)/floorplan.def FORCE
-	$(call record_inputs,$< flow/qht_tile/place.mk flow/common/report_timing.tcl,)
+	$(call record_inputs,$< $(TILE_SDC) flow/qht_tile/place.mk flow/common/scan_stitch.tcl flow/common/report_timing.tcl,)
 
 $(TILE_DIR)/placed.def: $(TILE_DIR)/place.inputs
 	$(TILE_FLOW) do-place
@@ -88,6 +89,67 @@ picture-tile: $(TILE_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_tile_placed.png \
 	PICTURE_LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
 	openroad -no_splash -exit flow/common/picture.tcl
+
+# Clock tree, routing and GDS of the tile. Each stage starts from the last one's
+# database, and its timing is reported at both corners.
+TILE_STAGE_TIMING = TIMING_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
+    TIMING_FAST_LIBS="$$($(TILE_FLOW) -s print-BC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc \
+    TIMING_PROPAGATED=1 $(LAYOUT_RUN) flow/common/report_timing.tcl
+
+$(TILE_DIR)/cts.inputs: $(TILE_DIR)/placed.def FORCE
+	$(call record_inputs,$< $(TILE_SDC) flow/qht_tile/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/tools.mk,)
+
+$(TILE_DIR)/cts.def: $(TILE_DIR)/cts.inputs
+	$(TILE_FLOW) do-cts
+	DEF_DB=$(TILE_RESULTS)/4_cts.odb DEF_OUT=$@ $(LAYOUT_DEF)
+	TIMING_DB=$(TILE_RESULTS)/4_cts.odb TIMING_OUT=$(TILE_DIR)/cts_timing.txt $(TILE_STAGE_TIMING)
+	@grep -E '^(wns|tns|worst hold)' $(TILE_DIR)/cts_timing.txt
+
+cts-tile: $(TILE_DIR)/cts.def
+
+$(TILE_DIR)/grt.inputs: $(TILE_DIR)/cts.def FORCE
+	$(call record_inputs,$< $(TILE_SDC) flow/qht_tile/route.mk,)
+
+$(TILE_DIR)/grt.done: $(TILE_DIR)/grt.inputs
+	$(TILE_FLOW) do-grt
+	grep -A12 'Final congestion report' $(TILE_DIR)/logs/5_1_grt.log | tail -13
+	touch $@
+
+grt-tile: $(TILE_DIR)/grt.done
+
+$(TILE_DIR)/route.inputs: $(TILE_DIR)/grt.done FORCE
+	$(call record_inputs,$(TILE_RESULTS)/5_1_grt.odb $(TILE_SDC) flow/qht_tile/route.mk,)
+
+# The last hold misses are repaired on the routed database, before fill, as an ECO
+# that routes only the nets it touches.
+TILE_ECO = ECO_SLOW_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
+    ECO_FAST_LIBS="$$($(TILE_FLOW) -s print-BC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+    DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+    ECO_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc ECO_HOLD_MARGIN=0 \
+    ECO_DB=$(TILE_RESULTS)/5_2_route_before_eco.odb ECO_OUT=$(TILE_RESULTS)/5_2_route.odb \
+    $(LAYOUT_RUN) flow/common/eco_hold.tcl
+
+$(TILE_DIR)/route.done: $(TILE_DIR)/route.inputs flow/common/eco_hold.tcl
+	$(TILE_FLOW) do-5_2_route
+	mv $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_2_route_before_eco.odb
+	$(TILE_ECO) > $(TILE_DIR)/logs/5_2_eco_hold.log 2>&1 || { tail -20 $(TILE_DIR)/logs/5_2_eco_hold.log; exit 1; }
+	grep -E 'FLW-006|violations' $(TILE_DIR)/logs/5_2_eco_hold.log | tail -6
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route-tile: $(TILE_DIR)/route.done
+
+# final database, netlist, DEF, parasitics and GDS
+$(TILE_DIR)/final.done: $(TILE_DIR)/route.done
+	$(TILE_FLOW) do-finish do-gds
+	TIMING_DB=$(TILE_RESULTS)/6_final.odb TIMING_SPEF=$(TILE_RESULTS)/6_final.spef \
+	TIMING_OUT=$(TILE_DIR)/final_timing.txt $(TILE_STAGE_TIMING)
+	@grep -E '^(wns|tns|worst hold)' $(TILE_DIR)/final_timing.txt
+	touch $@
+
+final-tile: $(TILE_DIR)/final.done
 
 # qht_top
 include flow/qht_top/rules.mk

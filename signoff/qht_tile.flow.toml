@@ -23,6 +23,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain stitching are added by the layout after synthesis"
 
+# The scan hop leaves a lockup latch that opens on the falling edge, so its output
+# budget is smaller and its input budget larger than the registered hop's.
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.300, 0.588]
+
 # Port budgets of the tile-to-tile hop, as derived in the tile's budgets.sdc.
 [[timing.port]]
 name = ["*"]

@@ -19,7 +19,7 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $port_clock]
 
-set west_inputs [get_ports {lane0_in_* lane1_in_* ro_in_* scan_in*}]
+set west_inputs [get_ports {lane0_in_* lane1_in_* ro_in_*}]
 set south_inputs [get_ports {rst tile_id*}]
 set_input_delay {*}$outside -max 190 $west_inputs
 set_input_delay {*}$outside -min -15 $west_inputs
@@ -32,9 +32,20 @@ set_input_delay {*}$outside -min -15 [get_ports thru_in*]
 set_input_delay {*}$outside -max 150 $south_inputs
 set_input_delay {*}$outside -min -15 $south_inputs
 
-set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out* scan_out*}]
+set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out*}]
 set_output_delay {*}$outside -max 600 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
+
+# Scan hop. scan_out leaves a lockup latch that opens on the falling edge, so the
+# sending side gets 740.7 - 200 - 22 = 519 from the rising edge, of which the latch
+# takes half a period. The receiving side then has 740.7 - 588 - 22 = 131 from
+# scan_in to the first scan flop, with 588 = 519 + channel 30 + adjacent skew 40.
+# For hold, nothing leaves the latch before the falling edge, so the earliest input
+# is half a period less the adjacent skew, rounded down to 300.
+set_input_delay {*}$outside -max 588 [get_ports scan_in*]
+set_input_delay {*}$outside -min 300 [get_ports scan_in*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # tile_id is tied to constants at the top and never switches, so its paths into the
 # column-number compares get two cycles. Hold stays on the launching edge.

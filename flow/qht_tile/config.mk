@@ -45,4 +45,21 @@ export PDN_M6_OFFSET = 0.513
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
+# both corners from placement on, so that hold is repaired at the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# 32 scan chains, one band of flops each, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 32
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_CLOCK_ROOT = port clk
+export SCAN_HEAD = scan_in
+export SCAN_TAIL = port:scan_out
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
 include $(FLOW_SETTINGS)/place.mk
+include $(FLOW_SETTINGS)/route.mk

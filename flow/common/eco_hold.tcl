@@ -1,0 +1,102 @@
+# Hold repair on the routed database, before fill
+#
+# In: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS, PLATFORM_DIR, RCX_RULES,
+# ECO_HOLD_MARGIN (ps). Hold is judged on extracted parasitics with the budgets read
+# afresh, as sign-off reads them. Only new and resized cells move, and only their
+# nets are routed again.
+
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# extracted parasitics, then the constraints
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_OUT).spef
+    read_spef -corner slow $::env(ECO_OUT).spef
+    read_spef -corner fast $::env(ECO_OUT).spef
+}
+define_process_corner -ext_model_index 0 X
+extract_for_timing
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set before [sta::endpoint_violation_count min]
+utl::info FLW 60 "hold violations before the repair: $before, worst [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+
+# cells as they stand
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+set states {}
+foreach inst [$block getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+
+# new, resized and moved cells; the others are held in place
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states $name] || [dict get $states $name] ne [cell_state $inst]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+utl::info FLW 61 "[llength $changed] cells new or resized"
+if {[llength $changed] == 0} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+    write_db $::env(ECO_OUT)
+    return
+}
+
+# legalize the new cells, then free the others again
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 62 "[dict size $nets] nets routed again"
+
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 0
+
+# the result, timed again on fresh parasitics
+extract_for_timing
+utl::info FLW 63 "hold violations after the repair: [sta::endpoint_violation_count min], worst [sta::format_time [sta::worst_slack_cmd min] 2] ps, setup worst [sta::format_time [sta::worst_slack_cmd max] 2] ps"
+write_db $::env(ECO_OUT)

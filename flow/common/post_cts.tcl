@@ -1,0 +1,11 @@
+# Timing repair once the tree is built
+#
+# The port budgets count from the mean arrival at the registers, so the
+# constraints are read again with the tree in place before repair.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
