@@ -149,12 +149,15 @@ foreach corner {ss ff} {
 }
 
 # The hop between neighbors is timed for setup at the slow corner and for
-# hold at the fast one, where each is tightest.
+# hold at the fast one, where each is tightest. The lanes are also timed apart,
+# since their subtractor is the one hop with logic, and a scan path into the
+# next tile can otherwise stand in for them.
 foreach west [lrange $tiles 0 end-1] east [lrange $tiles 1 end] {
     set from [dict get $registers $west]
     set to [dict get $registers $east]
     record_path $west-$east max ss -from $from -to $to
     record_path $west-$east min ff -from $from -to $to
+    record_path $west-$east/lanes max ss -from $from -through [get_pins $east/lane*_in_*] -to $to
 }
 
 record_path top-tiles max ss -from $top_starts -to $tile_registers
