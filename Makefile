@@ -129,6 +129,7 @@ TILE_ECO = ECO_SLOW_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_v
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
     ECO_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc ECO_HOLD_MARGIN=0 \
     ECO_DB=$(TILE_RESULTS)/5_2_route_before_eco.odb ECO_OUT=$(TILE_RESULTS)/5_2_route.odb \
+    ECO_ROUTE_DRC=$(TILE_DIR)/reports/5_route_drc.rpt \
     $(LAYOUT_RUN) flow/common/eco_hold.tcl
 
 $(TILE_DIR)/route.done: $(TILE_DIR)/route.inputs flow/common/eco_hold.tcl

@@ -217,22 +217,38 @@ if {$level eq "qht_tile"} {
     item tiles/row [expr {[llength [lsort -unique $rows]] == 1}] "[llength [lsort -unique $rows]] distinct rows"
     item tiles/channels [expr {[llength $tiles] == 8 && $widest <= 12.0}] [format "widest channel %.2f um" $widest]
 
-    # SRAM pins face the logic: their pin edge lies toward the top region's centre,
-    # the region being the die west of tile 0
-    set region_x [expr {([$die xMin] + $region_east) / 2}]
+    # SRAMs stand in pairs with their pin edges facing each other across the logic
+    # that serves them, at most 30 um apart
     set facing {}
+    set srams {}
     foreach inst $macros {
-        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-            continue
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+            lappend srams $inst
         }
+    }
+    foreach inst $srams {
         set box [$inst getBBox]
-        set west_edge [expr {[$inst getOrient] in {R0 MX}}]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$west_edge != ($centre > $region_x)} {
+        set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+        set partner 0
+        foreach other $srams {
+            set other_box [$other getBBox]
+            set other_west [expr {[$other getOrient] in {R0 MX}}]
+            if {$pins_west && !$other_west} {
+                set gap [expr {double([$box xMin] - [$other_box xMax]) / $dbu}]
+            } elseif {!$pins_west && $other_west} {
+                set gap [expr {double([$other_box xMin] - [$box xMax]) / $dbu}]
+            } else {
+                continue
+            }
+            if {$gap > 0 && $gap <= 30.0} {
+                set partner 1
+            }
+        }
+        if {!$partner} {
             lappend facing "[$inst getName]:[$inst getOrient]"
         }
     }
-    item macros/orientation [expr {[llength $facing] == 0}] "[llength $facing] SRAMs with pins away from the logic [lrange $facing 0 3]"
+    item macros/orientation [expr {[llength $facing] == 0}] "[llength $facing] SRAMs without a facing partner [lrange $facing 0 3]"
 
     side_item pins/east_outputs {thru_out*} {east}
     side_item pins/scan_out {scan_out*} {east}

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Placed slack of one level against its open items in signoff/pending."""
+"""Slack of one level at one stage against its open items in signoff/pending.
+
+usage: check_slack.py LEVEL STAGE REPORT PENDING, with STAGE placed or routed
+"""
 
 import re
 import sys
 
-level, report, pending = sys.argv[1:4]
+if len(sys.argv) != 5:
+    sys.exit(__doc__.strip().splitlines()[-1])
+level, stage, report, pending = sys.argv[1:5]
 
 with open(report) as handle:
     text = handle.read()
@@ -20,7 +25,7 @@ with open(pending) as handle:
 
 failed = 0
 for name, slack in figures.items():
-    key = f"placed/{level}/{name}"
+    key = f"{stage}/{level}/{name}"
     if slack >= 0:
         print(f"PASS {key}: {slack:.2f} ps")
     elif key in listed:

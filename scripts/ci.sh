@@ -27,21 +27,28 @@ step() {
 
 signoff_group() {
     step lock        "" signoff run signoff/qht_top.toml --only lock --out build/ci/so_lock
-    step top_bench   "" signoff run signoff/qht_top.toml --only design,bench,mutants -j 6 --out build/ci/so_top_bench
-    step tile_bench  "" signoff run signoff/qht_tile.toml --only lock,design,bench -j 2 --out build/ci/so_tile_bench
+    step top_bench   "" signoff run signoff/qht_top.toml --only design,bench,coverage,mutants -j 6 --out build/ci/so_top_bench
+    step tile_bench  "" signoff run signoff/qht_tile.toml --only lock,design,bench,coverage -j 2 --out build/ci/so_tile_bench
 }
 
+# Each level goes through detailed routing and GDS, then its routed slack and
+# router violations are judged against signoff/pending, and its last netlist is
+# proved equal to the RTL.
 flow_group() {
     step model       "" make model
-    step tile_place  "" make place-tile
+    step tile_flow   "" make final-tile
     step tile_early  "" make early-tile
     step tile_check  "" make check-tile
-    step tile_slack  "" python3 scripts/check_slack.py qht_tile build/flow/qht_tile/placed_timing.txt signoff/pending
+    step tile_placed "" python3 scripts/check_slack.py qht_tile placed build/flow/qht_tile/placed_timing.txt signoff/pending
+    step tile_slack  "" python3 scripts/check_slack.py qht_tile routed build/flow/qht_tile/final_timing.txt signoff/pending
+    step tile_route  "" python3 scripts/check_route.py qht_tile build/flow/qht_tile/results/5_2_route.odb.drc.rpt signoff/pending
     step tile_equiv  "" make equiv-tile
-    step top_place   "" make place-top
+    step top_flow    "" make final-top
     step top_early   "" make early-top
     step top_check   "" make check-top
-    step top_slack   "" python3 scripts/check_slack.py qht_top build/flow_top/qht_top/placed_timing.txt signoff/pending
+    step top_placed  "" python3 scripts/check_slack.py qht_top placed build/flow_top/qht_top/placed_timing.txt signoff/pending
+    step top_slack   "" python3 scripts/check_slack.py qht_top routed build/flow_top/qht_top/final_timing.txt signoff/pending
+    step top_route   "" python3 scripts/check_route.py qht_top build/flow_top/qht_top/results/5_2_route.odb.drc.rpt signoff/pending
     step top_equiv   equiv/qht_top make equiv-top
 }
 

@@ -14,6 +14,8 @@ sdc = ["constraints/qht_tile/capture.sdc"]
 
 [files]
 synth = "build/flow/qht_tile/synth/qht_tile.v"
+def = "build/flow/qht_tile/results/6_final.def"
+gds = "build/flow/qht_tile/results/6_final.gds"
 
 # The layout swaps every flop for a scan flop and ties the clock gates' test enable
 # to scan_en; with scan_en low the function is that of the RTL.
@@ -46,3 +48,9 @@ output_ns = [0.0, 0.600]
 [[timing.port]]
 name = ["lane0_in_*", "lane1_in_*", "ro_in_*", "thru_in*"]
 input_ns = [-0.015, 0.190]
+
+# The layout closes each scan segment with a lockup latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of every scan segment hold its last bit for half a cycle across the step to the next clock tree"

@@ -18,6 +18,8 @@ sdc = ["constraints/qht_top/bist.sdc"]
 
 [files]
 synth = "build/flow_top/qht_top/synth/qht_top.v"
+def = "build/flow_top/qht_top/results/6_final.def"
+gds = "build/flow_top/qht_top/results/6_final.gds"
 
 # The kit's model of the register file has the wrong ports, so the project's own stands in.
 [[macro]]
@@ -54,10 +56,11 @@ name = ["scan_in*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.370]
 
+# scan_out leaves tile 7's lockup latch, which opens on the falling edge.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "capture", "bist"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.150]
 
 [[timing.port]]
 name = ["stub*"]
@@ -99,3 +102,9 @@ output_ns = [0.0, 8.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The layout closes each scan segment with a lockup latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of every scan segment hold its last bit for half a cycle across the step to the next clock tree"

@@ -32,5 +32,7 @@ source $constraint_dir/core_reset.sdc
 # The chains are idle outside shift, and get the duplication bus's budgets.
 set_input_delay {*}$outside -max 370 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+# scan_out leaves tile 7's lockup latch, which opens on the falling edge, so it
+# gets 150 ps where the registered outputs get 370.
+set_output_delay {*}$outside -max 150 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -29,5 +29,7 @@ set_multicycle_path 1 -hold -from [get_ports scan_en]
 # get the duplication bus's budgets so that the layout keeps them short.
 set_input_delay {*}$outside -max 370 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+# scan_out leaves tile 7's lockup latch, which opens on the falling edge, so it
+# gets 150 ps where the registered outputs get 370.
+set_output_delay {*}$outside -max 150 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,7 +1,8 @@
 # Hold repair on the routed database, before fill
 #
 # In: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS, PLATFORM_DIR, RCX_RULES,
-# ECO_HOLD_MARGIN (ps). Hold is judged on extracted parasitics with the budgets read
+# ECO_HOLD_MARGIN (ps), ECO_ROUTE_DRC (the router's report, which stands if nothing changes).
+# Out: ECO_OUT and its router report ECO_OUT.drc.rpt. Hold is judged on extracted parasitics with the budgets read
 # afresh, as sign-off reads them. Only new and resized cells move, and only their
 # nets are routed again.
 
@@ -62,6 +63,7 @@ if {[llength $changed] == 0} {
         }
     }
     global_route -end_incremental
+    file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
     write_db $::env(ECO_OUT)
     return
 }

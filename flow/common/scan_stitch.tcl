@@ -171,14 +171,39 @@ proc reconnect {term net} {
     return $old
 }
 
-# bands of equal count from south to north, each ordered west to east
+# Where the segments end: the output ports, or the next level's inputs. A segment
+# ends with its flops nearest that edge, so its latch stands next to it.
+lassign [split $::env(SCAN_TAIL) :] tail_kind tail_name
+if {$tail_kind eq "port"} {
+    set tail_x [[[$block findBTerm "$tail_name\[0\]"] getBBox] xMin]
+} else {
+    set tail_x [[[$block findInst [lindex [split $tail_name /] 0]] getBBox] xMin]
+}
+
+# Bands of equal count from south to north, each from west to east up to the
+# tail, then from the far east back toward it. The scan inputs are timed at the
+# functional clock too (the scan flops' SI checks don't depend on SE), and a
+# port or a latch has only part of a period, so the long way out east and back
+# falls between two flops, which have the whole period.
+proc band_order {band tail_x} {
+    set east {}
+    set west {}
+    foreach entry $band {
+        if {[lindex $entry 1] > $tail_x} {
+            lappend east $entry
+        } else {
+            lappend west $entry
+        }
+    }
+    concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]
+}
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
 set ::dropped_nets {}
 set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {($chain * $flop_count) / $chain_count}]
     set last [expr {(($chain + 1) * $flop_count) / $chain_count - 1}]
-    set band [lsort -integer -index 1 [lrange $flops $first $last]]
+    set band [band_order [lrange $flops $first $last] $tail_x]
 
     set previous [input_net "$::env(SCAN_HEAD)\[$chain\]"]
     foreach entry $band {

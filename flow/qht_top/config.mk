@@ -51,4 +51,22 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export TAPCELL_TCL = $(FLOW_SETTINGS)/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)/scan_swap.tcl
 
+# both corners from placement on, so that hold is repaired at the fast one; the
+# register file has a typical view only, which stands in at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/qht_tile_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/qht_tile_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# The top's segment of each of the 32 chains comes first, then the tiles'.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 32
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_CLOCK_ROOT = joins clk scan_clk
+export SCAN_HEAD = scan_in
+export SCAN_TAIL = inst:u_tile_0/scan_in
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
 include $(FLOW_SETTINGS)/place.mk
+include $(FLOW_SETTINGS)/route.mk

@@ -53,16 +53,18 @@ utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f
     [expr {double($first_x) / $dbu}] [expr {double($tile_pitch) / $dbu}] [expr {double($tile_pitch - $tile_width) / $dbu}]]
 
 # SRAMs
-# Two columns in the top region with the logic between them. Each column has its
-# pin edge toward the middle: the west column is mirrored so its pins face east.
-# The stub stores stand north, next to the stream inputs, and the output FIFOs
-# south, next to the candidate outputs. Each column keeps 14 um of rows on its
-# outer side, because shorter row pieces get no taps.
+# One row along the south edge of the top region, in two pairs with their pin
+# edges facing each other across 18 um of logic: the stub stores west, the output
+# FIFOs east. The macros block M2 to M4, so keeping them out of the north half
+# leaves it every horizontal layer, and the row stops 25 um short of the
+# region's east edge, where every wire to tile 0 and the strip passes. Two
+# columns spread over the full height had left only M6 across most of the
+# region, and an SRAM at the east edge choked the way to tile 0.
 set srams {
-    u_stub_store.u_sram0.u_macro    18.0 north MY
-    u_out_stream_0.u_sram.u_macro   18.0 south MY
-    u_stub_store.u_sram1.u_macro    70.0 north R0
-    u_out_stream_1.u_sram.u_macro   70.0 south R0
+    u_stub_store.u_sram0.u_macro     2.0 south MY
+    u_stub_store.u_sram1.u_macro    28.36 south R0
+    u_out_stream_0.u_sram.u_macro   40.72 south MY
+    u_out_stream_1.u_sram.u_macro   67.08 south R0
 }
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 set edge_gap [expr {round(5.64 * $dbu)}]

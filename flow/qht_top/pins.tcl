@@ -63,9 +63,14 @@ set region [expr {$::env(TOP_REGION_WIDTH) + double([$core xMin]) / $dbu}]
 set half [expr {$region / 2}]
 spread [list stub0_valid {*}[bus stub0_data 64]] 4.0 [expr {$half - 2.0}] $north_y
 spread [list stub1_valid {*}[bus stub1_data 64]] [expr {$half + 2.0}] [expr {$region - 4.0}] $north_y
-spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] 3.0 [expr {$half - 5.0}] $south_y
-spread {stub_ready rst_n tck tms tdi trst_n tdo} [expr {$half - 3.0}] [expr {$half + 3.0}] $south_y
-spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] [expr {$half + 5.0}] [expr {$region - 3.0}] $south_y
+# The candidate outputs stand under the logic between the output FIFOs, where
+# they leave without crossing an SRAM. The resets and the TAP sit west of them.
+set from 49.6
+set to 66.6
+set middle_gap [expr {($from + $to) / 2}]
+spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] $from [expr {$middle_gap - 0.3}] $south_y
+spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] [expr {$middle_gap + 0.3}] $to $south_y
+spread {stub_ready rst_n tck tms tdi trst_n tdo} [expr {$to + 10.0}] [expr {$to + 16.0}] $south_y
 
 # clocks and test controls
 # The core clock enters at the middle of the tile row, in the channel between

@@ -102,11 +102,11 @@ foreach gate [neighbour_gates $reset_register 2 out] {
 # The strip is long and nearly empty, and without a fence the placer spreads the
 # candidate banks along it, 300 um from the fetch that reads them. Names of gates
 # don't tell their unit, so every other cell of the top is fenced, but for the
-# tie cells of tile_id. The fence leaves out the 16 um west of the SRAM column,
-# so the input buffers of thru_in and scan_in find room next to their pins: the
-# duplication bus has only about 100 ps for the 110 um to tile 0.
+# tie cells of tile_id. The input buffers of thru_in and scan_in come later and
+# join no fence, so they find room next to their pins: the duplication bus has
+# only about 100 ps for the 110 um to tile 0.
 set region [odb::dbRegion_create $block top_region]
-odb::dbBox_create $region [expr {[$core xMin] + round(16 * $dbu)}] [$core yMin] $region_end [$core yMax]
+odb::dbBox_create $region [$core xMin] [$core yMin] $region_end [$core yMax]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region top_region]
 set members 0

@@ -12,21 +12,27 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Every layout and synthesis run of the top uses six threads.
 $(TOP_BUILD)/%: TOOL_THREADS = 6
-views-tile synth-top floorplan-top place-top early-top check-top picture-top: TOOL_THREADS = 6
+views-tile synth-top floorplan-top place-top early-top check-top picture-top cts-top grt-top route-top final-top: TOOL_THREADS = 6
 
 # tile views
-# The views come from the tile's placed database, or from its floorplan until
-# that exists. Both are copied, so the tile's own build is never touched.
-TILE_SOURCE_DB := $(firstword $(wildcard $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/2_floorplan.odb))
+# The views come from the tile's final database and parasitics, or from its placed
+# database until the tile is routed. Both are copied, so the tile's own build is
+# never touched, and the tile's GDS goes with them.
+TILE_SOURCE_DB := $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/2_floorplan.odb))
+TILE_SOURCE_SPEF := $(if $(findstring 6_final,$(TILE_SOURCE_DB)),$(TILE_RESULTS)/6_final.spef)
+TILE_SOURCE_GDS := $(if $(findstring 6_final,$(TILE_SOURCE_DB)),$(TILE_RESULTS)/6_final.gds)
 
 $(VIEW_DIR)/views.inputs: FORCE
 	@test -n "$(TILE_SOURCE_DB)" || { echo "views-tile: the tile has no floorplan yet"; exit 1; }
-	$(call record_inputs,$(TILE_SOURCE_DB) $(TILE_SDC) flow/qht_top/views.tcl,$(notdir $(TILE_SOURCE_DB)))
+	$(call record_inputs,$(TILE_SOURCE_DB) $(TILE_SOURCE_SPEF) $(TILE_SOURCE_GDS) $(TILE_SDC) flow/qht_top/views.tcl,$(notdir $(TILE_SOURCE_DB)))
 
 # Each corner is written in a session of its own, from constraints without the
 # driving cell, which would otherwise be counted into every arc of the view.
 $(VIEW_DIR)/qht_tile.lef: $(VIEW_DIR)/views.inputs
 	cp $(TILE_SOURCE_DB) $(VIEW_DIR)/qht_tile.odb
+	$(if $(TILE_SOURCE_SPEF),cp $(TILE_SOURCE_SPEF) $(VIEW_DIR)/qht_tile.spef,rm -f $(VIEW_DIR)/qht_tile.spef)
+	$(if $(TILE_SOURCE_GDS),cp $(TILE_SOURCE_GDS) $(VIEW_DIR)/qht_tile.gds,rm -f $(VIEW_DIR)/qht_tile.gds)
+	$(if $(TILE_SOURCE_GDS),cp $(TILE_RESULTS)/6_final.v $(VIEW_DIR)/qht_tile.v,rm -f $(VIEW_DIR)/qht_tile.v)
 	rm -rf $(VIEW_DIR)/constraints
 	for file in $(TILE_SDC); do \
 	    mkdir -p $(VIEW_DIR)/$$(dirname $$file); \
@@ -35,6 +41,7 @@ $(VIEW_DIR)/qht_tile.lef: $(VIEW_DIR)/views.inputs
 	$(TILE_FLOW) -s print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES > $(VIEW_DIR)/libs.txt
 	for corner in slow:WC typical:TC fast:BC; do \
 	    VIEW_CORNER=$${corner%%:*} VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DIR)/qht_tile.odb \
+	    VIEW_SPEF=$(if $(TILE_SOURCE_SPEF),$(VIEW_DIR)/qht_tile.spef) \
 	    VIEW_SDC=$(VIEW_DIR)/constraints/qht_tile/layout.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    VIEW_LIBS="$$(sed -n "s/^$${corner##*:}_NLDM_LIB_FILES: //p" $(VIEW_DIR)/libs.txt)" \
 	    $(LAYOUT_RUN) flow/qht_top/views.tcl > $(VIEW_DIR)/views_$${corner%%:*}.log 2>&1 \
@@ -89,7 +96,7 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.def ;
 
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
-	$(call record_inputs,$< flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/common/report_timing.tcl,)
+	$(call record_inputs,$< $(TOP_SDC_FILES) $(TOP_CONFIG) flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/common/scan_stitch.tcl flow/common/report_timing.tcl,)
 
 # The setup repair after placement takes the place of 3_place.odb, so the clock
 # tree starts from the repaired layout.
@@ -122,3 +129,62 @@ check-top: $(TOP_DIR)/placed.def
 picture-top: $(TOP_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_placed.png \
 	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/qht_top/picture.tcl
+
+# Clock tree, routing and GDS of the top, stage by stage as for the tile
+.PHONY: cts-top grt-top route-top final-top
+
+TOP_FAST_LIBS = $$($(TOP_FLOW) -s print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')
+TOP_STAGE_TIMING = TIMING_LIBS="$(TOP_LIBS)" TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) TIMING_SDC=$(TOP_SDC) \
+    TIMING_PROPAGATED=1 $(LAYOUT_RUN) flow/common/report_timing.tcl
+
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/placed.def FORCE
+	$(call record_inputs,$< $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/tools.mk,)
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/cts.inputs
+	$(TOP_FLOW) do-cts
+	DEF_DB=$(TOP_RESULTS)/4_cts.odb DEF_OUT=$@ $(LAYOUT_DEF)
+	TIMING_DB=$(TOP_RESULTS)/4_cts.odb TIMING_OUT=$(TOP_DIR)/cts_timing.txt $(TOP_STAGE_TIMING)
+	@grep -E '^(wns|tns|worst hold)' $(TOP_DIR)/cts_timing.txt
+
+cts-top: $(TOP_DIR)/cts.def ;
+
+$(TOP_DIR)/grt.inputs: $(TOP_DIR)/cts.def FORCE
+	$(call record_inputs,$< $(TOP_SDC_FILES) flow/qht_top/route.mk,)
+
+$(TOP_DIR)/grt.done: $(TOP_DIR)/grt.inputs
+	$(TOP_FLOW) do-grt
+	grep -A12 'Final congestion report' $(TOP_DIR)/logs/5_1_grt.log | tail -13
+	touch $@
+
+grt-top: $(TOP_DIR)/grt.done ;
+
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.done FORCE
+	$(call record_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl,)
+
+TOP_ECO = ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+    DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 \
+    ECO_DB=$(TOP_RESULTS)/5_2_route_before_eco.odb ECO_OUT=$(TOP_RESULTS)/5_2_route.odb \
+    ECO_ROUTE_DRC=$(TOP_DIR)/reports/5_route_drc.rpt \
+    $(LAYOUT_RUN) flow/common/eco_hold.tcl
+
+$(TOP_DIR)/route.done: $(TOP_DIR)/route.inputs
+	$(TOP_FLOW) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_before_eco.odb
+	$(TOP_ECO) > $(TOP_DIR)/logs/5_2_eco_hold.log 2>&1 || { tail -20 $(TOP_DIR)/logs/5_2_eco_hold.log; exit 1; }
+	grep -E 'FLW-006' $(TOP_DIR)/logs/5_2_eco_hold.log | tail -6
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route-top: $(TOP_DIR)/route.done ;
+
+$(TOP_DIR)/final.done: $(TOP_DIR)/route.done
+	$(TOP_FLOW) do-finish do-gds
+	TIMING_DB=$(TOP_RESULTS)/6_final.odb TIMING_SPEF=$(TOP_RESULTS)/6_final.spef \
+	TIMING_OUT=$(TOP_DIR)/final_timing.txt $(TOP_STAGE_TIMING)
+	@grep -E '^(wns|tns|worst hold)' $(TOP_DIR)/final_timing.txt
+	touch $@
+
+final-top: $(TOP_DIR)/final.done ;
