@@ -337,7 +337,36 @@ def case_protocol(nphi):
     words0, words1 = light(9, 4, 16)
     link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=9)
     checks.append((9, alone(9, words0, words1, nphi)))
-    return stimulus, {"whole": checks, "allow_notes": ("rewritten by its own tag",)}
+
+    # events with no stubs, EOE words together and apart
+    link.frame(number=10)
+    link.frame(eoe=(3, 40), number=11)
+
+    # EOE numbers that differ with no event open: the older word goes, and
+    # stream 0 gives way when they are 128 apart
+    def eoe_frame(stream0, stream1):
+        link.frame([(offset, eoe_word(number)) for offset, number in stream0],
+                   [(offset, eoe_word(number)) for offset, number in stream1], eoe=("none", "none"))
+
+    eoe_frame([(0, 12), (6, 13)], [(0, 13)])
+    eoe_frame([(0, 15)], [(0, 14), (6, 15)])
+    eoe_frame([(0, 16), (6, 144)], [(0, 144)])
+
+    # First stubs of two tags meet with no event open. The older stream's stubs
+    # go until its next tag; a configuration word first clears the expected tag
+    # of the stream whose tag jumps.
+    keep_q0 = register_word(0, -96 & 0xFF)
+    for number, tag0, tag1, jumps in ((146, 1, 2, 1), (151, 3, 7, 1), (155, 3, 0, 0)):
+        link.config(*(([], [(0, keep_q0)]) if jumps else ([(0, keep_q0)], [])))
+        stream0 = packed(track(tag0, 7, 12, 0.5, user=0x100))
+        stream1 = packed(track(tag1, 16, 25, 0.5, user=0x200))
+        eoe = (len(stream0) + 2, len(stream1) + 2)
+        link.frame(stream0, stream1, eoe=eoe, number=number)
+
+    words0, words1 = light(156, 11, 20)
+    link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=156)
+    checks.append((156, alone(156, words0, words1, nphi)))
+    return stimulus, {"whole": checks, "allow_notes": ("rewritten by its own tag", "EOE numbers 128 apart")}
 
 
 def case_paced(nphi):
