@@ -330,6 +330,7 @@ module qht_tb;
 
   // duplication bus, random in every cycle
   logic [287:0] thru_sent [16];
+  int thru_check_from = 12;
 
   function automatic logic [287:0] random_bus();
     logic [287:0] value;
@@ -410,9 +411,16 @@ module qht_tb;
     logic [63:0] data [2];
     logic [1:0] credit;
     bit armed;
+    int lag;
+    string after;
 
     cycle++;
     armed = cycle > 4;
+
+    // In test mode rst_n skips the synchronizer, so the ready outputs follow
+    // it two cycles sooner. The bench changes test_mode only with rst_n high.
+    lag = test_mode ? 1 : 3;
+    after = test_mode ? "from the edge at which" : "two cycles after";
 
     // sampled values of the cycle that ends here
     reset_seen = {reset_seen[3:0], rst_n};
@@ -424,11 +432,11 @@ module qht_tb;
     // ready outputs follow the sampled reset two cycles later
     if (armed) begin
       for (int r = 0; r < 3; r++) begin
-        ready_low_in_reset: assert (!(reset_seen[3] == 1'b0 && ready_now[r]))
-          else fail($sformatf("ready output %0d high two cycles after rst_n was sampled low", r));
+        ready_low_in_reset: assert (!(reset_seen[lag] == 1'b0 && ready_now[r]))
+          else fail($sformatf("ready output %0d high %s rst_n was sampled low", r, after));
         if (!bist_hold) begin
-          ready_follows_reset: assert (!(reset_seen[3] == 1'b1 && !ready_now[r]))
-            else fail($sformatf("ready output %0d low two cycles after rst_n was sampled high", r));
+          ready_follows_reset: assert (!(reset_seen[lag] == 1'b1 && !ready_now[r]))
+            else fail($sformatf("ready output %0d low %s rst_n was sampled high", r, after));
         end else if (ready_now[r] && !ready_last[r]) begin
           ready_rise_after_release: assert (reset_seen[4:3] == 2'b01)
             else fail($sformatf("ready output %0d rose while BIST holds it", r));
@@ -441,7 +449,7 @@ module qht_tb;
 
     // duplication bus, eight registers
     thru_sent[cycle % 16] = thru_in;
-    if (cycle > 12) begin
+    if (cycle > thru_check_from) begin
       thru_eight_cycles: assert (thru_out == thru_sent[(cycle - 8) % 16])
         else fail($sformatf("thru_out %h, expected %h", thru_out, thru_sent[(cycle - 8) % 16]));
     end
@@ -959,6 +967,99 @@ module qht_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode and status counter saturation, after the protocol case
+
+  localparam int SATURATE_BOTH = 16400;
+  localparam int SATURATE_ONE = 32800;
+  localparam logic [63:0] FIRST_STUB = 64'h0000_0000_0000_0123;
+  localparam logic [63:0] KEEP_Q0 = 64'h8000_0000_0000_00a0;
+  localparam logic [63:0] EOE_ZERO = 64'h4000_0000_0000_0000;
+  localparam logic [63:0] RESERVED_WORD = 64'hc000_0000_0000_0000;
+
+  // Shift mode with scan_clk at rest. The root mux must deselect clk, so no
+  // register of the core moves while clk keeps running.
+  task automatic shift_hold();
+    logic [287:0] thru_held;
+    logic [2:0] ready_held;
+    thru_check_from = 1 << 30;
+    @(negedge clk);
+    #(period_ns / 4.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    @(posedge clk);
+    thru_held = thru_out;
+    ready_held = {cand1_ready, cand0_ready, stub_ready};
+    repeat (16) begin
+      @(posedge clk);
+      if (thru_out !== thru_held || {cand1_ready, cand0_ready, stub_ready} !== ready_held)
+        fail("an output moved on clk in shift mode");
+    end
+    @(negedge clk);
+    #(period_ns / 4.0);
+    scan_en = 1'b0;
+    thru_check_from = cycle + 9;
+  endtask
+
+  // A core reset in capture mode, where rst_n bypasses the synchronizer. The
+  // ready checks take the shorter delay while test_mode is high, and the
+  // counters read after the saturation traffic show that the reset cleared them.
+  task automatic test_mode_reset();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (RESET_MIN) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic drive_words(logic [63:0] word0, logic [63:0] word1, logic [1:0] valid, int count);
+    repeat (count) begin
+      @(posedge clk);
+      stub0_valid <= valid[0];
+      stub1_valid <= valid[1];
+      stub0_data <= word0;
+      stub1_data <= word1;
+    end
+  endtask
+
+  // DISCARDS passes 65535 and must stay at 0xFFFF, while PERR1 passes 32767
+  // and must count on exactly.
+  task automatic status_saturation();
+    logic [15:0] counter [COUNTERS];
+    logic [15:0] expected [COUNTERS];
+
+    // a stub opens tag 0 and a configuration word aborts it, so both streams drop tag 0
+    drive_words(FIRST_STUB, '0, 2'b01, 1);
+    drive_words('0, '0, 2'b00, 10);
+    drive_words('0, KEEP_Q0, 2'b10, 1);
+    drive_words('0, '0, 2'b00, 20);
+
+    // EOE words of tag 0 are discarded on both streams, then on stream 0 beside reserved words
+    drive_words(EOE_ZERO, EOE_ZERO, 2'b11, SATURATE_BOTH);
+    drive_words(EOE_ZERO, RESERVED_WORD, 2'b11, SATURATE_ONE);
+    drive_words('0, '0, 2'b00, 20);
+
+    foreach (expected[i])
+      expected[i] = 16'd0;
+    expected[0] = 16'd1;
+    expected[3] = 16'(SATURATE_ONE);
+    expected[5] = 16'd1;
+    expected[6] = 16'hffff;
+    read_status(counter);
+    $display("INFO saturation: DISCARDS=%0d PERR1=%0d after %0d discards and %0d rejected words",
+             counter[6], counter[3], 2 * SATURATE_BOTH + SATURATE_ONE, SATURATE_ONE);
+    for (int i = 0; i < COUNTERS; i++)
+      if (counter[i] != expected[i])
+        fail($sformatf("saturation: status counter %s is %0d, expected %0d", counter_name[i], counter[i], expected[i]));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic traffic_pass(string pass);
@@ -980,6 +1081,11 @@ module qht_tb;
     wait_output();
     check_status(test_name);
     check_events(test_name);
+    if (test_name == "protocol") begin
+      shift_hold();
+      test_mode_reset();
+      status_saturation();
+    end
     if (test_name == "workload") begin
       report_event_cycles();
       $display("FIGURE traffic_start_ns %0.1f", first_stub_ns);
