@@ -35,6 +35,12 @@ output_ns = [0.0, 0.200]
 name = ["scan_in*"]
 input_ns = [0.300, 0.588]
 
+# thru_out feeds a thru_in with a 518 ps budget, or the top's port behind the
+# column east of the row, so it needs 420 ps where the other outputs need 600.
+[[timing.port]]
+name = ["thru_out*"]
+output_ns = [0.0, 0.420]
+
 # Port budgets of the tile-to-tile hop, as derived in the tile's budgets.sdc.
 [[timing.port]]
 name = ["*"]

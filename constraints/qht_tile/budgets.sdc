@@ -25,16 +25,22 @@ set_input_delay {*}$outside -max 190 $west_inputs
 set_input_delay {*}$outside -min -15 $west_inputs
 
 # Tile 0's thru_in comes from the top's port: 370 ps outside the block and about
-# 110 um across the top region leave 200 ps inside the tile. The bus registers
-# therefore stand toward the east, where the 600 ps output budget wants them too.
+# 110 um across the top region leave 200 ps inside the tile.
 set_input_delay {*}$outside -max 518 [get_ports thru_in*]
 set_input_delay {*}$outside -min -15 [get_ports thru_in*]
 set_input_delay {*}$outside -max 150 $south_inputs
 set_input_delay {*}$outside -min -15 $south_inputs
 
-set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_* thru_out*}]
+set east_outputs [get_ports {lane0_out_* lane1_out_* ro_out_*}]
 set_output_delay {*}$outside -max 600 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
+
+# thru_out needs less, because the next tile's thru_in budget is 518 and not 190.
+# Tile 7's thru_out drives the top's port, which has 370 outside the block, plus
+# about 50 for the port buffer and the 15 um column east of the row, so 420. Two
+# tiles then add up to 518 + 420 = 938, well above the 789 of a hop.
+set_output_delay {*}$outside -max 420 [get_ports thru_out*]
+set_output_delay {*}$outside -min 0 [get_ports thru_out*]
 
 # Scan hop. scan_out leaves a lockup latch that opens on the falling edge, so the
 # sending side gets 740.7 - 200 - 22 = 519 from the rising edge, of which the latch

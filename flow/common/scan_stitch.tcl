@@ -119,6 +119,7 @@ proc port_buffer {name port_net} {
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend ::port_buffers $buffer
     return $buffer
 }
 
@@ -199,6 +200,7 @@ proc band_order {band tail_x} {
 }
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
 set ::dropped_nets {}
+set ::port_buffers {}
 set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {($chain * $flop_count) / $chain_count}]
@@ -262,6 +264,12 @@ foreach net [lsort -unique $::dropped_nets] {
         }
         odb::dbNet_destroy $net
     }
+}
+
+# Setup repair takes out buffers that it finds needless, so the port buffers
+# are kept as they are.
+foreach buffer $::port_buffers {
+    $buffer setDoNotTouch 1
 }
 
 set shortest [expr {$flop_count / $chain_count}]

@@ -21,12 +21,12 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/qht_tile/layout.sdc
 
 # floorplan
-# Synthesis gives 5,416 um2 of cells at NPHI = 40. The scan swap adds 13% and the
-# port buffers 5%, and the tree, hold buffers and repair follow, so we allow 25%:
-# 6,770 um2 routed at 68% is a core of 9,956 um2, or 122.20 x 81.54 um at 1.5:1
-# (2,263 sites by 302 rows). Four rows of margin all round give the die.
-export DIE_AREA = 0 0 124.362 83.70
-export CORE_AREA = 1.08 1.08 123.282 82.62
+# The first routed tile held 6,905 um2 of cells and taps, 69.3% of a 9,964 um2
+# core, over the 68% that routing wants. At 67% that is 10,306 um2, or 124.31 x
+# 82.89 um at 1.5:1 (2,302 sites by 307 rows). Four rows of margin all round give
+# the die.
+export DIE_AREA = 0 0 126.468 85.05
+export CORE_AREA = 1.08 1.08 125.388 83.97
 export FOOTPRINT_TCL = $(FLOW_SETTINGS)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
