@@ -5,13 +5,17 @@ BUILD := $(PROJECT)/build/flow
 include tools/tools.mk
 include tools/equivalence.mk
 
-.PHONY: all ci model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
+.PHONY: all ci signoff power-sources model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
         cts-tile grt-tile route-tile final-tile \
         FORCE
 all: place-tile
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from RTL to GDS, sign-off and the project's own checks; outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 model:
 	$(MAKE) -C model
@@ -154,3 +158,12 @@ final-tile: $(TILE_DIR)/final.done
 
 # qht_top
 include flow/qht_top/rules.mk
+
+# The power sources of the top's sign-off, one a bump, from its routed grid.
+power-sources: $(TOP_DIR)/final.done
+	python3 scripts/power_sources.py $(TOP_RESULTS)/6_final.def M9 signoff/qht_top.power.toml
+
+# the project's own checks of the final layouts
+include scripts/scan.mk
+include scripts/targets.mk
+include scripts/flat.mk

@@ -60,7 +60,7 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # The top's segment of each of the 32 chains comes first, then the tiles'.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/post_global_place.tcl
 export SCAN_CHAINS = 32
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_CLOCK_ROOT = joins clk scan_clk

@@ -105,6 +105,23 @@ foreach gate [neighbour_gates $reset_register 2 out] {
 # tie cells of tile_id. The input buffers of thru_in and scan_in come later and
 # join no fence, so they find room next to their pins: the duplication bus has
 # only about 100 ps for the 110 um to tile 0.
+# Only the tiles' own ties stay free. Left out of the fence, the SRAMs' write
+# mask ties had gone to the region's east edge, and their 256 wires crossed it.
+proc drives_tile {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq "qht_tile"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set region [odb::dbRegion_create $block top_region]
 odb::dbBox_create $region [$core xMin] [$core yMin] $region_end [$core yMax]
 $region setRegionType INCLUSIVE
@@ -112,7 +129,10 @@ set group [odb::dbGroup_create $region top_region]
 set members 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst isFixed] || [$master getType] ne "CORE" || [string match TIE* [$master getName]]} {
+    if {[$inst isFixed] || [$master getType] ne "CORE"} {
+        continue
+    }
+    if {[string match TIE* [$master getName]] && [drives_tile $inst]} {
         continue
     }
     if {[dict exists $in_strip $inst] || [dict exists $free $inst]} {

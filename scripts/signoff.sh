@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, signs them off one after the other, and runs the
+# project's own checks of what sign-off does not measure. Every step runs, and the
+# summary lists each with its verdict; the exit status is that of the worst.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/signoff_logs
+mkdir -p "$logs"
+results=$logs/results
+: > "$results"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$logs/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)" >> "$results"
+    else
+        echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log" >> "$results"
+        grep -E '^(FAIL|SIGNOFF)|fail ' "$logs/$name.log" | head -n 12 | sed 's/^/    /' >> "$results"
+    fi
+}
+
+# layouts and sign-off, the tile first, since the top's run needs its verdict
+step tile_flow      make final-tile
+step tile_signoff   signoff run signoff/qht_tile.toml -j 4
+step top_flow       make final-top
+step power_sources  make power-sources
+step top_signoff    signoff run signoff/qht_top.toml -j 4
+
+# the project's own checks
+step scan_tile      make scan-check-tile
+step scan_top       make scan-check-top
+step scan_doc       make scan-doc
+step shift_tile     make scan-shift-tile
+step shift_top      make scan-shift-top
+step targets_tile   make targets-tile
+step targets_top    make targets-top
+step xcheck_top     make xcheck-top
+step bist_gate_top  make bist-gate-top
+step flat_timing    make flat-timing
+step clock_skew     make clock-skew
+step equiv_tile     make equiv-tile
+step equiv_top      make equiv-top
+
+cat "$results"
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
