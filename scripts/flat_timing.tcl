@@ -178,7 +178,7 @@ if {[info exists ::env(FLAT_ARRIVALS)] && $::env(FLAT_ARRIVALS) ne ""} {
 
     proc rise_arrival {pin corner} {
         global pattern
-        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
         foreach line [split $text \n] {
             if {[regexp $pattern $line -> early late]} {
                 return "$early $late"
