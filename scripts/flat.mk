@@ -8,7 +8,7 @@ flat_default_goal := $(.DEFAULT_GOAL)
 FLAT_DIR := $(PROJECT)/build/flat
 FLAT_MODES := func shift capture bist
 
-# final netlists and parasitics of both levels
+# final netlists and parasitics of both levels, or a sign-off run's copies of them
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
