@@ -41,8 +41,8 @@ def segment_rows(chains, name):
 # layout stage of a traced DEF, from its file name
 def stage(path):
     name = os.path.basename(path or "")
-    for pattern, words in (("final", "final"), ("route", "routed"), ("cts", "clock tree"),
-                           ("place", "placed")):
+    for pattern, words in (("final", "final layout"), ("route", "routed layout"),
+                           ("cts", "layout after clock tree synthesis"), ("place", "placed layout")):
         if re.search(pattern, name):
             return words
     return name
@@ -75,10 +75,10 @@ def main():
         "",
     ]
     if top:
-        source = (f"The figures come from the top's {stage(trace['def'])} layout and the "
-                  f"tile's {stage(trace['tile_def'])} layout.")
+        source = (f"The figures come from the top's {stage(trace['def'])} and the "
+                  f"tile's {stage(trace['tile_def'])}.")
     else:
-        source = f"The figures come from the tile's {stage(trace['def'])} layout."
+        source = f"The figures come from the tile's {stage(trace['def'])}."
 
     if top:
         text += [
