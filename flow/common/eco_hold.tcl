@@ -1,4 +1,4 @@
-# Hold repair on the routed database, before fill
+# Timing repair on the routed database, before fill
 #
 # In: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS, PLATFORM_DIR, RCX_RULES,
 # ECO_HOLD_MARGIN (ps), ECO_ROUTE_DRC (the router's report, which stands if nothing changes).
@@ -25,7 +25,16 @@ proc extract_for_timing {} {
     read_spef -corner fast $::env(ECO_OUT).spef
 }
 define_process_corner -ext_model_index 0 X
-extract_for_timing
+
+# Extraction refuses a layout with router faults such as shorts. The database
+# then goes on unchanged, so that the faults reach the router's report and the
+# checks after it, rather than stopping the flow here.
+if {[catch extract_for_timing message]} {
+    utl::warn FLW 64 "no extraction ($message), so no repair: the routed database goes on as it is"
+    file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
+    write_db $::env(ECO_OUT)
+    exit 0
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -43,6 +52,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 
 # new, resized and moved cells; the others are held in place
@@ -65,7 +75,7 @@ if {[llength $changed] == 0} {
     global_route -end_incremental
     file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
     write_db $::env(ECO_OUT)
-    return
+    exit 0
 }
 
 # legalize the new cells, then free the others again

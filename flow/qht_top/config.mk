@@ -24,19 +24,20 @@ TOP_SDC ?= $(PROJECT_DIR)/constraints/qht_top/layout.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # floorplan
-# x: a 100 um top region from the core edge at 1.08, which holds the top's 4,000
-# um2 of placed cells at 68% beside the four SRAMs and their keep-outs. Then the
+# x: a 120 um top region from the core edge at 1.08, which holds the top's 4,000
+# um2 of placed cells beside the four SRAMs in their row, with 26 um of logic
+# between the SRAMs of each pair and 30 um free east of the row. Then the
 # eight tiles on a pitch of one tile and a 9.9 um channel, snapped to the 0.192 um
-# grid on which the tiles' pin tracks meet the top's, and a 15 um column east of
-# tile 7 for the port buffers of thru_out and scan_out.
+# grid on which the tiles' pin tracks meet the top's, and a 25 um column east of
+# tile 7 for the 320 port buffers of thru_out and scan_out (at 15 um the router
+# left spacing faults among them).
 # y: a strip of 38 rows under the tile row, the tiles at 11.52 um, and whole rows
 # over them.
-# The outline follows the tile's abstract: for a tile of 124.362 x 83.7 um the die
-# is 1,190.916 x 96.39 um.
-export TOP_REGION_WIDTH = 100.0
+# The outline follows the tile's abstract.
+export TOP_REGION_WIDTH = 120.0
 export TILE_CHANNEL = 9.9
 export TILE_ROW_Y = 11.52
-OUTLINE = python3 $(FLOW_SETTINGS)/outline.py $(1) $(TILE_VIEWS)/qht_tile.lef $(TOP_REGION_WIDTH) $(TILE_CHANNEL) $(TILE_ROW_Y) 15
+OUTLINE = python3 $(FLOW_SETTINGS)/outline.py $(1) $(TILE_VIEWS)/qht_tile.lef $(TOP_REGION_WIDTH) $(TILE_CHANNEL) $(TILE_ROW_Y) 25
 export DIE_AREA := $(shell $(call OUTLINE,die))
 export CORE_AREA := $(shell $(call OUTLINE,core))
 export SRAM_HALO = 2.0
@@ -61,6 +62,7 @@ export SKIP_REPORT_METRICS = 1
 
 # The top's segment of each of the 32 chains comes first, then the tiles'.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/pre_detail_place.tcl
 export SCAN_CHAINS = 32
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_CLOCK_ROOT = joins clk scan_clk

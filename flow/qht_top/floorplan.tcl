@@ -54,19 +54,23 @@ utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f
 
 # SRAMs
 # One row along the south edge of the top region, in two pairs with their pin
-# edges facing each other across 18 um of logic: the stub stores west, the output
-# FIFOs east. The macros block M2 to M4, so keeping them out of the north half
-# leaves it every horizontal layer, and the row stops 25 um short of the
+# edges facing each other across 26 um of logic: the stub stores west, the output
+# FIFOs east. With 18 um the router left spacing faults at the FIFOs' pins. The macros block M2 to M4, so keeping them out of the north half
+# leaves it every horizontal layer, and the row stops 29 um short of the
 # region's east edge, where every wire to tile 0 and the strip passes. Two
 # columns spread over the full height had left only M6 across most of the
 # region, and an SRAM at the east edge choked the way to tile 0.
 set srams {
     u_stub_store.u_sram0.u_macro     2.0 south MY
-    u_stub_store.u_sram1.u_macro    28.36 south R0
-    u_out_stream_0.u_sram.u_macro   40.72 south MY
-    u_out_stream_1.u_sram.u_macro   67.08 south R0
+    u_stub_store.u_sram1.u_macro    36.36 south R0
+    u_out_stream_0.u_sram.u_macro   48.72 south MY
+    u_out_stream_1.u_sram.u_macro   83.08 south R0
 }
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_first [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_first}]
+set pin_width 24
 set edge_gap [expr {round(5.64 * $dbu)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach {name x side orientation} $srams {
@@ -74,8 +78,20 @@ foreach {name x side orientation} $srams {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
         utl::error FLW 24 "no SRAM $name"
     }
-    # sites in x, and the M4 pitch in y so that the macro's pins meet tracks
-    set x [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / $site_width) * $site_width}]
+    # Sites in x, and the M4 pitch in y so that the macro's pins meet tracks. The
+    # pins are 24 nm wide at the macro's edge, and where an M5 track crosses one the
+    # router drops a via onto it whose M4 pad violates spacing to the macro's own
+    # supply rails, 48 nm in. So the site is the nearest one with no M5 track
+    # within 4 nm of the pins, and the router reaches them along M4.
+    set site [expr {round(($x * $dbu - [$core xMin]) / $site_width)}]
+    set pin_from [expr {$orientation eq "MY" ? [[$inst getMaster] getWidth] - $pin_width : 0}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+        set x [expr {[$core xMin] + ($site + $step) * $site_width}]
+        set offset [expr {($x + $pin_from - $m5_first) % $m5_pitch}]
+        if {$offset >= 4 && $offset + $pin_width + 4 <= $m5_pitch} {
+            break
+        }
+    }
     if {$side eq "south"} {
         set y [expr {[$core yMin] + $edge_gap}]
     } else {

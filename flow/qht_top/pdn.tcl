@@ -31,10 +31,13 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: M5, M6 and M7 straps of their own over each macro take its M4 supply
 # pins up to the top's M8 straps, whatever the macro's place on the M7 pitch.
+# The grid starts at the halo, half a micron outside the macro, and the offsets
+# keep every vertical strap over half a micron inside the macro's edges: a strap at
+# the pin edge hemmed the pins in, and the router left 300 faults there.
 define_pdn_grid -macro -cells fakeregfile_128x64 -name srams -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.5 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.5 -pitch 4.0 -offset 2.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

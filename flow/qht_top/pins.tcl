@@ -37,8 +37,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 
 # streams and TAP
-# Stream 0 and its output stay on the west half of the top region, next to the
-# west SRAM column, and stream 1 on the east half. Pins are spread evenly on M5.
+# Stream 0 enters on the west half of the north edge and stream 1 on the east
+# half, spread evenly on M5.
 proc spread {ports x_from x_to edge_y} {
     global pin_length
     set count [llength $ports]
@@ -65,8 +65,8 @@ spread [list stub0_valid {*}[bus stub0_data 64]] 4.0 [expr {$half - 2.0}] $north
 spread [list stub1_valid {*}[bus stub1_data 64]] [expr {$half + 2.0}] [expr {$region - 4.0}] $north_y
 # The candidate outputs stand under the logic between the output FIFOs, where
 # they leave without crossing an SRAM. The resets and the TAP sit west of them.
-set from 49.6
-set to 66.6
+set from 57.6
+set to 82.6
 set middle_gap [expr {($from + $to) / 2}]
 spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] $from [expr {$middle_gap - 0.3}] $south_y
 spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] [expr {$middle_gap + 0.3}] $to $south_y

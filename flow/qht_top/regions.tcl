@@ -110,7 +110,7 @@ foreach gate [neighbour_gates $reset_register 2 out] {
 proc drives_tile {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         foreach load [$net getITerms] {
@@ -129,7 +129,7 @@ set group [odb::dbGroup_create $region top_region]
 set members 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst isFixed] || [$master getType] ne "CORE"} {
+    if {[$inst isFixed] || ![string match CORE* [$master getType]]} {
         continue
     }
     if {[string match TIE* [$master getName]] && [drives_tile $inst]} {

@@ -15,3 +15,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The tiles' GDS goes into the merge. The register file has no layout of its own.
 export ADDITIONAL_GDS = $(TILE_VIEWS)/qht_tile.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/pre_final_report.tcl
