@@ -21,6 +21,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
+SYNC_FIRST = re.compile(r"\.sync_first(\[|\$|$)")
 
 
 class Error(Exception):
@@ -412,6 +413,7 @@ def check_flops(level, segments, checks):
             enable = level.source(level.net_of.get((name, "SE")))
             if enable != ("port", "scan_en"):
                 enable_faults.append(f"{plain(name)}: SE from {enable}")
+    synchronizers = sorted(plain(name) for name in chained if SYNC_FIRST.search(plain(name)))
     left_out = []
     other_clocks = 0
     for name in level.scan_flops():
@@ -437,6 +439,12 @@ def check_flops(level, segments, checks):
         "ok": not left_out and bool(chained),
         "figure": f"{len(chained)} scan flops chained, {len(left_out)} on the chains' clock tree "
                   f"left out {left_out[:3]}, {other_clocks} on other clocks",
+    })
+    # The first stage of a synchronizer samples an unrelated clock, so it stays off the chains.
+    checks.append({
+        "name": f"{name}/synchronizers",
+        "ok": not synchronizers,
+        "figure": f"{len(synchronizers)} synchronizer first stages on the chains {synchronizers[:3]}",
     })
     return {"chained": len(chained), "left_out": left_out, "other_clocks": other_clocks,
             "plain_flops": dict(sorted(plain_flops.items())),
