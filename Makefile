@@ -6,7 +6,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 
 .PHONY: all ci signoff power-sources model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
-        cts-tile grt-tile route-tile final-tile \
+        cts-tile grt-tile route-tile final-tile picture-tile-routed picture-top-routed \
         FORCE
 all: place-tile
 
@@ -88,6 +88,11 @@ check-tile: $(TILE_DIR)/placed.def
 	LEVEL=qht_tile DEF=$< MAX_LAYER=M6 PENDING=signoff/pending \
 	LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+picture-tile-routed: $(TILE_DIR)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_RESULTS)/6_final.def PICTURE_OUT=$(PROJECT)/doc/figures/qht_tile_routed.png \
+	PICTURE_LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
+	openroad -no_splash -exit flow/common/picture.tcl
 
 picture-tile: $(TILE_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_tile_placed.png \

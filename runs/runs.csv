@@ -17,3 +17,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_top,place,-11.99,-86.07,20.17,0.098,,4275,16,same flow on the tile's next placement (22692 cells at synthesis); early sign-off PARTIAL with no failing item on scratch constraints and configuration
 2026-12-23,qht_tile,place,6.84,0.00,3.62,,,,66,thru_in given 518 ps of input delay (200 ps inside the tile) so the bus registers stand toward the east edge and tile 0 leaves the top room for its 110 um of wire
 2026-12-23,qht_top,place,38.29,0.00,6.06,,,,44,committed constraints; return stages on the tiles' registered reset; tile views of the thru_in-bounded tile: the thru_in paths into tile 0 now meet
+2026-12-23,qht_tile,route,-7.20,-14.81,-10.10,,0,,69,first routed tile: scan stitched with lockup latches and port buffers; hold ECO after routing; duplication-bus register pinned at the east edge by the 600 ps output budget
+2026-12-23,qht_tile,route,1.20,0.00,-0.10,,0,6949,68,thru_out budget 420 ps; core 124.31 x 82.89 um; scan port buffers kept; whole sign-off FAIL on setup alone (-1.4 ps at SS on thru_in[68])
+2026-12-23,qht_top,route,,,,,637,,,SRAM row with the FIFO pair's strap and pin-site faults: router left 637 violations, extraction refused the layout
+2026-12-23,qht_top,route,-90.14,-10048.04,2.49,,0,,,SRAMs on sites clear of M5 tracks at their pins, one write-mask tie per SRAM, 120 um top region: no router violation

@@ -22,7 +22,7 @@ def read_def(path, layer):
     if not special:
         sys.exit("power_sources: no SPECIALNETS in " + path)
     straps = {"VDD": [], "VSS": []}
-    for block in special.group(1).split("\n- ")[1:]:
+    for block in re.split(r"\n\s*- ", special.group(1))[1:]:
         net = block.split()[0]
         if net not in straps:
             continue

@@ -18,12 +18,11 @@ source $constraint_dir/core_reset.sdc
 
 # scan_en is timed here so that the layout buffers it into every tile, and the
 # mode files then hold it constant or time it on scan_clk. The tester changes it
-# only while both clocks are stopped, so its paths, which cross half the die, get
-# two cycles.
-set_input_delay {*}$outside -max 300 [get_ports scan_en]
+# only while both clocks are stopped, a whole shift period before the next edge,
+# so it arrives with no delay outside and its tree, which crosses half the die,
+# gets the whole period.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_multicycle_path 2 -setup -from [get_ports scan_en]
-set_multicycle_path 1 -hold -from [get_ports scan_en]
 
 # The scan chains run from scan_in through the tiles to scan_out, and on clk they
 # get the duplication bus's budgets so that the layout keeps them short.

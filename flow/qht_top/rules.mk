@@ -188,3 +188,7 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/route.done
 	touch $@
 
 final-top: $(TOP_DIR)/final.done ;
+
+picture-top-routed: $(TOP_DIR)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_routed.png \
+	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/qht_top/picture.tcl

@@ -11,7 +11,7 @@ set plain {SDFH DFFHQN SDFL DFFLQN}
 set restored 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^u_tap\.} $name] && ![regexp {\.sync_first\[} $name]} {
+    if {![regexp {^u_tap\.} $name] && ![regexp {\.sync_first(\[|\$|$)} $name]} {
         continue
     }
     if {![regexp {^(SDFH|SDFL)(x\d+)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind drive flavour]} {
