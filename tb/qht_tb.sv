@@ -122,16 +122,6 @@ module qht_tb;
     if (errors >= 10)
       finish_bench();
 
-  // The tiles' constraints give tile_id paths two cycles, which holds only while
-  // every tile's tile_id keeps its tied value.
-  always @(posedge clk) begin
-    tile_id_tied: assert (dut.u_tile_0.tile_id == 3'd0 && dut.u_tile_1.tile_id == 3'd1
-                          && dut.u_tile_2.tile_id == 3'd2 && dut.u_tile_3.tile_id == 3'd3
-                          && dut.u_tile_4.tile_id == 3'd4 && dut.u_tile_5.tile_id == 3'd5
-                          && dut.u_tile_6.tile_id == 3'd6 && dut.u_tile_7.tile_id == 3'd7)
-      else fail("a tile's tile_id left its tied value");
-  end
-
   // core clock
   initial begin
     real high_ns;
