@@ -367,32 +367,35 @@ The tile is sized for its routed area. The table gives the architecture's
 estimates at NPHI = 32, with the flops counted from the registers that the
 interface specification implies, beside the first synthesis at NPHI = 40.
 
-===========================================  ==============  ======================
-item                                         estimate        first synthesis
-===========================================  ==============  ======================
+===========================================  ==============  ======================  =================
+item                                         estimate        first synthesis         routed
+===========================================  ==============  ======================  =================
 cell state (96 cells, 6 x 9 bits, mark)      5,280 flops     (120 cells) 6,600
 readout queues (3 x 8 entries, 63 bits)      1,512 flops     not counted apart
 lanes, windows, chain, bus, tag counts       880 flops       not counted apart
-flops, total                                 7,700           9,500
+flops, total                                 7,700           9,500                   9,826
 gates                                        30,000          23,699
 cell area after synthesis                    4,900 um2       5,416 um2
-routed cell area                             5,400 um2       6,770 um2 (25%)
-core area at 68%                             7,900 um2       9,956 um2
-outline                                      109 x 72.9 um   122.2 x 81.5 um
-===========================================  ==============  ======================
+routed cell area                             5,400 um2       6,770 um2 (25%)         6,949 um2
+core area at 68%                             7,900 um2       9,956 um2               10,304 um2 (67.8%)
+outline (core)                               109 x 72.9 um   122.2 x 81.5 um         124.31 x 82.89 um
+===========================================  ==============  ======================  =================
 
 The flops take 0.36 um2 each and the gates about 0.07 um2, which gives the 4,900
 um2 after synthesis. On ASAP7, scan, the clock tree, hold buffers and repair add 8
 to 24% by the routed layout. We size for 10% (5,400 um2) and at 68% get a core of
 7,900 um2. At 1.5:1 with the long side east-west that is 109 x 72.9 um (270 rows
 of 0.27 um). If the growth reaches 24%, the same outline would route at 76%, and
-at 68% the tile would need about 115 x 77 um. The outline is set from the measured
-figures at RTL freeze.
+at 68% the tile would need about 115 x 77 um. The first routed tile, in the
+second column's outline, came to 69.3%, so the core grew to 124.31 x 82.89 um
+(2,302 sites by 307 rows), which routed at 67.8%. The die is 126.468 x 85.05 um,
+and this outline is fixed at RTL freeze.
 
 The three columns stand side by side as vertical stripes, with phi index rising
 from south to north, so a stub's hit fans out north-south inside its own stripe.
 Each column's lane registers and subtractor sit on its west side at mid-height and
-its readout queue at the south. The duplication-bus registers sit at mid-width.
+its readout queue at the south. The duplication-bus registers sit toward the
+east, where the port budgets below put them.
 
 The west and east edges each carry 479 pins (two lanes of 45, the chain word of
 69, the bus of 288 and 32 scan bits) on 72.9 um, which is 6.6 pins per um. M4 and
@@ -423,12 +426,23 @@ a 15 um column east of tile 7 for the output port buffers, the die is 1,190.9 x
 96.4 um.
 
 The top region holds about 3,400 um2 of routed cells besides the four SRAMs
-(1,124 um2 of macro). At 85 x 83 um, less the macros and their halos, it runs at
-about 65%. The stub stores stand next to the link registers and the output FIFOs
-next to the output units, all with their pin edges toward the logic. The stream
-inputs, the duplication-bus input, the JTAG pins and the candidate outputs sit on
-the west part of the die's edges, and the duplication-bus output and the scan
-outputs on the east edge.
+(1,124 um2 of macro). The stream inputs, the duplication-bus input, the JTAG pins
+and the candidate outputs sit on the west part of the die's edges, and the
+duplication-bus output and the scan outputs on the east edge.
+
+Routing moved the SRAMs. Standing in two columns over the full height, they left
+only M6 for the horizontal wires across most of the region (the macros block M2
+to M4), and global routing overflowed on the way to tile 0. They now stand in one
+row along the region's south edge, in two pairs whose pin edges face each other
+across 26 um of logic: the stub stores west and the output FIFOs east, with the
+candidate outputs on the south edge under the FIFO pair. The row ends about 29 um
+short of the region's east edge, which every wire to tile 0 and the strip passes.
+Each SRAM stands on a site where no M5 track crosses its 24 nm edge pins. Where a
+track did, the router dropped vias onto the pins whose M4 pads broke spacing to
+the macro's own supply rails 48 nm inside, and 300 violations stayed. Each SRAM's
+64 write-mask pins share one tie cell. With the top region at 120 um and a 25 um
+column east of tile 7 for the 320 port buffers there, the die is 1,237.7 x 97.7
+um.
 
 Power grid
 ----------
@@ -465,6 +479,13 @@ clock pins must be within 40 ps of each other, which the hop needs (see below),
 and the top's own port registers within 37 ps of the mean of its registers at both
 corners. The whole hierarchy stays within the 120 ps that the requirements allow.
 
+As built, the tree is the tree builder's own from the clock mux, with the tiles'
+clock pins as sinks that carry the insertion delay of the tile's timing view, and
+with a skew bound of 25 ps. Each tile builds its tree from its ``clk`` pin the
+same way (latency 220 ps at SS, skew 12.4 ps). The hand-built symmetric trunk is
+not built yet. The skew script measures the balance on the flat design (see the
+design review, R7).
+
 Port budgets
 ------------
 
@@ -490,13 +511,24 @@ its register drives the pin straight through a port buffer:
   receiving tile 740.7 - 190 - 22 = 529 ps for the subtractor and setup, which is
   plenty for a 16-bit prefix subtractor.
 
+The scan hop leaves a lockup latch, which opens on the falling edge. ``scan_out``
+therefore takes 200 ps, so the sending side has 519 ps from the rising edge, half
+of it behind the latch, and ``scan_in`` takes 588 ps (519 + 30 + 40), which
+leaves 131 ps from the pin to the first scan flop. Nothing leaves the latch before
+the falling edge, so the minimum input delay of ``scan_in`` is 300 ps. At the top,
+``scan_out`` leaves tile 7's latch and takes 150 ps in place of the bus's 370 ps.
+
 The south inputs ``rst`` and ``tile_id`` come across the strip from the top's
 registers, with no channel skew, and take 150 ps.
 
 ``thru_in`` takes 518 ps. In tile 0 it comes from the top's port, which keeps 370
 ps outside the block, and crosses about 110 um of the top region, so the tile may
 spend only 200 ps from its pin to the bus register. Together with the 600 ps
-output budget this puts the bus registers toward the tile's east edge.
+output budget this put the bus registers at the tile's east edge, with no setup
+slack left for hold repair on the way in. ``thru_out`` needs less than 600 ps,
+because it feeds either the next tile's 518 ps ``thru_in`` or the top's 370 ps
+port behind the column east of tile 7 (370 + about 50 ps for the column and the
+port buffer). It takes 420 ps, and 518 + 420 = 938 ps is well above the hop's 789.
 
 For hold, the same hop gives the tile a minimum input delay of -15 ps (a
 fast-corner clock-to-output of about 25 ps less the 40 ps skew, an estimate until
@@ -518,11 +550,17 @@ segments differ by at most one flop. A lockup latch (``DLLx1``) ends every segme
 of the top and of every tile, which covers each crossing between the tiles' and the
 top's clock trees. The TAP's own flops stay out of the chains.
 
-With about 7,700 flops per tile and about 4,500 in the top, a chain holds about
-2,070 flops, and the chains differ by at most nine flops (0.5%, within the 2%
-target). One load takes 2,070 cycles of ``scan_clk``, about 10.4 us. In the RTL the
-tile's ``scan_out`` is driven low, and the scan stitching of the layout connects
-the chains.
+As built, each tile segment holds 307 or 308 flops and each top segment 163 or
+164. A segment runs west to east in its band and, in the top, returns from the far
+east of the strip toward tile 0, so that its first and last flops stand next to
+the port or latch that they meet (the scan flops' SI checks are timed in every
+mode, and a port or latch has only part of a period). The chains hold 2,618 to
+2,627 flops (0.34% apart), one load takes 13.1 us at 200 MHz, and the chain wiring
+is 4.68% of the tile's routed wire length. The synchronizers' first stages stay
+out of the chains. In the RTL the tile's ``scan_out`` is driven low, and the scan
+stitching of the layout connects the chains. The chain order and the tester's
+protocol are in the page "Scan chains and test protocol", which the chain trace
+writes from the final layouts.
 
 TAP
 ~~~
@@ -579,3 +617,12 @@ boxes and does not change with NPHI.
 
 Lane prep scales each stub's phi by NPHI / 32, so the sector's 16,384 phi units
 always span exactly NPHI cells of 512 units and every cell of a column can be hit.
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a70ed78``, the last one to touch ``rtl/``. Both
+levels have gone from it through scan, clock trees, routing and GDS and through a
+whole sign-off run, and none of those runs called for an RTL change. From here an
+RTL change needs a reason from a report, a review or a failing test, named in its
+commit message. The tile's outline (126.468 x 85.05 um) and its pins are fixed
+with it, since the top is built around the tile's abstract.

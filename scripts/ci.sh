@@ -49,6 +49,7 @@ flow_group() {
     step top_placed  "" python3 scripts/check_slack.py qht_top placed build/flow_top/qht_top/placed_timing.txt signoff/pending
     step top_slack   "" python3 scripts/check_slack.py qht_top routed build/flow_top/qht_top/final_timing.txt signoff/pending
     step top_route   "" python3 scripts/check_route.py qht_top build/flow_top/qht_top/results/5_2_route.odb.drc.rpt signoff/pending
+    step tile_id     "" python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
     step top_equiv   equiv/qht_top make equiv-top
 }
 

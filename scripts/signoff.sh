@@ -40,6 +40,7 @@ step xcheck_top     make xcheck-top
 step bist_gate_top  make bist-gate-top
 step flat_timing    make flat-timing
 step clock_skew     make clock-skew
+step tile_id        python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
 step equiv_tile     make equiv-tile
 step equiv_top      make equiv-top
 

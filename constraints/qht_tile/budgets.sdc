@@ -54,6 +54,7 @@ set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # tile_id is tied to constants at the top and never switches, so its paths into the
-# column-number compares get two cycles. Hold stays on the launching edge.
+# column-number compares get two cycles. Hold stays on the launching edge. The
+# ties are checked on the top's final netlist by scripts/check_tile_id.py.
 set_multicycle_path -setup 2 -from [get_ports tile_id*]
 set_multicycle_path -hold 1 -from [get_ports tile_id*]
