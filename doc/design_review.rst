@@ -69,13 +69,19 @@ First review
      - high
      - Root on the south edge at the middle of the row, symmetric trunk with equal
        wire and stages, top registers balanced to the tiles' registers.
-     - flat timing and the skew script (not yet written, the clock tree is the next milestone), sign-off's clock checks (not yet run)
+     - ``make clock-skew`` on the routed levels (layouts of commit ``8917a77``):
+       62.7 ps across the hierarchy at SS and 51.7 ps at FF (limit 120), 12.4
+       and 10.3 ps within a tile (limit 60), adjacent tiles' clock pins 11.7 and
+       8.3 ps apart (limit 40). The tree is the tree builder's, not yet the
+       hand-built trunk. Sign-off's ``clocks`` check passes on the tile.
    * - R8
      - A tile sized from synthesized area routes at 73 to 84%.
      - high
      - The tile is sized for routed area (about 7,900 um2, 109 x 72.9 um) and the
        die follows (about 1,040 x 87 um).
-     - floorplan check (``make check-tile``): 65.8% of the core placed, before the tree and routing; the routed figure is not yet measured
+     - ``make targets-tile`` on the routed tile: 67.4% of the core routed (64 to
+       68% allowed), after the core grew from 122.2 x 81.5 um, where the first
+       routed tile reached 69.3%; sign-off's ``placement`` gives 67.8% with taps
    * - R9
      - Window writes from both streams share lane 0 and need twelve cycles in
        six.
@@ -102,7 +108,9 @@ First review
      - medium
      - Adjacent tiles within 40 ps, the hop's subtractor a fast prefix structure
        in LVT or SLVT, tile port budgets derived from the hop.
-     - placed timing of the tile (runs/runs.csv: lane inputs into the first column +6.8 ps at SS with the 190 ps budget); flat timing and hold at FF not yet run
+     - ``make flat-timing`` on the routed levels (commit ``8917a77``): the lane
+       hop meets setup at SS by +101.5 to +139.3 ps, the scan hop by +63.6 to
+       +82.8 ps, and every hop meets hold at FF by +43.2 to +55.6 ps
 
 Second review
 -------------
