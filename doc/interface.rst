@@ -336,6 +336,12 @@ fewer than 16 candidates since it was assigned; otherwise it is dropped and
 counted as lost. So the first 16
 candidates of an event to reach the top are kept.
 
+A candidate that returns in the cycle in which its bank is assigned to a new event
+of the same tag is judged after the assignment: the RTL keeps it under the new
+event's number. The reference model drops it and counts it lost. This case needs
+eight releases within about 45 cycles, which legal traffic does not give, and it
+stays open until the two agree; no bench run covers it.
+
 Fetch
 -----
 
@@ -413,7 +419,13 @@ running and keeps its instruction.
 Test-Logic-Reset and the instruction to IDCODE. It must stay low for at least two
 ``tck`` periods. It does not touch the core: traffic and a BIST run go on.
 
-In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly.
+In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly, so the
+top is in reset, and its ready outputs are low, from the cycle e in which
+``rst_n`` is sampled low, and the tiles from cycle e + 2, two cycles sooner than
+in functional mode. While ``test_mode`` and ``scan_en`` are both high, ``clk`` is
+ignored and the core runs on ``scan_clk``. The tester stops both clocks while
+``scan_en`` changes; the chains and the rest of the test protocol are in the page
+"Scan chains and test protocol".
 
 TAP
 ---
