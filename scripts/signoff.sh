@@ -38,6 +38,7 @@ step targets_tile   make targets-tile
 step targets_top    make targets-top
 step xcheck_top     make xcheck-top
 step bist_gate_top  make bist-gate-top
+step workload_gate  make workload-gate-top
 step flat_timing    make flat-timing
 step clock_skew     make clock-skew
 step tile_id        python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v

@@ -3,7 +3,7 @@
 
 include tools/sim.mk
 
-.PHONY: targets-tile targets-top xcheck-top bist-gate-top
+.PHONY: targets-tile targets-top xcheck-top bist-gate-top workload-gate-top
 
 # The including Makefile keeps its own default goal, restored at the end.
 targets_default_goal := $(.DEFAULT_GOAL)
@@ -98,5 +98,10 @@ xcheck-top: $(TARGETS_DIR)/cells/models.done
 # The testbench's BIST run through the TAP, on the netlists.
 bist-gate-top: $(TARGETS_DIR)/cells/models.done
 	$(call gate_run,bist,tb/qht_tb.sv,qht_tb,+test=bist,BENCH PASS,BIST done)
+
+# The workload on the final netlists of both levels, event-driven in four states,
+# beside sign-off's two-state gate-level runs of the top.
+workload-gate-top: $(TARGETS_DIR)/cells/models.done
+	$(call gate_run,workload,tb/qht_tb.sv,qht_tb,+test=workload,BENCH PASS,FIGURE event_cycles)
 
 .DEFAULT_GOAL := $(targets_default_goal)

@@ -109,3 +109,33 @@ load_ff = 4
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of every scan segment hold its last bit for half a cycle across the step to the next clock tree"
+
+# Crossings between tck and clk, and the asynchronous inputs. In capture mode the
+# reset synchronizer is bypassed, so that mode's entry comes first.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "trst_n"]
+reason = "in test mode rst_n bypasses its synchronizer and acts directly, and the tester holds it and trst_n steady through capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.fail", "u_mbist.pass", "u_mbist.u_start_sync.sync_second", "u_status.u_request_sync.sync_second", "u_tap.bist_req", "u_tap.status_req"]
+reason = "the BIST start and result and the STATUS request and acknowledge cross between tck and clk through two-flop synchronizers, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.sync_first"]
+reason = "the core reset pin enters through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_status.snapshot"]
+to = ["u_tap.dr_shift"]
+reason = "the snapshot is copied on clk after the synchronized request and then held; the TAP captures it only after the synchronized acknowledge, and the bench's STATUS reads check the values"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 gives it; it is an outside pin that the tester releases with tck stopped"
