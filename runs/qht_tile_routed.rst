@@ -4,7 +4,8 @@ Routed tile
 The tile went from the placed database through scan stitching, the clock tree,
 global and detailed routing, a hold ECO and GDS, and then through a whole sign-off
 run. Figures are from the layout of commit ``a5bf8cf`` with the ECO of ``066d0b9``,
-and the sign-off run of 18:45 on 2026-12-23.
+and the sign-off run that ended at 20:20 on 2026-12-23 (the same figures as a run an
+hour earlier).
 
 First pass
 ----------
