@@ -15,3 +15,18 @@ qht_tile,setup_slack_ns,-0.001432
 qht_tile,synth_cells,33973
 qht_tile,timed_endpoints,60939
 qht_tile,wire_length_um,274050
+qht_top,bench_event_cycles,128.11
+qht_top,bench_traffic_end_ns,2690.9
+qht_top,bench_traffic_start_ns,13
+qht_top,cell_area_um2,4820.43
+qht_top,core_area_um2,118096
+qht_top,die_area_um2,120976
+qht_top,excepted_endpoints,5524
+qht_top,exceptions,21
+qht_top,hold_slack_ns,0.004698
+qht_top,max_delays_ns,45.7407
+qht_top,period_ns,0.7407
+qht_top,setup_slack_ns,-0.088898
+qht_top,synth_cells,22658
+qht_top,timed_endpoints,60978
+qht_top,wire_length_um,513304

@@ -20,10 +20,17 @@ runs/signoff.csv holds its figures.
 Top
 ---
 
-The top's run had not ended when this was written. By then these checks had
-passed: lock, placement, size, structure, design, grid, macros, lvs, routing,
-parasitics, corners, coverage, bench, constrained. These failed, each listed in
-signoff/pending:
+::
+
+    SIGNOFF FAIL qht_top (not signed off): 16 passed; failed: gatesim, equiv, rtl,
+    crossings, power, ir, drc, slack, clocks, electrical, sdc, levels, goals
+    fail rule/V6.S.1-2-3: 35788 of 'Min. spacing between V6 : 45nm' at (121.68, 14.58)
+    fail qht_tile: no run of its own has judged this GDS
+    fail bench_event_cycles: 128.11 (at most 128)
+
+Passed: lock, placement, size, structure, design, grid, macros, lvs, routing,
+parasitics, corners, coverage, bench, constrained, exceptions and mutants. Each
+failing check is listed in signoff/pending:
 
 ==========  ==============================================================
 check       first failing item
@@ -39,8 +46,10 @@ sdc         the TAP pins' budgets, 211 ps off once counted from the mean
 gatesim     every run fails on the final netlist (two-state); the
             event-driven runs of the same netlists pass
 power, ir   not measured, since the workload fails in gatesim
+drc         V6 spacing in the grid's via arrays from M2 to M7
+levels      the tile in the top's GDS carries renamed via cells that the
+            tile's own run did not judge
+goals       bench_event_cycles 128.11 against 128
 ==========  ==============================================================
 
-The levels check needs the tile's PASS and will fail while the tile's slack does.
-drc, mutants, goals (bench_event_cycles 128.11 against 128) and record had not
-reported. The next milestone starts from these.
+The next milestone starts from these.
