@@ -26,14 +26,19 @@ proc extract_for_timing {} {
 }
 define_process_corner -ext_model_index 0 X
 
+# the routed database on to fill as it is, with the router's own report
+proc pass_through {} {
+    file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
+    write_db $::env(ECO_OUT)
+    exit 0
+}
+
 # Extraction refuses a layout with router faults such as shorts. The database
 # then goes on unchanged, so that the faults reach the router's report and the
 # checks after it, rather than stopping the flow here.
 if {[catch extract_for_timing message]} {
     utl::warn FLW 64 "no extraction ($message), so no repair: the routed database goes on as it is"
-    file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
-    write_db $::env(ECO_OUT)
-    exit 0
+    pass_through
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -73,9 +78,7 @@ if {[llength $changed] == 0} {
         }
     }
     global_route -end_incremental
-    file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
-    write_db $::env(ECO_OUT)
-    exit 0
+    pass_through
 }
 
 # legalize the new cells, then free the others again

@@ -55,8 +55,9 @@ utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f
 # SRAMs
 # One row along the south edge of the top region, in two pairs with their pin
 # edges facing each other across 26 um of logic: the stub stores west, the output
-# FIFOs east. With 18 um the router left spacing faults at the FIFOs' pins. The macros block M2 to M4, so keeping them out of the north half
-# leaves it every horizontal layer, and the row stops 29 um short of the
+# FIFOs east. With 18 um the router left spacing faults at the FIFOs' pins. The
+# macros block M2 to M4, so keeping them out of the north half leaves it every
+# horizontal layer, and the row stops 29 um short of the
 # region's east edge, where every wire to tile 0 and the strip passes. Two
 # columns spread over the full height had left only M6 across most of the
 # region, and an SRAM at the east edge choked the way to tile 0.
@@ -85,12 +86,17 @@ foreach {name x side orientation} $srams {
     # within 4 nm of the pins, and the router reaches them along M4.
     set site [expr {round(($x * $dbu - [$core xMin]) / $site_width)}]
     set pin_from [expr {$orientation eq "MY" ? [[$inst getMaster] getWidth] - $pin_width : 0}]
+    set clear 0
     foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
         set x [expr {[$core xMin] + ($site + $step) * $site_width}]
         set offset [expr {($x + $pin_from - $m5_first) % $m5_pitch}]
         if {$offset >= 4 && $offset + $pin_width + 4 <= $m5_pitch} {
+            set clear 1
             break
         }
+    }
+    if {!$clear} {
+        utl::error FLW 27 "no site near $name keeps M5 tracks off its pins"
     }
     if {$side eq "south"} {
         set y [expr {[$core yMin] + $edge_gap}]
