@@ -130,9 +130,15 @@ grt-tile: $(TILE_DIR)/grt.done
 $(TILE_DIR)/route.inputs: $(TILE_DIR)/grt.done FORCE
 	$(call record_inputs,$(TILE_RESULTS)/5_1_grt.odb $(TILE_SDC) flow/qht_tile/route.mk,)
 
+# Routed layouts are extracted by the same open extractor as sign-off's, from DEF.
+EXTRACT_TOOL ?= openroad
+EXTRACT_RUN = RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    EXTRACT_TOOL=$(EXTRACT_TOOL) $(EXTRACT_TOOL) -no_splash -threads $(TOOL_THREADS) -exit $(PROJECT)/flow/common/extract.tcl
+TILE_LEFS = $$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')
+
 # The last hold misses are repaired on the routed database, before fill, as an ECO
 # that routes only the nets it touches.
-TILE_ECO = ECO_SLOW_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
+TILE_ECO = EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TILE_LEFS)" ECO_SLOW_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
     ECO_FAST_LIBS="$$($(TILE_FLOW) -s print-BC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //')" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
@@ -141,7 +147,7 @@ TILE_ECO = ECO_SLOW_LIBS="$$(sed -n 's/^LIB_FILES: //p' $(TILE_DIR)/synth/flow_v
     ECO_ROUTE_DRC=$(TILE_DIR)/reports/5_route_drc.rpt \
     $(LAYOUT_RUN) flow/common/eco_hold.tcl
 
-$(TILE_DIR)/route.done: $(TILE_DIR)/route.inputs flow/common/eco_hold.tcl
+$(TILE_DIR)/route.done: $(TILE_DIR)/route.inputs flow/common/eco_hold.tcl flow/common/extract.tcl
 	$(TILE_FLOW) do-5_2_route
 	mv $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_2_route_before_eco.odb
 	$(TILE_ECO) > $(TILE_DIR)/logs/5_2_eco_hold.log 2>&1 || { tail -20 $(TILE_DIR)/logs/5_2_eco_hold.log; exit 1; }
@@ -152,8 +158,11 @@ $(TILE_DIR)/route.done: $(TILE_DIR)/route.inputs flow/common/eco_hold.tcl
 route-tile: $(TILE_DIR)/route.done
 
 # final database, netlist, DEF, parasitics and GDS
-$(TILE_DIR)/final.done: $(TILE_DIR)/route.done
+$(TILE_DIR)/final.done: $(TILE_DIR)/route.done flow/qht_tile/gds_names.py flow/common/extract.tcl
 	$(TILE_FLOW) do-finish do-gds
+	python3 flow/qht_tile/gds_names.py $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds
+	EXTRACT_LEFS="$(TILE_LEFS)" EXTRACT_DEF=$(TILE_RESULTS)/6_final.def EXTRACT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	$(EXTRACT_RUN) > $(TILE_DIR)/logs/6_extract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/6_extract.log; exit 1; }
 	TIMING_DB=$(TILE_RESULTS)/6_final.odb TIMING_SPEF=$(TILE_RESULTS)/6_final.spef \
 	TIMING_OUT=$(TILE_DIR)/final_timing.txt $(TILE_STAGE_TIMING)
 	@grep -E '^(wns|tns|worst hold)' $(TILE_DIR)/final_timing.txt
@@ -172,3 +181,4 @@ power-sources: $(TOP_DIR)/final.done
 include scripts/scan.mk
 include scripts/targets.mk
 include scripts/flat.mk
+include scripts/views.mk

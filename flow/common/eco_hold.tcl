@@ -18,13 +18,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # extracted parasitics, then the constraints
+# The layout tool's own extraction read 10% more capacitance and 2% less resistance
+# on the routed tile than sign-off's, enough to pass a path that sign-off failed by
+# 1.4 ps, so the routed layout goes through sign-off's open extractor (EXTRACT_TOOL).
+set ::eco_scripts [file dirname [file normalize [info script]]]
 proc extract_for_timing {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(ECO_OUT).spef
+    write_def $::env(ECO_OUT).def
+    set ::env(EXTRACT_DEF) $::env(ECO_OUT).def
+    set ::env(EXTRACT_SPEF) $::env(ECO_OUT).spef
+    exec $::env(EXTRACT_TOOL) -no_splash -threads $::env(EXTRACT_THREADS) -exit $::eco_scripts/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner slow $::env(ECO_OUT).spef
     read_spef -corner fast $::env(ECO_OUT).spef
 }
-define_process_corner -ext_model_index 0 X
 
 # the routed database on to fill as it is, with the router's own report
 proc pass_through {} {

@@ -24,14 +24,14 @@ TILE_SOURCE_GDS := $(if $(findstring 6_final,$(TILE_SOURCE_DB)),$(TILE_RESULTS)/
 
 $(VIEW_DIR)/views.inputs: FORCE
 	@test -n "$(TILE_SOURCE_DB)" || { echo "views-tile: the tile has no floorplan yet"; exit 1; }
-	$(call record_inputs,$(TILE_SOURCE_DB) $(TILE_SOURCE_SPEF) $(TILE_SOURCE_GDS) $(TILE_SDC) flow/qht_top/views.tcl flow/qht_top/tile_gds.py,$(notdir $(TILE_SOURCE_DB)))
+	$(call record_inputs,$(TILE_SOURCE_DB) $(TILE_SOURCE_SPEF) $(TILE_SOURCE_GDS) $(TILE_SDC) flow/qht_top/views.tcl,$(notdir $(TILE_SOURCE_DB)))
 
 # Each corner is written in a session of its own, from constraints without the
 # driving cell, which would otherwise be counted into every arc of the view.
 $(VIEW_DIR)/qht_tile.lef: $(VIEW_DIR)/views.inputs
 	cp $(TILE_SOURCE_DB) $(VIEW_DIR)/qht_tile.odb
 	$(if $(TILE_SOURCE_SPEF),cp $(TILE_SOURCE_SPEF) $(VIEW_DIR)/qht_tile.spef,rm -f $(VIEW_DIR)/qht_tile.spef)
-	$(if $(TILE_SOURCE_GDS),python3 flow/qht_top/tile_gds.py $(TILE_SOURCE_GDS) $(VIEW_DIR)/qht_tile.gds,rm -f $(VIEW_DIR)/qht_tile.gds)
+	$(if $(TILE_SOURCE_GDS),cp $(TILE_SOURCE_GDS) $(VIEW_DIR)/qht_tile.gds,rm -f $(VIEW_DIR)/qht_tile.gds)
 	$(if $(TILE_SOURCE_GDS),cp $(TILE_RESULTS)/6_final.v $(VIEW_DIR)/qht_tile.v,rm -f $(VIEW_DIR)/qht_tile.v)
 	rm -rf $(VIEW_DIR)/constraints
 	for file in $(TILE_SDC); do \
@@ -160,9 +160,9 @@ $(TOP_DIR)/grt.done: $(TOP_DIR)/grt.inputs
 grt-top: $(TOP_DIR)/grt.done ;
 
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.done FORCE
-	$(call record_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl,)
+	$(call record_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl flow/common/extract.tcl,)
 
-TOP_ECO = ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+TOP_ECO = EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TOP_LEFS)" ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
     PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 \
@@ -180,8 +180,10 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/route.inputs
 
 route-top: $(TOP_DIR)/route.done ;
 
-$(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(VIEW_DIR)/qht_tile.lef
+$(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(VIEW_DIR)/qht_tile.lef flow/common/extract.tcl
 	$(TOP_FLOW) do-finish do-gds
+	EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(TOP_RESULTS)/6_final.def EXTRACT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	$(EXTRACT_RUN) > $(TOP_DIR)/logs/6_extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_extract.log; exit 1; }
 	TIMING_DB=$(TOP_RESULTS)/6_final.odb TIMING_SPEF=$(TOP_RESULTS)/6_final.spef \
 	TIMING_OUT=$(TOP_DIR)/final_timing.txt $(TOP_STAGE_TIMING)
 	@grep -E '^(wns|tns|worst hold)' $(TOP_DIR)/final_timing.txt
