@@ -18,10 +18,10 @@ set_case_analysis 0 [get_ports clk]
 source $constraint_dir/../common/environment.sdc
 
 # The tester drives scan_in a fifth of the shift period after the edge and
-# strobes scan_out a fifth of the period before the next one. scan_in changes at
-# that time and no sooner, so it is also its earliest arrival.
-set_input_delay -clock scan_clk -max 1000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 1000 [get_ports scan_in*]
+# strobes scan_out a fifth of the period before the next one. Its edges are placed
+# to within 250 ps, so scan_in changes between 750 and 1250 ps after the edge.
+set_input_delay -clock scan_clk -max 1250 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 750 [get_ports scan_in*]
 set_output_delay -clock scan_clk -max 1000 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 

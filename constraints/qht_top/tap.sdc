@@ -5,11 +5,14 @@ set_clock_uncertainty -setup 22 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # The tester drives tms and tdi a fifth of a period after the rising edge and
-# strobes tdo, which changes on the falling edge, at the next rising edge.
-set_input_delay -clock tck -max 8000 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 8000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+# strobes tdo, which changes on the falling edge, at the next rising edge. Like
+# every other port, they count from the mean clock arrival at the TAP's registers.
+source /opt/signoff/sdc.tcl
+set tap_outside [at_mean_arrival tck]
+set_input_delay {*}$tap_outside -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap_outside -max 8000 [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # trst_n is asynchronous. Its path to the TAP's reset pins is bounded to one tck
 # period and has no hold check.
