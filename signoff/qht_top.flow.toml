@@ -80,11 +80,11 @@ modes = ["shift"]
 input_ns = [0.0, 0.370]
 output_ns = [0.0, 0.370]
 
-# The tester drives scan_in at a fixed time after the edge.
+# The tester drives scan_in 1 ns after the edge, placed to within 0.25 ns.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [1.0, 1.0]
+input_ns = [0.75, 1.25]
 
 [[timing.port]]
 name = ["scan_out*"]
