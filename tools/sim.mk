@@ -17,3 +17,11 @@ sim_file_list = { for file in $(1); do echo $$file; done; for file in $(2); do e
 # $(1) file list, $(2) top, $(3) plusargs of the bench
 gate_sim = timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps \
     --threads $(SIM_THREADS) $(foreach name,$(SIM_DEFINES),+define+$(name)) $(3)
+
+# RTL runs start the design from random two-state values, as sign-off's bench
+# runs do. From X the synchronized reset stays unknown for its first edges, and
+# the RTL's assertions fire on it.
+# $(1) file list, $(2) top, $(3) design module
+SIM_SEED ?= 1
+rtl_sim = timeout $(SIM_TIME_LIMIT_S) $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps \
+    --threads $(SIM_THREADS) --two-state=random:$(SIM_SEED) --two-state-module $(3)
