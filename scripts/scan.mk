@@ -1,5 +1,5 @@
-# Scan chains of the final layouts: trace against the targets, the tester's page,
-# and the shift simulation of each level's netlist.
+# Scan chains of the final layouts: trace against the targets, the tester's page
+# and chain order, and the shift simulation of each level's netlist.
 # Included by the Makefile after both levels' rules, whose variables it uses.
 
 include tools/scan_sim.mk
@@ -14,7 +14,7 @@ SCAN_TILE_LEFS = $$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL
 SCAN_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
 SCAN_MACROS := $(PROJECT)/rtl/macros/fakeregfile_128x64.sv
 
-.PHONY: scan-check-tile scan-check-top scan-doc scan-shift-tile scan-shift-top
+.PHONY: scan-check-tile scan-check-top scan-doc scan-order scan-shift-tile scan-shift-top
 
 # The trace of a level: $(1) output folder, $(2) level options, $(3) LEFs
 define scan_trace
@@ -30,8 +30,14 @@ scan-check-tile: $(TILE_DIR)/final.done
 scan-check-top: $(SCAN_TOP_DEF) $(TILE_DIR)/final.done
 	$(call scan_trace,$(SCAN_DIR)/qht_top,--def $(SCAN_TOP_DEF) --tile-def $(SCAN_TILE_DEF),$(TOP_LEFS))
 
+# The page and the tester's chain order are committed. Sign-off's rebuilt check
+# holds the committed order equal to the one that scan-order writes from the
+# final layouts.
 scan-doc: scan-check-top
-	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out doc/scan.rst
+	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out doc/scan.rst --order doc/scan_chains.csv
+
+scan-order: scan-check-top
+	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --order $(SCAN_DIR)/qht_top/scan_chains.csv
 
 # The shift needs each chain's length and parity alone, so a wiring or balance
 # miss of the trace does not stop it, and an untraced chain does.

@@ -656,7 +656,7 @@ def segment_record(segment, prefix=""):
 # Tile to tile and tile 7 to the output port, through the top's buffers
 def trace_links(top, chain, errors):
     links = []
-    parity = 0
+    hops = []
     for tile in range(TILE_COUNT):
         out_net = top.output_net(f"u_tile_{tile}", f"scan_out[{chain}]")
         if tile + 1 < TILE_COUNT:
@@ -669,9 +669,9 @@ def trace_links(top, chain, errors):
         if len(found) != 1 or found[0][0] != target:
             reached = ", ".join(f"{plain(inst)}/{pin}" for (inst, pin), _, _ in found) or "nothing"
             raise Error(f"qht_top chain {chain}: u_tile_{tile}/scan_out[{chain}] reaches {reached}")
-        parity += found[0][1]
+        hops.append(found[0][1] % 2)
         links.extend(found[0][2])
-    return links, parity % 2
+    return links, hops
 
 
 def main():
@@ -731,8 +731,10 @@ def main():
             if is_top:
                 top_segment = top_segments[chain]
                 try:
-                    chain_links, link_parity = trace_links(level, chain, errors)
+                    chain_links, hops = trace_links(level, chain, errors)
                     links.extend(chain_links)
+                    link_parity = sum(hops) % 2
+                    record["link_parities"] = hops
                 except Error as error:
                     errors.append(str(error))
                     link_parity = None

@@ -26,6 +26,7 @@ step tile_flow      make final-tile
 step tile_signoff   signoff run signoff/qht_tile.toml -j 4
 step top_flow       make final-top
 step power_sources  make power-sources
+step scan_order     make scan-order
 step top_signoff    signoff run signoff/qht_top.toml -j 4
 
 # the project's own checks
@@ -39,6 +40,8 @@ step targets_top    make targets-top
 step xcheck_top     make xcheck-top
 step bist_gate_top  make bist-gate-top
 step workload_gate  make workload-gate-top
+step tap_rtl        make tap-rtl
+step tap_gate_top   make tap-gate-top
 step flat_timing    make flat-timing
 step clock_skew     make clock-skew
 step tile_id        python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v

@@ -3,7 +3,7 @@
 
 include tools/sim.mk
 
-.PHONY: targets-tile targets-top xcheck-top bist-gate-top workload-gate-top
+.PHONY: targets-tile targets-top xcheck-top bist-gate-top workload-gate-top tap-rtl tap-gate-top
 
 # The including Makefile keeps its own default goal, restored at the end.
 targets_default_goal := $(.DEFAULT_GOAL)
@@ -103,5 +103,22 @@ bist-gate-top: $(TARGETS_DIR)/cells/models.done
 # beside sign-off's two-state gate-level runs of the top.
 workload-gate-top: $(TARGETS_DIR)/cells/models.done
 	$(call gate_run,workload,tb/qht_tb.sv,qht_tb,+test=workload,BENCH PASS,FIGURE event_cycles)
+
+# The TAP's answer to every instruction code, on the RTL and on the netlists.
+# The RTL's clock gates are kit cells, so the RVT models come with it.
+TAP_RTL = $(TOP_ALL_RTL) rtl/macros/fakeregfile_128x64.sv
+
+tap-rtl:
+	@mkdir -p $(TARGETS_DIR)/tap_rtl
+	@$(call sim_file_list,tb/tap_tb.sv $(TAP_RTL),$(CELL_MODELS_RVT),$(TARGETS_DIR)/tap_rtl/files.f)
+	@$(call rtl_sim,$(TARGETS_DIR)/tap_rtl/files.f,tap_tb,qht_top) > $(TARGETS_DIR)/tap_rtl/sim.log 2>&1; \
+	$(TARGETS_CHECK) simulation --key targets/qht_top/tap_rtl --status $$? --passed 'TAP PASS' \
+	    $(TARGETS_DIR)/tap_rtl/sim.log > $(TARGETS_DIR)/tap_rtl.txt; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL) ' $(TARGETS_DIR)/tap_rtl.txt; \
+	echo "report: $(TARGETS_DIR)/tap_rtl.txt"; \
+	exit $$status
+
+tap-gate-top: $(TARGETS_DIR)/cells/models.done
+	$(call gate_run,tap,tb/tap_tb.sv,tap_tb,,TAP PASS,)
 
 .DEFAULT_GOAL := $(targets_default_goal)

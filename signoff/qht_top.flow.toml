@@ -139,3 +139,9 @@ reason = "the snapshot is copied on clk after the synchronized request and then 
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 gives it; it is an outside pin that the tester releases with tck stopped"
+
+# The tester's chain order is committed, and scan-order writes it again from the
+# final layouts of both levels.
+[[rebuilt]]
+committed = "doc/scan_chains.csv"
+built = "build/scan/qht_top/scan_chains.csv"

@@ -1,0 +1,309 @@
+Quamash-HT integration notes
+============================
+
+Quamash-HT is one hardened block, ``qht_top``, in ASAP7. It holds eight tiles
+``qht_tile`` in one row and the top's own logic with four SRAM register files at
+the west end. The chip sees a long, flat rectangle with the stub streams entering
+on the north edge, the candidate streams, resets, TAP and clocks on the south
+edge, and the 288-bit duplication bus and the 32 scan chains crossing from the
+west edge to the east edge. Power comes from above, through bumps on a 50 um grid.
+
+The outline and every pin position below are read from the top's final DEF
+(``build/flow_top/qht_top/results/6_final.def``) of the build of 2026-12-23
+whose DEF has the SHA-256 prefix ``502069a372ae``, and the clock arrivals from
+the flat timing of that build's netlists with the tile's. Constraint figures
+are those of ``constraints/`` and layout settings those of ``flow/qht_top/``.
+Coordinates are in um from the die's lower left corner.
+
+Register file views
+-------------------
+
+The four SRAMs are the kit's ``fakeregfile_128x64``. It has a Liberty view at the
+typical corner only and an abstract (8.36 x 33.6 um), but no layout of its own.
+The GDS of the block therefore holds four empty cells of that name, at the
+places the DEF gives, which the chip's DRC and LVS must treat as black boxes. Its
+one Liberty view stands in at the slow and the fast corner, with its arcs derated
+by 10% each way. Every figure below that rests on the register file is marked as
+an estimate.
+
+Outline
+-------
+
+========================  =========================================================
+item                      value
+========================  =========================================================
+die                       1,237.734 x 97.740 um (120,976 um2)
+tiles                     126.468 x 85.050 um each, at y = 11.52 um, x = 130.944 um
+                          for tile 0 and then on a 136.32 um pitch to tile 7
+channels between tiles    9.852 um
+top region                the 130.944 um west of tile 0, with the four SRAMs in one
+                          row on its south side
+port buffer column        the 26.082 um between tile 7 and the east edge
+========================  =========================================================
+
+Every signal pin stands on the die's edge, 0.1 um long and as wide as its layer's
+default wire.
+
+Pins
+----
+
+Positions are pin centres along their edge. "Bit 0 first" means that bit 0 is at
+the low end (south on the west and east edges, west on the north and south edges)
+and the index rises from there.
+
+=============  =================================  ====  =====  ==================  ====================  ==================================
+group          pins                               bits  edge   layer               position (um)         order
+=============  =================================  ====  =====  ==================  ====================  ==================================
+bus in         ``thru_in[287:0]``                 288   west   M4 (177), M6 (111)  y 39.948 to 89.772    bit 0 first
+scan in        ``scan_in[31:0]``                  32    west   M4 (20), M6 (12)    y 89.936 to 95.388    bit 0 first
+bus out        ``thru_out[287:0]``                288   east   as ``thru_in``      y 39.948 to 89.772    bit i level with ``thru_in[i]``
+scan out       ``scan_out[31:0]``                 32    east   as ``scan_in``      y 89.936 to 95.388    bit i level with ``scan_in[i]``
+stream 0       ``stub0_valid``,                   65    north  M5                  x 3.996 to 58.524     valid, then bit 0 first
+               ``stub0_data[63:0]``
+stream 1       ``stub1_valid``,                   65    north  M5                  x 62.556 to 117.084   valid, then bit 0 first
+               ``stub1_data[63:0]``
+candidates 0   ``cand0_valid``,                   67    south  M5                  x 57.612 to 69.804    valid, bits 0 to 63, ready, credit
+               ``cand0_data[63:0]``,
+               ``cand0_ready``, ``cand0_credit``
+candidates 1   ``cand1_valid``,                   67    south  M5                  x 70.380 to 82.620    valid, bits 0 to 63, ready, credit
+               ``cand1_data[63:0]``,
+               ``cand1_ready``, ``cand1_credit``
+resets, TAP    ``stub_ready``, ``rst_n``,         7     south  M5                  x 92.604 to 98.604    as listed, west to east
+               ``tck``, ``tms``, ``tdi``,
+               ``trst_n``, ``tdo``
+clocks, modes  ``scan_clk``, ``clk``,             4     south  M5                  x 669.804 to 674.316  as listed, west to east
+               ``test_mode``, ``scan_en``
+supply         ``VDD``, ``VSS``                   2     top    M9                  straps, see below
+=============  =================================  ====  =====  ==================  ====================  ==================================
+
+Each bus pin on the west and east edges sits on the track of the tile pin that it
+feeds or that drives it, so the wires run straight along the row, and the two
+edges carry the bus and the chains at the same heights. ``clk`` (x = 671.292)
+stands in the channel between tiles 3 and 4.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to south
+over the whole height (y 1.071 to 96.669), 1.6 um wide. ``VSS`` straps stand at
+x = 11.08 + 25k um (k = 0 to 49) and ``VDD`` straps 3.2 um east of them, at
+x = 14.28 + 25k um (k = 0 to 48). Under them, M8 straps of 1.6 um run east to
+west, ``VSS`` at y = 4.08 + 12.5k and ``VDD`` at y = 7.28 + 12.5k um (k = 0 to 7).
+M7 straps join the tiles' M6 straps and the SRAMs' own grids.
+
+The grid was designed for bumps on a 50 um grid over the die. The first bump sits
+25 um in from the lower left corner, and ``VDD`` and ``VSS`` alternate in both
+directions, which gives two rows (y = 25 and 75 um) of 25 bumps each, 25 of each
+net. Bump (i, j) at x = 25 + 50i, y = 25 + 50j is ``VDD`` when i + j is even.
+The IR analysis feeds each bump's current into the block at one point, on the
+nearest M9 strap of its net at the bump's height (the points of
+``signoff/qht_top.power.toml``, written by ``make power-sources``). The chip's
+connection from each bump to the block must land there.
+
+The requirements allow a static drop of 3% per rail at 1.25 times the power of
+the worst-case event, which is 2.4% at the workload's own power. The block spends
+all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
+0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
+left to the chip. The drop in the bumps, the chip's redistribution and the
+package comes on top and must be budgeted by the chip. The tile's drop is 0.33%
+in its last sign-off run. The top's drop and the block's power have not been
+measured yet (see the open items). The requirements count 3 mW for each SRAM,
+and any power figure that includes the SRAMs is an estimate.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. The constraints give every clock
+a 50% duty cycle and an uncertainty of 22 ps for setup and 8 ps for hold.
+
+==============  ===============  ======================  ==========================  ==========================
+clock           period           source                  reaches                     modes
+==============  ===============  ======================  ==========================  ==========================
+``clk``         740.7 ps         the chip's core clock   the core tree, via the mux  functional, BIST, capture
+                (1.35 GHz)
+``scan_clk``    5 ns (200 MHz)   the tester              the core tree, via the mux  scan shift
+``tck``         40 ns (25 MHz)   the tester              the TAP alone               every mode
+==============  ===============  ======================  ==========================  ==========================
+
+The clock mux ``qht_clock_mux`` sits at the root of the core tree and selects
+``scan_clk`` when ``test_mode`` and ``scan_en`` are both high. It is one plain mux
+cell, so it must only switch while both clocks are stopped low. The core tree
+feeds every tile's ``clk`` pin and every register of the top but the TAP's, which
+run on ``tck``.
+
+In the flat timing of both final netlists with their parasitics (``make
+clock-skew``), ``clk`` reaches the block's 83,829 flops 578.9 ps after the pin on
+average at SS (528.7 to 591.8 ps), and 332.0 ps at FF (303.3 to 354.2 ps). The
+skew is 63.1 ps at SS and 50.8 ps at FF across the whole block, and at most
+12.4 ps within a tile. The chip must plan its own clock at ``clk`` with these
+delays, because the port budgets below count from the mean arrival at the
+registers.
+
+The TAP's handshakes with the core (BIST start and results, STATUS snapshot)
+cross between ``tck`` and ``clk`` through two-register synchronizers inside the
+block and need nothing from the chip.
+
+Resets
+------
+
+==========  ==============================  =====================  ============================================  ==========================
+reset       kind                            minimum length         clears                                        leaves alone
+==========  ==============================  =====================  ============================================  ==========================
+``rst_n``   active low, asynchronous to     4 cycles of ``clk``    every event, candidate, counter, credit,      the TAP and the
+            ``clk``, two-register                                  configuration register and bend window, and   duplication bus
+            synchronizer                                           the BIST engine
+``trst_n``  active low, asynchronous        2 periods of ``tck``   the TAP controller (to Test-Logic-Reset) and  the core: traffic and a
+                                                                   its instruction (to IDCODE)                   BIST run go on
+==========  ==============================  =====================  ============================================  ==========================
+
+When ``rst_n`` is first sampled low at edge e, the top's logic is in reset from
+cycle e+2 and the tiles' from cycle e+4, and ``stub_ready``, ``cand0_ready`` and
+``cand1_ready`` are low from cycle e+2. Leaving reset takes the same cycles. No
+input is taken while its ready output is low. The path from ``rst_n`` to the
+synchronizer is bounded to one ``clk`` period and that from ``trst_n`` to the TAP
+to one ``tck`` period, both without a hold check.
+
+In test mode the synchronizer is bypassed and ``rst_n`` acts directly, two cycles
+sooner. A core reset is needed after a BIST run and after a scan session, before
+functional use.
+
+Modes
+-----
+
+=============  =============  ===========  ================  =============================================
+mode           ``test_mode``  ``scan_en``  core tree clock   use
+=============  =============  ===========  ================  =============================================
+functional     0              0            ``clk``           normal operation
+BIST           0              0            ``clk``           memory BIST, started and read through the TAP
+scan shift     1              1            ``scan_clk``      load and unload of the chains
+scan capture   1              0            ``clk``           capture pulses between shifts
+=============  =============  ===========  ================  =============================================
+
+In functional use the chip holds both pins low. ``scan_en`` alone, without
+``test_mode``, leaves the core on ``clk`` but still switches every scan flop to
+its scan input and turns the SRAMs' enables off, so it must stay low too.
+
+Both pins change only while ``clk`` and ``scan_clk`` are stopped low, with at
+least one shift period (5 ns) between a change and the next clock edge. The
+layout times ``scan_en`` against one whole ``clk`` period with no delay outside
+the block, so that it reaches every flop, clock gate and SRAM wrapper across the
+die before the next edge. ``test_mode`` is set at the start of a test session and
+cleared at its end. The scan sequence is given in the page "Scan chains and test
+protocol".
+
+Port budgets
+------------
+
+The budgets give the time that the chip may spend outside the block, counted
+from the mean arrival of the port's clock at the block's registers. An input
+budget of 330 ps, for example, means that the input settles at most 330 ps after
+the mean arrival of the launching edge, and an output budget of 300 ps leaves the
+chip 300 ps from the pin to its own register, setup included. The minimum is 0
+for every port but ``scan_in`` in shift. An input may therefore change from the
+mean arrival of the clock edge on, and an output changes no sooner than that
+arrival, which leaves the chip's capturing register no hold margin beyond its
+own skew. The inputs are driven by a ``BUFx2_ASAP7_75t_R`` and each output is
+loaded with 4 fF in every check, with a 5% derate each way for on-chip
+variation.
+
+===============================================  ==============  =========  ============  ===================================
+ports                                            clock           direction  budget        modes
+===============================================  ==============  =========  ============  ===================================
+``stub0_*``, ``stub1_*``                         ``clk``         in         330 ps        functional, BIST, capture
+``stub_ready``                                   ``clk``         out        300 ps        functional, BIST, capture
+``cand0_*``, ``cand1_*`` but the credits         ``clk``         out        300 ps        functional, BIST, capture
+``cand0_credit``, ``cand1_credit``               ``clk``         in         300 ps        functional, BIST, capture
+``thru_in[287:0]``                               ``clk``         in         370 ps        functional, BIST, capture
+``thru_out[287:0]``                              ``clk``         out        370 ps        functional, BIST, capture
+``scan_in[31:0]``                                ``clk``         in         370 ps        functional, BIST, capture (idle)
+``scan_out[31:0]``                               ``clk``         out        150 ps        functional, BIST, capture (idle)
+``scan_in[31:0]``                                ``scan_clk``    in         750 to        scan shift
+                                                                            1,250 ps
+``scan_out[31:0]``                               ``scan_clk``    out        1 ns          scan shift
+``tms``, ``tdi``                                 ``tck``         in         8 ns          every mode
+``tdo``                                          ``tck``         out        8 ns          every mode
+``rst_n``                                        ``clk``         in         one period    bounded, no hold check
+``trst_n``                                       ``tck``         in         one period    bounded, no hold check
+``scan_en``                                      ``clk``         in         0             layout only, held in each mode
+===============================================  ==============  =========  ============  ===================================
+
+``scan_out`` leaves the lockup latch at the end of tile 7's segments, which opens
+on the falling edge, so its budget is the smallest. In shift, ``scan_in`` arrives
+750 to 1,250 ps after the rising edge of ``scan_clk``, the tester's drive time of
+1 ns with its placement accuracy of 250 ps. ``tdo`` changes on the falling edge
+of ``tck``, and the TAP budgets are a fifth of the ``tck`` period.
+
+Duplication bus
+---------------
+
+``thru_out`` equals ``thru_in`` eight ``clk`` cycles earlier, because the bus
+passes one register in each tile. It has no reset and is not touched by
+``rst_n``, ``trst_n`` or BIST, so the neighbor sector receives the link block's
+words whatever the state of the rest of the block. Between the pins and tiles 0
+and 7 the top adds only buffers, and the bus runs straight through the row at
+the heights given above.
+
+The bus registers are scan flops and sit on the chains. During a scan session
+``thru_out`` therefore carries the shifted test data and not stubs, and the
+neighbor sector must ignore it until the block is back in functional mode.
+
+Routing over the block
+----------------------
+
+The tiles route on M1 to M6 and the top on M2 to M7. M8 and M9 carry the block's
+power grid over the whole die. No layer is left free over the block, so the chip
+routes no signal and places no metal of its own over it, and reaches the pins at
+the die's edge only (M4 and M6 on the west and east edges, M5 on the north and
+south edges). The chip's power connects through the bumps alone.
+
+Test
+----
+
+The block has 32 scan chains, from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, of 2,618 to 2,627 flops each. Each chain runs
+through a segment of the top's flops and then a segment of each tile, with a
+lockup latch at the end of every segment. They shift at 200 MHz on ``scan_clk``,
+so one load takes 13.1 us. The page "Scan chains and test protocol" gives the
+protocol, the tester's timing and the chains' parities, and
+``doc/scan_chains.csv`` lists every chain flop by flop. Both are written from the
+final layouts.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001,
+BIST 1000, STATUS 1001, BYPASS 1111 and every other code). Its IDCODE is
+``0x0514_8001`` with the manufacturer field left 0. The block has no
+boundary-scan register. During a scan session ``trst_n`` holds the TAP in
+Test-Logic-Reset.
+
+The memory BIST runs March C- on all four SRAMs at ``clk`` speed. The BIST
+instruction starts it with Update-DR and bit 0 set, and Capture-DR of the same
+register reads done, pass and one fail bit per SRAM. A run takes about 1,300
+``clk`` cycles, about 1 us. Starting BIST holds the three ready outputs low until
+the next core reset. The interface specification gives the registers bit by bit.
+The BIST passes on the final netlists in simulation, with the project's own model
+of the register file in place of the SRAMs.
+
+Open items at hand-off
+----------------------
+
+The list is taken from signoff/pending and reflects the state at the commit that
+the README names for its figures. The block is not signed off.
+
+* Setup of the top's own logic is not closed at 740.7 ps: -88.9 ps at SS in its
+  sign-off run, worst from the BIST engine into an SRAM's write data (an estimate,
+  since it rests on the register file's typical view).
+* The clock mux has slow edges (up to 1.19 ns at SS on 10 pins), which fail the
+  slew limit and the clock checks.
+* The TAP pins' budgets read 211 ps off the 8 ns once counted from the mean
+  clock arrival.
+* 219 crossings in the functional and BIST modes and 1,161 in capture are not yet
+  listed for the crossing check.
+* The equivalence and RTL checks of sign-off stop at the 32 ``scan_in`` pins of
+  tile 0, which the scan stitching rewires. The project's own equivalence check
+  passes.
+* The two-state gate-level runs of the final netlist fail, while the four-state
+  runs of the same netlists pass the workload and the BIST.
+* The top's GDS has 35,788 via spacing faults in its grid between M2 and M7.
+* The tile's GDS inside the top's, with its via cells renamed for the merge, has
+  not yet been judged by the tile's own sign-off run.
+* The sustained event interval is 128.11 cycles, over the goal of 128.
+* The block's power and the top's IR drop are not measured.
