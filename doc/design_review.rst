@@ -115,7 +115,7 @@ First review
 Second review
 -------------
 
-The second review worked four cases through the revised plan. Nothing was run for
+The second review worked five cases through the revised plan. Nothing was run for
 them.
 
 .. list-table::
@@ -160,6 +160,17 @@ them.
      - A stub never starts an event while the other stream's hold FIFO holds a
        configuration word.
      - ``test=config``
+   * - S5
+     - BIST is started while the ports carry traffic: output FIFO 0 holds words of
+       a candidate, the fitter has credit and the link is sending. A March word
+       read from FIFO 0 could leave as a candidate, and a stub taken in those
+       cycles could be written into a store under test.
+     - high
+     - The SRAM wrappers give the memories to the BIST from its start until the
+       next core reset. The output streams stop reading and sending in the cycle
+       of the start, and the three ready outputs fall with it and stay low until
+       that reset, so the link's words are ignored.
+     - ``test=bist_traffic``
 
 Found while deriving the plan
 -----------------------------

@@ -116,6 +116,31 @@ stub and no EOE on either stream. Such traffic is called legal below. The block
 never refuses a legal word while ``stub_ready`` is high, and injects every stub
 of a legal event into the array within 34 cycles of its input register.
 
+Event rate
+----------
+
+The block keeps up with one legal event in every frame for as long as the link
+sends them, so the latency from an event's first stub at the input to the last
+word of its candidates at the output stays bounded. The testbench reports this
+as the event interval (``FIGURE event_cycles``, ``bench_event_cycles`` in
+sign-off), which must be at most 128 cycles.
+
+The latency itself depends on the event. In the workload a light event takes
+98 to 112 cycles and a dense one 155 to 164, so the mean interval between the
+ends of unlike events drifts with their contents even when nothing builds up.
+The workload case therefore repeats a period of eight events, tags included,
+and event n+8 carries the words of event n. The interval is measured from the
+last candidate word of event 8, the first event of the second period, to the
+last candidate word of the final event, whose index lies a whole number of
+periods later, and divided by the number of events between them. The first
+period warms the block up, and the two events meet it in the same state, so
+their latencies are equal and the interval reads 128.00 while the block keeps
+pace. Any latency that builds up inside the window counts in full. A run whose
+two events do not carry the same candidates gives no figure and fails. The test
+``workload_late`` shows the window's reach: the fitter takes no word for 320
+cycles after the link's last word, the final event ends that much later, and
+the test fails unless the interval reads above 128.
+
 Word checks
 -----------
 

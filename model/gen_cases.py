@@ -15,6 +15,10 @@ from qht_model import (Model, candidate_line, eoe_word, register_word, stub_word
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/gen_cases.py"
 FRAME = 128
+WORKLOAD_PERIOD = 8
+WORKLOAD_EVENTS = 33
+BIST_TRAFFIC_EVENTS = 30
+WORST_EVENTS = 16
 RADII = [150, 300, 450, 600, 750, 900]
 
 
@@ -155,25 +159,34 @@ def dense_event(rng, tag, q0=-96, dq=8):
 # cases
 
 def case_workload(nphi):
+    # Eight events repeat, tags and all, so that events eight apart carry the
+    # same words and meet the block in the same state once it has warmed up.
     rng = random.Random(101)
     stimulus = Stimulus()
     link = Link(stimulus, stimulus.reset(0, 4) + 2)
-    checks = []
-    for number in range(28):
-        tag = number & 7
-        if number in (9, 19):
-            words = track(tag, 20, 12, 0.3, user=number) + track(tag, 22, 25, 0.6, user=number)
+    period = []
+    for position in range(WORKLOAD_PERIOD):
+        whole = None
+        if position == WORKLOAD_PERIOD - 1:
+            words = track(position, 20, 12, 0.3, user=position) + track(position, 22, 25, 0.6, user=position)
             words0, words1 = split(rng, words, 6)
-            checks.append((number, alone(number, words0, words1, nphi)))
-        elif number % 5 == 4:
+            whole = alone(position, words0, words1, nphi)
+        elif position == 3:
             words = []
             for _ in range(3):
-                words += random_track(rng, tag, user=number)
+                words += random_track(rng, position, user=position)
             words0, words1 = split(rng, words, 9)
         else:
-            words0, words1 = dense_event(rng, tag)
+            words0, words1 = dense_event(rng, position)
+        period.append((words0, words1, whole))
+
+    checks = []
+    for number in range(WORKLOAD_EVENTS):
+        words0, words1, whole = period[number % WORKLOAD_PERIOD]
         link.frame(packed(words0), packed(words1), number=number)
-    return stimulus, {"whole": checks, "dense_from": 0}
+        if whole is not None:
+            checks.append((number, whole))
+    return stimulus, {"whole": checks}
 
 
 def case_config(nphi):
@@ -846,6 +859,92 @@ def case_corners(nphi):
     return stimulus, {"whole": [], "capped": capped}
 
 
+def case_bist_traffic(nphi):
+    # dense events back to back, for a BIST start while both ports are busy
+    rng = random.Random(1414)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    for number in range(BIST_TRAFFIC_EVENTS):
+        words0, words1 = dense_event(rng, number & 7)
+        link.frame(packed(words0), packed(words1), number=number)
+    return stimulus, {"whole": [], "clean": True}
+
+
+def worst_event(rng, q0, dq):
+    """120 stubs, 64 on stream 0 and 56 on stream 1, that hit every cell of
+    every column: tracks for up to 16 candidates, then stubs with a step of 0
+    (r below 8), each of which hits one cell in all 24 columns, on the cells
+    that the tracks leave out."""
+    pool = []
+    for _ in range(400):
+        stubs = aimed_track(rng.randrange(24), rng.randrange(NPHI), rng.random(), rng.randrange(512), RADII, q0, dq,
+                            [rng.randrange(-16, 16) for _ in range(6)])
+        if stubs is not None:
+            planned = Planned(stubs, q0, dq, split_lanes(rng))
+            pool.append((planned, set(planned.candidates)))
+    tracks = pick_tracks(pool, {(k, cell) for k in range(24) for cell in range(NPHI)}, stub_budget=78)
+
+    layers = {}
+    stubs = []
+    for planned in tracks:
+        for (layer, phi, r, bend), lane in zip(planned.stubs, planned.lanes):
+            stubs.append((lane, layer, phi, r, bend))
+            for k, cells in enumerate(stub_hits(phi, r, q0, dq)):
+                for cell in cells:
+                    layers.setdefault((k, cell), set()).add(layer)
+    candidates = {key for key, found in layers.items() if len(found) >= 5}
+
+    # A filler layer may not give any column a fifth layer in that cell, so
+    # the candidates stay those of the tracks.
+    def filler(cell):
+        for layer in rng.sample(range(6), 6):
+            if all((k, cell) in candidates or len(layers.get((k, cell), set()) | {layer}) < 5 for k in range(24)):
+                for r in rng.sample(range(1, 8), 7):
+                    phi = phi_for(512 * cell + rng.randrange(64, 448) + (r * q0) // 64)
+                    if phi is not None and all(cell in hit for hit in stub_hits(phi, r, q0, dq)):
+                        return layer, phi, r
+        return None
+
+    cells = [cell for cell in range(NPHI) if any((k, cell) not in layers for k in range(24))]
+    for _ in range(6):
+        cells += rng.sample(range(NPHI), NPHI)
+    for cell in cells:
+        if len(stubs) == 120:
+            break
+        made = filler(cell)
+        if made is None:
+            continue
+        layer, phi, r = made
+        stubs.append((None, layer, phi, r, rng.randrange(-16, 16)))
+        for k in range(24):
+            layers.setdefault((k, cell), set()).add(layer)
+    assert len(stubs) == 120, "worst case: %d stubs" % len(stubs)
+
+    # lanes as the tracks chose them, as far as 64 and 56 allow
+    rng.shuffle(stubs)
+    stubs.sort(key=lambda stub: {0: 0, None: 1, 1: 2}[stub[0]])
+    return stubs[:64], stubs[64:]
+
+
+def case_worst_case(nphi):
+    rng = random.Random(1313)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    q0, dq = -96, 8
+    for number in range(WORST_EVENTS):
+        laid = worst_event(rng, q0, dq)
+        words = [[stub_word(number & 7, layer, phi, r, bend, number << 8 | i)
+                  for i, (_, layer, phi, r, bend) in enumerate(stream)] for stream in laid]
+        hit = set()
+        for stream in laid:
+            for _, _, phi, r, _ in stream:
+                for k, cells in enumerate(stub_hits(phi, r, q0, dq)):
+                    hit |= {(k, cell) for cell in cells}
+        assert len(hit) == 24 * NPHI, "worst case: event %d hits %d cells" % (number, len(hit))
+        link.frame(packed(words[0]), packed(words[1]), number=number)
+    return stimulus, {"whole": [], "clean": True}
+
+
 CASES = [
     ("workload", case_workload),
     ("config", case_config),
@@ -859,6 +958,8 @@ CASES = [
     ("bist", case_bist),
     ("cells", case_cells),
     ("corners", case_corners),
+    ("bist_traffic", case_bist_traffic),
+    ("worst_case", case_worst_case),
 ]
 
 
@@ -943,18 +1044,21 @@ def write_case(folder, name, stimulus, result):
 
 
 def main():
+    global WORKLOAD_EVENTS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--nphi", type=int, default=None)
+    parser.add_argument("--events", type=int, default=WORKLOAD_EVENTS, help="events of the workload case, 8k+1 and at most 256 for the event interval")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
     nphi = arguments.nphi or rtl_nphi()
+    WORKLOAD_EVENTS = arguments.events
     for name, function in CASES:
         if arguments.cases and name not in arguments.cases:
             continue
         stimulus, result = build(name, function, nphi)
         write_case(os.path.join(arguments.out, name), name, stimulus, result)
-        print("%-10s %5d cycles %3d events %4d candidates" % (
+        print("%-12s %5d cycles %3d events %4d candidates" % (
             name, len(stimulus.lines), len(result["events"]),
             sum(len(e["candidates"]) for e in result["events"])))
 

@@ -8,8 +8,8 @@ inc = ["tb"]
 defines = ["QHT_SRAM_FAULT"]
 plusargs = ["+test=bist_fault +fault_mask=2"]
 
-# Power comes from the workload's traffic only, not from the STATUS read that follows it.
+# Power comes from the worst-case events' traffic only, not from the STATUS read that follows it.
 [power]
-workload = "test=workload"
+workload = "test=worst_case"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"

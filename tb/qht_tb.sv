@@ -166,9 +166,12 @@ module qht_tb;
   int event_count = 0;
 
   bit cand_used [CAND_DEPTH];
+  bit relaxed [EVENT_DEPTH];
   int event_first [EVENT_DEPTH];
   int event_got [EVENT_DEPTH];
   int event_end [EVENT_DEPTH];
+  int input_start [256];
+  bit input_paired [256];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -197,6 +200,11 @@ module qht_tb;
       event_got[i] = 0;
       event_end[i] = -1;
       event_first[i] = 0;
+      relaxed[i] = 1'b0;
+    end
+    foreach (input_start[i]) begin
+      input_start[i] = -1;
+      input_paired[i] = 1'b0;
     end
 
     foreach (case_files[i])
@@ -269,6 +277,15 @@ module qht_tb;
   int core_reset_line = -1;
   int stall_from = 0;
   int stall_to = 0;
+  int stim_end_cycle = -1;
+  int late_hold = 0;
+  int first_stub_line = -1;
+  int first_stub_cycle = -1;
+  int bus_still = 0;
+  int bus_still_in_traffic = 0;
+  bit link_ignores_ready = 1'b0;
+  int stubs_open [2] = '{0, 0};
+  int stubs_closed [2] = '{0, 0};
 
   task automatic drive_line(logic [131:0] line);
     rst_n <= line[131];
@@ -294,6 +311,85 @@ module qht_tb;
     rst_n <= 1'b1;
   endtask
 
+  // Cells that the stubs hit as sent, by the binning rule of the interface
+  // specification. The worst case keeps Q0, DQ and every window at reset.
+  localparam int COLUMNS = 24;
+  localparam int NPHI = qht_pkg::NPHI;
+  localparam int RESET_Q0 = -96;
+  localparam int RESET_DQ = 8;
+
+  bit cell_hit [8][COLUMNS][NPHI];
+  int tag_stubs [8] = '{default: 0};
+  int counted_events = 0;
+  int fewest_cells = 1 << 30;
+  int fewest_stubs = 1 << 30;
+
+  function automatic void note_hits(logic [63:0] word);
+    int phi_cell;
+    int step;
+    int low;
+    int phi_index;
+    logic [2:0] tag;
+    tag = word[61:59];
+    tag_stubs[tag]++;
+    phi_cell = (int'(word[55:42]) * NPHI) >>> 5;
+    step = (int'(word[41:32]) * RESET_DQ) >>> 6;
+    low = phi_cell - ((int'(word[41:32]) * RESET_Q0) >>> 6);
+    for (int k = 0; k < COLUMNS; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        phi_index = (low - side * step) >>> 9;
+        if (phi_index >= 0 && phi_index < NPHI)
+          cell_hit[tag][k][phi_index] = 1'b1;
+      end
+      low -= step;
+    end
+  endfunction
+
+  function automatic void close_hits(logic [2:0] tag);
+    int cells;
+    cells = 0;
+    for (int k = 0; k < COLUMNS; k++)
+      for (int c = 0; c < NPHI; c++) begin
+        cells += cell_hit[tag][k][c];
+        cell_hit[tag][k][c] = 1'b0;
+      end
+    fewest_cells = cells < fewest_cells ? cells : fewest_cells;
+    fewest_stubs = tag_stubs[tag] < fewest_stubs ? tag_stubs[tag] : fewest_stubs;
+    tag_stubs[tag] = 0;
+    counted_events++;
+  endfunction
+
+  // first stub of each event as the link sends it, for the latency report
+  bit input_open [2] = '{1'b0, 1'b0};
+  int open_start [2] = '{0, 0};
+
+  function automatic void note_input(logic [131:0] line);
+    logic [63:0] word;
+    int number;
+    int start;
+    for (int s = 0; s < 2; s++) begin
+      word = s == 0 ? line[127:64] : line[63:0];
+      if (!line[130 - s])
+        continue;
+      if (word[63:62] == 2'b00 && test_name == "worst_case")
+        note_hits(word);
+      if (word[63:62] == 2'b00 && !input_open[s]) begin
+        input_open[s] = 1'b1;
+        open_start[s] = cycle;
+      end
+      if (word[63:62] == 2'b01) begin
+        number = word[55:48];
+        start = input_open[s] ? open_start[s] : cycle;
+        if (!input_paired[number] || start < input_start[number])
+          input_start[number] = start;
+        input_paired[number] = !input_paired[number];
+        input_open[s] = 1'b0;
+        if (!input_paired[number] && test_name == "worst_case")
+          close_hits(number[2:0]);
+      end
+    end
+  endfunction
+
   task automatic play_stim();
     stall_from = stim_count / 5;
     stall_to = stim_count * 3 / 5;
@@ -316,8 +412,13 @@ module qht_tb;
         @(posedge clk);
       stim_line = i;
       drive_line(stim[i][131:0]);
-      if (first_stub_ns < 0 && stim[i][130:129] != 2'b00)
+      note_input(stim[i][131:0]);
+      if (first_stub_ns < 0 && stim[i][130:129] != 2'b00) begin
         first_stub_ns = $realtime;
+        first_stub_cycle = cycle;
+        first_stub_line = i;
+        bus_still = 0;
+      end
       if (trst_with_core_reset && i == core_reset_line)
         trst_n <= 1'b0;
     end
@@ -326,10 +427,12 @@ module qht_tb;
     drive_idle();
     stim_playing = 1'b0;
     stim_line = stim_count;
+    stim_end_cycle = cycle;
   endtask
 
-  // duplication bus, random in every cycle
+  // duplication bus, random in every cycle, or every bit toggling in the worst case
   logic [287:0] thru_sent [16];
+  logic [287:0] thru_last = '0;
   int thru_check_from = 12;
 
   function automatic logic [287:0] random_bus();
@@ -359,6 +462,8 @@ module qht_tb;
   int candidates_in = 0;
 
   function automatic bit consume_now(int s);
+    if (stim_end_cycle >= 0 && cycle - stim_end_cycle < late_hold)
+      return 1'b0;
     if (!stim_playing)
       return 1'b1;
     case (consume_mode[s])
@@ -399,6 +504,7 @@ module qht_tb;
     foreach (event_got[i]) begin
       event_got[i] = 0;
       event_end[i] = -1;
+      relaxed[i] = 1'b0;
     end
     candidates_in = 0;
     received = '{0, 0};
@@ -442,9 +548,16 @@ module qht_tb;
             else fail($sformatf("ready output %0d rose while BIST holds it", r));
         end
       end
-      no_word_while_not_ready: assert (!((stub0_valid || stub1_valid) && !stub_ready))
+      no_word_while_not_ready: assert (link_ignores_ready || !((stub0_valid || stub1_valid) && !stub_ready))
         else fail("stub word applied while stub_ready is low");
     end
+    for (int s = 0; s < 2; s++)
+      if (s == 0 ? stub0_valid && stub0_data[63:62] == 2'b00 : stub1_valid && stub1_data[63:62] == 2'b00) begin
+        if (stub_ready)
+          stubs_open[s]++;
+        else
+          stubs_closed[s]++;
+      end
     ready_last = ready_now;
 
     // duplication bus, eight registers
@@ -453,7 +566,14 @@ module qht_tb;
       thru_eight_cycles: assert (thru_out == thru_sent[(cycle - 8) % 16])
         else fail($sformatf("thru_out %h, expected %h", thru_out, thru_sent[(cycle - 8) % 16]));
     end
-    thru_in <= random_bus();
+    if (test_name == "worst_case") begin
+      if (thru_out !== ~thru_last)
+        bus_still++;
+      thru_last = thru_out;
+      thru_in <= ~thru_in;
+    end else begin
+      thru_in <= random_bus();
+    end
 
     // fitter
     credit = '0;
@@ -490,6 +610,7 @@ module qht_tb;
         held[s]++;
         partial[s]++;
         last_word_cycle = cycle;
+        bus_still_in_traffic = bus_still;
         last_word_ns = $realtime;
         if (held[s] > fitter_words)
           fail($sformatf("cand%0d: fitter buffer of %0d words overflows", s, fitter_words));
@@ -536,9 +657,13 @@ module qht_tb;
   // ---------------------------------------------------------------------------
   // Output completion and event checks
 
+  function automatic int least_of(int j);
+    return relaxed[j] ? 0 : event_line[j][23:16];
+  endfunction
+
   function automatic bit bounds_met();
     for (int j = 0; j < event_count; j++)
-      if (event_got[j] < event_line[j][23:16])
+      if (event_got[j] < least_of(j))
         return 1'b0;
     return partial[0] == 0 && partial[1] == 0;
   endfunction
@@ -551,7 +676,7 @@ module qht_tb;
       @(posedge clk);
       if (cycle - start > OUTPUT_TIMEOUT) begin
         for (int j = 0; j < event_count; j++)
-          if (event_got[j] < event_line[j][23:16]) begin
+          if (event_got[j] < least_of(j)) begin
             fail($sformatf("timed out waiting: event %0d has %0d candidates of at least %0d",
                            event_line[j][31:24], event_got[j], event_line[j][23:16]));
             break;
@@ -571,9 +696,9 @@ module qht_tb;
     for (int j = 0; j < event_count; j++) begin
       sent += event_got[j];
       expected += event_line[j][7:0];
-      if (event_got[j] < event_line[j][23:16] || event_got[j] > event_line[j][15:8])
+      if (event_got[j] < least_of(j) || event_got[j] > event_line[j][15:8])
         fail($sformatf("%s: event %0d (line %0d of events.hex) sent %0d candidates, expected %0d to %0d",
-                       pass, event_line[j][31:24], j, event_got[j], event_line[j][23:16], event_line[j][15:8]));
+                       pass, event_line[j][31:24], j, event_got[j], least_of(j), event_line[j][15:8]));
     end
     $display("INFO %s: %0d candidates received (%0d words on cand0, %0d on cand1), %0d listed",
              pass, candidates_in, received[0], received[1], expected);
@@ -581,26 +706,77 @@ module qht_tb;
              pass, longest_starved[0], longest_starved[1]);
   endtask
 
-  // mean interval between the ends of consecutive events' output
-  task automatic report_event_cycles();
-    int first_end;
-    int last_end;
-    int ended;
-    first_end = -1;
-    last_end = -1;
-    ended = 0;
-    for (int j = 0; j < event_count; j++)
-      if (event_end[j] >= 0) begin
-        if (first_end < 0)
-          first_end = event_end[j];
-        last_end = event_end[j];
-        ended++;
-      end
-    if (ended < 2) begin
-      fail("event_cycles: fewer than two events sent candidates");
+  // The workload repeats a period of eight events. The window of the event
+  // interval runs from the first event of the second period to the last event,
+  // which carry the same words and find the block in the same state, so their
+  // latencies are equal unless the block falls behind.
+  localparam int WORKLOAD_PERIOD = 8;
+
+  function automatic bit same_candidates(int a, int b);
+    logic [447:0] number_field;
+    number_field = '0;
+    number_field[445:438] = '1;
+    if (event_line[a][23:0] != event_line[b][23:0])
+      return 1'b0;
+    for (int i = 0; i < event_line[a][7:0]; i++)
+      if ((cand_line[event_first[a] + i][447:0] & ~number_field) != (cand_line[event_first[b] + i][447:0] & ~number_field))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic event_interval(output real interval, output bit measured);
+    int first;
+    int last;
+    int latency;
+    int shortest;
+    int longest;
+    first = WORKLOAD_PERIOD;
+    last = event_count - 1;
+    shortest = 1 << 30;
+    longest = 0;
+    measured = 1'b0;
+    interval = 0.0;
+
+    for (int j = 0; j < event_count; j++) begin
+      if (event_end[j] < 0 || input_start[event_line[j][31:24]] < 0)
+        continue;
+      latency = event_end[j] - input_start[event_line[j][31:24]];
+      shortest = latency < shortest ? latency : shortest;
+      longest = latency > longest ? latency : longest;
+      $display("INFO event %0d: input from cycle %0d, output ends in cycle %0d, latency %0d cycles",
+               event_line[j][31:24], input_start[event_line[j][31:24]], event_end[j], latency);
+    end
+    $display("INFO event latency %0d to %0d cycles", shortest, longest);
+
+    if (last <= first || (last - first) % WORKLOAD_PERIOD != 0 || !same_candidates(first, last)) begin
+      fail($sformatf("event_cycles: events %0d and %0d of %0d do not repeat one another", first, last, event_count));
       return;
     end
-    $display("FIGURE event_cycles %0.2f", real'(last_end - first_end) / real'(ended - 1));
+    if (event_end[first] < 0 || event_end[last] < 0) begin
+      fail($sformatf("event_cycles: event %0d or %0d sent no candidate", first, last));
+      return;
+    end
+    interval = real'(event_end[last] - event_end[first]) / real'(last - first);
+    measured = 1'b1;
+  endtask
+
+  task automatic report_event_cycles();
+    real interval;
+    bit measured;
+    event_interval(interval, measured);
+    if (measured)
+      $display("FIGURE event_cycles %0.2f", interval);
+  endtask
+
+  // The fitter takes no word for late_hold cycles after the link's last
+  // line, so the last event ends late. The interval must show it.
+  task automatic check_late_interval();
+    real interval;
+    bit measured;
+    event_interval(interval, measured);
+    $display("INFO workload_late: event interval %0.2f cycles with the fitter held for %0d cycles", interval, late_hold);
+    if (measured && interval <= 128.0)
+      fail($sformatf("workload_late: event interval %0.2f does not show the last event %0d cycles late", interval, late_hold));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -690,11 +866,12 @@ module qht_tb;
       fail($sformatf("BIST register %b: bits 7:6 are not zero", result));
   endtask
 
-  task automatic read_status(output logic [15:0] counter [COUNTERS]);
+  // The first `shown` counters are shifted out, the rest read as zero.
+  task automatic read_status(output logic [15:0] counter [COUNTERS], input int shown = COUNTERS);
     logic [255:0] value;
     tap_ir(IR_STATUS);
     tap_idle(6);
-    tap_dr(192, '0, value);
+    tap_dr(16 * shown, '0, value);
     for (int i = 0; i < COUNTERS; i++)
       counter[i] = value[16 * i +: 16];
   endtask
@@ -1086,11 +1263,35 @@ module qht_tb;
       test_mode_reset();
       status_saturation();
     end
-    if (test_name == "workload") begin
+    if (test_name == "worst_case")
+      report_worst_case();
+    if (test_name == "workload")
       report_event_cycles();
+    if (test_name == "workload_late")
+      check_late_interval();
+    if (test_name == "workload" || test_name == "worst_case") begin
       $display("FIGURE traffic_start_ns %0.1f", first_stub_ns);
       $display("FIGURE traffic_end_ns %0.1f", last_word_ns);
     end
+  endtask
+
+  // Every event at 120 stubs and every cell of every column hit, with every
+  // bit of the duplication bus toggling from the first stub to the last word.
+  task automatic report_worst_case();
+    int window;
+    window = last_word_cycle - first_stub_cycle;
+    $display("INFO worst_case: %0d events, at least %0d stubs and %0d of %0d cells (%0d columns of %0d) hit in each",
+             counted_events, fewest_stubs, fewest_cells, COLUMNS * NPHI, COLUMNS, NPHI);
+    $display("INFO worst_case: thru_out toggled in every bit in %0d of %0d cycles of traffic",
+             window - bus_still_in_traffic, window);
+    if (counted_events != event_count)
+      fail($sformatf("worst_case: %0d events counted at the input, %0d released", counted_events, event_count));
+    if (fewest_stubs < 120)
+      fail($sformatf("worst_case: an event carries %0d stubs, under the full rate of 120", fewest_stubs));
+    if (fewest_cells < COLUMNS * NPHI)
+      fail($sformatf("worst_case: an event hits %0d of %0d cells", fewest_cells, COLUMNS * NPHI));
+    if (window <= 0 || bus_still_in_traffic != 0)
+      fail($sformatf("worst_case: thru_out held some bit in %0d of %0d cycles of traffic", bus_still_in_traffic, window));
   endtask
 
   // BYPASS selected and the TAP left in Shift-DR, so that a TAP reset has
@@ -1173,6 +1374,128 @@ module qht_tb;
     check_events(pass);
   endtask
 
+  // BIST started in traffic. The start bit is shifted in and held in Pause-DR.
+  // The core takes the memories about 30 cycles after Update-DR, so Update-DR
+  // is placed 100 to 112 cycles into a frame of the case. The start then falls
+  // early in the next frame, while output FIFO 0 sends the previous event and
+  // the link sends the next one.
+  localparam int BIST_FRAME = 4;
+  localparam int BIST_OFFSET_LOW = 100;
+  localparam int BIST_OFFSET_HIGH = 112;
+  localparam int STUBS_LOST_AT_START = 4;
+
+  event bist_started;
+
+  task automatic bist_start_in_traffic();
+    logic [7:0] result;
+    logic unused;
+    int tck_cycles;
+    int update_line;
+    tck_cycles = int'(TCK_PERIOD / period_ns);
+
+    tap_start();
+    tap_ir(IR_BIST);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 8; i++)
+      tap_step(i == 7, i == 0, result[i]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_ready = 1'b1;
+
+    // Pause-DR until Update-DR, two tck periods after the exit, falls in the window
+    forever begin
+      @(negedge tck);
+      update_line = stim_line + 2 * tck_cycles - first_stub_line;
+      if (first_stub_line >= 0 && update_line >= BIST_FRAME * 128
+          && update_line % 128 >= BIST_OFFSET_LOW && update_line % 128 <= BIST_OFFSET_HIGH)
+        break;
+      tms = 1'b0;
+      tdi = 1'b0;
+      @(posedge tck);
+    end
+    bist_hold = 1'b1;
+    tms = 1'b1;
+    @(posedge tck);
+    tap_step(1'b1, 1'b0, unused);
+    @(negedge tck);
+    -> bist_started;
+    tms = 1'b0;
+    @(posedge tck);
+    if (result[5:0] != 6'b000000)
+      fail($sformatf("bist_traffic: BIST register %b before the start, expected done, pass and fail clear", result));
+  endtask
+
+  // The state in the last cycle before the ready outputs fall, which is the
+  // cycle in which the BIST takes the memories.
+  task automatic watch_bist_start();
+    bit sending;
+    bit fifo_words;
+    bit credit;
+    int waited;
+    @(bist_started);
+    waited = 0;
+    while (stub_ready || cand0_ready || cand1_ready) begin
+      @(negedge clk);
+      if (stub_ready) begin
+        sending = stub0_valid || stub1_valid;
+        fifo_words = words_left[0] > 0;
+        credit = dut_credits[0] > 0;
+      end
+      if (++waited > FALL_CYCLES) begin
+        fail($sformatf("bist_traffic: ready outputs %b%b%b %0d cycles after the start", stub_ready, cand0_ready,
+                       cand1_ready, FALL_CYCLES));
+        return;
+      end
+    end
+    $display("INFO bist_traffic: ready outputs low %0d cycles after Update-DR, in stim line %0d", waited, stim_line);
+    $display("INFO bist_traffic: at the start the link sent %0d, FIFO 0 held words of a candidate %0d, cand0 had credit %0d",
+             sending, fifo_words, credit);
+    if (!(sending && fifo_words && credit))
+      fail("bist_traffic: the BIST start missed the link sending, FIFO 0 holding words or a credit on cand0");
+    for (int j = 0; j < event_count; j++)
+      relaxed[j] = event_got[j] < event_line[j][23:16];
+  endtask
+
+  task automatic run_bist_traffic();
+    logic [7:0] result;
+    logic [15:0] counter [COUNTERS];
+
+    // The link keeps sending while the BIST holds the ports, whose inputs must
+    // be ignored. Every word from the start on must leave the stores alone.
+    clear_scoreboard();
+    link_ignores_ready = 1'b1;
+    tap_ready = 1'b0;
+    fork
+      play_stim();
+      begin
+        bist_start_in_traffic();
+        bist_wait_done("BIST in traffic", 4'b0000, result);
+        tap_ir(IR_STATUS);
+        if (!stim_playing)
+          fail("bist_traffic: the link stopped before the STATUS snapshot");
+        read_status(counter, 4);
+      end
+      watch_bist_start();
+    join
+    link_ignores_ready = 1'b0;
+    check_events("bist_traffic before the core reset");
+    $display("INFO bist_traffic: STUBS0=%0d STUBS1=%0d PERR0=%0d PERR1=%0d, stubs sent %0d and %0d with stub_ready high, %0d and %0d after",
+             counter[0], counter[1], counter[2], counter[3], stubs_open[0], stubs_open[1], stubs_closed[0], stubs_closed[1]);
+    for (int s = 0; s < 2; s++) begin
+      if (counter[s] > stubs_open[s] || counter[s] + STUBS_LOST_AT_START < stubs_open[s])
+        fail($sformatf("bist_traffic: STUBS%0d is %0d for %0d stubs sent while stub_ready was high", s, counter[s], stubs_open[s]));
+      if (counter[2 + s] != 0)
+        fail($sformatf("bist_traffic: PERR%0d is %0d, words sent while stub_ready was low were not ignored", s, counter[2 + s]));
+    end
+    if (stubs_closed[0] + stubs_closed[1] < bist_cycles)
+      fail($sformatf("bist_traffic: only %0d stubs sent while the BIST held the ports", stubs_closed[0] + stubs_closed[1]));
+
+    // the same traffic after the next core reset
+    traffic_pass("bist_traffic after the core reset");
+    check_status("bist_traffic after the core reset");
+  endtask
+
   task automatic run_bist(bit fault);
     logic [7:0] result;
 
@@ -1229,14 +1552,20 @@ module qht_tb;
       default: consume_mode = '{CONSUME_EVERY, CONSUME_EVERY};
     endcase
 
-    if (test_name != "bist_fault")
+    if (test_name == "workload_late") begin
+      late_hold = 320;
+      void'($value$plusargs("late_hold=%d", late_hold));
+      load_case("workload");
+    end else if (test_name != "bist_fault") begin
       load_case(test_name);
+    end
     $display("INFO test %s, clk %0.4f ns, fitter buffer %0d words", test_name, period_ns, fitter_words);
 
     case (test_name)
       "bist": run_bist(1'b0);
       "bist_fault": run_bist(1'b1);
       "reset_tap": run_reset_tap();
+      "bist_traffic": run_bist_traffic();
       default: run_traffic();
     endcase
     finish_bench();
