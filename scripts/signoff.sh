@@ -47,6 +47,7 @@ step clock_skew     make clock-skew
 step tile_id        python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
 step equiv_tile     make equiv-tile
 step equiv_top      make equiv-top
+step views          make views
 
 cat "$results"
 passed=$(grep -c '^PASS' "$results")
