@@ -74,15 +74,17 @@ $(TARGETS_DIR)/cells/models.done: $(CELL_MODELS_RVT) scripts/targets.mk
 	done
 	touch $@
 
+# The bench reads the design's package, so it comes first.
+GATE_PACKAGES = rtl/qht_pkg.sv
 GATE_SOURCES = $(TARGETS_TOP_NETLIST) $(TARGETS_TILE_NETLIST) rtl/macros/fakeregfile_128x64.sv
 
 # $(1) name, $(2) bench, $(3) top, $(4) plusargs, $(5) start of the pass line, $(6) figure line
 define gate_run
 	@mkdir -p $(TARGETS_DIR)/$(1)
-	@for file in $(2) $(GATE_SOURCES); do \
+	@for file in $(GATE_PACKAGES) $(2) $(GATE_SOURCES); do \
 	    test -f $$file || { echo "FAIL targets/qht_top/$(1): $$file is missing"; exit 1; }; \
 	done
-	@$(call sim_file_list,$(2) $(GATE_SOURCES),$(CELL_MODELS),$(TARGETS_DIR)/$(1)/files.f)
+	@$(call sim_file_list,$(GATE_PACKAGES) $(2) $(GATE_SOURCES),$(CELL_MODELS),$(TARGETS_DIR)/$(1)/files.f)
 	@$(call gate_sim,$(TARGETS_DIR)/$(1)/files.f,$(3),$(4)) > $(TARGETS_DIR)/$(1)/sim.log 2>&1; \
 	$(TARGETS_CHECK) simulation --key targets/qht_top/$(1) --status $$? --passed '$(5)' --figure '$(6)' \
 	    $(TARGETS_DIR)/$(1)/sim.log > $(TARGETS_DIR)/$(1).txt; status=$$?; \

@@ -27,16 +27,30 @@ module qht_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // The stimulus reaches the ports 100 ps after the clock edge, as a tester drives it.
+  // Two-state runs in Verilator treat the non-blocking assignments of initial blocks
+  // as blocking ones (INITIALDLY), so a change at the edge itself would race the
+  // registers that sample it in a gate-level netlist.
+  logic rst_n_drive = 1'b0;
+  wire rst_n;
+  assign #0.1 rst_n = rst_n_drive;
   logic scan_clk = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [31:0] scan_in = '0;
   wire [31:0] scan_out;
-  logic stub0_valid = 1'b0;
-  logic [63:0] stub0_data = '0;
-  logic stub1_valid = 1'b0;
-  logic [63:0] stub1_data = '0;
+  logic stub0_valid_drive = 1'b0;
+  wire stub0_valid;
+  assign #0.1 stub0_valid = stub0_valid_drive;
+  logic [63:0] stub0_data_drive = '0;
+  wire [63:0] stub0_data;
+  assign #0.1 stub0_data = stub0_data_drive;
+  logic stub1_valid_drive = 1'b0;
+  wire stub1_valid;
+  assign #0.1 stub1_valid = stub1_valid_drive;
+  logic [63:0] stub1_data_drive = '0;
+  wire [63:0] stub1_data;
+  assign #0.1 stub1_data = stub1_data_drive;
   wire stub_ready;
   wire cand0_valid;
   wire [63:0] cand0_data;
@@ -51,7 +65,9 @@ module qht_tb;
   logic tck = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n_drive = 1'b0;
+  wire trst_n;
+  assign #0.1 trst_n = trst_n_drive;
   wire tdo;
 
   qht_top dut (
@@ -288,27 +304,27 @@ module qht_tb;
   int stubs_closed [2] = '{0, 0};
 
   task automatic drive_line(logic [131:0] line);
-    rst_n <= line[131];
-    stub0_valid <= line[130];
-    stub1_valid <= line[129];
-    stub0_data <= line[127:64];
-    stub1_data <= line[63:0];
+    rst_n_drive <= line[131];
+    stub0_valid_drive <= line[130];
+    stub1_valid_drive <= line[129];
+    stub0_data_drive <= line[127:64];
+    stub1_data_drive <= line[63:0];
   endtask
 
   task automatic drive_idle();
-    stub0_valid <= 1'b0;
-    stub1_valid <= 1'b0;
-    stub0_data <= '0;
-    stub1_data <= '0;
+    stub0_valid_drive <= 1'b0;
+    stub1_valid_drive <= 1'b0;
+    stub0_data_drive <= '0;
+    stub1_data_drive <= '0;
   endtask
 
   task automatic core_reset(int length);
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_n_drive <= 1'b0;
     repeat (length) @(posedge clk);
     if (length >= RESET_MIN)
       bist_hold = 1'b0;
-    rst_n <= 1'b1;
+    rst_n_drive <= 1'b1;
   endtask
 
   // Cells that the stubs hit as sent, by the binning rule of the interface
@@ -397,7 +413,7 @@ module qht_tb;
     // hold the core in reset ahead of line 0, which the case assumes as its start
     @(posedge clk);
     drive_idle();
-    rst_n <= 1'b0;
+    rst_n_drive <= 1'b0;
     repeat (PREAMBLE) begin
       @(posedge clk);
       if (reset_seen[3:0] == 4'b0000)
@@ -420,10 +436,10 @@ module qht_tb;
         bus_still = 0;
       end
       if (trst_with_core_reset && i == core_reset_line)
-        trst_n <= 1'b0;
+        trst_n_drive <= 1'b0;
     end
     @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n_drive <= 1'b1;
     drive_idle();
     stim_playing = 1'b0;
     stim_line = stim_count;
@@ -836,9 +852,9 @@ module qht_tb;
   endtask
 
   task automatic tap_trst(real low_ns);
-    trst_n = 1'b0;
+    trst_n_drive = 1'b0;
     #(low_ns);
-    trst_n = 1'b1;
+    trst_n_drive = 1'b1;
   endtask
 
   task automatic check_idcode(string when);
@@ -966,7 +982,7 @@ module qht_tb;
 
   initial begin
     #(TCK_OFFSET + 2.0 * TCK_PERIOD + 9.1);
-    trst_n = 1'b1;
+    trst_n_drive = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -1021,9 +1037,9 @@ module qht_tb;
   int chained_steps = 0;
 
   task automatic core_reset_pulse();
-    rst_n <= 1'b0;
+    rst_n_drive <= 1'b0;
     repeat (RESET_MIN) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n_drive <= 1'b1;
   endtask
 
   task automatic bist_reset_at(int k, bit full, int next_k);
@@ -1183,11 +1199,11 @@ module qht_tb;
   task automatic test_mode_reset();
     @(negedge clk);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    rst_n_drive = 1'b0;
     repeat (RESET_MIN) @(posedge clk);
     @(negedge clk);
     #(period_ns / 4.0);
-    rst_n = 1'b1;
+    rst_n_drive = 1'b1;
     repeat (8) @(posedge clk);
     @(negedge clk);
     #(period_ns / 4.0);
@@ -1198,10 +1214,10 @@ module qht_tb;
   task automatic drive_words(logic [63:0] word0, logic [63:0] word1, logic [1:0] valid, int count);
     repeat (count) begin
       @(posedge clk);
-      stub0_valid <= valid[0];
-      stub1_valid <= valid[1];
-      stub0_data <= word0;
-      stub1_data <= word1;
+      stub0_valid_drive <= valid[0];
+      stub1_valid_drive <= valid[1];
+      stub0_data_drive <= word0;
+      stub1_data_drive <= word1;
     end
   endtask
 
@@ -1338,13 +1354,13 @@ module qht_tb;
     // both resets at once on an idle core, each at its minimum length
     @(posedge clk);
     #(0.31 * period_ns);
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n_drive = 1'b0;
+    trst_n_drive = 1'b0;
     repeat (RESET_MIN) @(posedge clk);
     #(0.17 * period_ns);
-    rst_n = 1'b1;
+    rst_n_drive = 1'b1;
     #(2.0 * TCK_PERIOD - (RESET_MIN + 0.17 - 0.31) * period_ns);
-    trst_n = 1'b1;
+    trst_n_drive = 1'b1;
     tap_step(1'b0, 1'b0, unused);
     check_idcode("after both resets");
     check_status_zero("after both resets");
@@ -1363,7 +1379,7 @@ module qht_tb;
         tap_ready = 1'b1;
         wait (!trst_n);
         #(2.0 * TCK_PERIOD);
-        trst_n = 1'b1;
+        trst_n_drive = 1'b1;
         tap_step(1'b0, 1'b0, unused);
         check_idcode("after both resets in traffic");
       end
