@@ -3,10 +3,9 @@ Quamash-HT design review
 
 The plan was reviewed before design work started, with each fault shown on a
 concrete failing case. The tables give each fault once, with the fix now in the
-design and the run that covers it. Bench runs are named by their ``test=`` setting.
-None of the runs or scripts below exists yet. The testbench, the flow records in
-runs/, the floorplan check and the flat timing script are still to be written, so
-every row is open until its run passes.
+design and the run that covers it. Bench runs are named by their ``test=`` setting
+and run in sign-off's bench, or in its coverage and mutant runs where the row says
+so. Layout rows name the make target and the commit of the layouts it judged.
 
 First review
 ------------
@@ -115,8 +114,8 @@ First review
 Second review
 -------------
 
-The second review worked five cases through the revised plan. Nothing was run for
-them.
+The second review worked five cases through the revised plan. Each has a bench
+run of its own, named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +169,7 @@ them.
        next core reset. The output streams stop reading and sending in the cycle
        of the start, and the three ready outputs fall with it and stay low until
        that reset, so the link's words are ignored.
-     - ``test=bist_traffic``
+     - ``test=bist_traffic``, in sign-off's coverage and mutant runs
 
 Found while deriving the plan
 -----------------------------
@@ -200,7 +199,9 @@ have not had a review of their own.
        hop needs, so both tiles can pass while the flat hop fails.
      - medium
      - The tile's budgets are 190 ps in and 600 ps out, which add up to 790 ps.
-     - flat timing (not yet run)
+     - ``make flat-timing`` on the routed levels (commit ``8917a77``): the lane
+       hop between tiles meets setup at SS by +101.5 ps and hold at FF by
+       +43.2 ps, as R12 gives
    * - P3
      - Behind an EOE release, a stream at full rate fills its hold FIFO, and its
        sixth word would be rejected if the FIFO were judged before its head left.

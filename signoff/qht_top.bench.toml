@@ -10,6 +10,14 @@ plusargs = ["+test=bist_fault +fault_mask=2"]
 
 # Power comes from the worst-case events' traffic only, not from the STATUS read that follows it.
 [power]
-workload = "test=worst_case"
+workload = "+test=worst_case"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# The bench's twelve runs are sign-off's most, so the BIST start under traffic and
+# the late fitter run in coverage and mutants.
+[[extra_bench]]
+top = "qht_tb"
+files = ["tb/qht_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist_traffic", "+test=workload_late"]
