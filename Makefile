@@ -142,7 +142,7 @@ TILE_ECO = EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_
     ECO_FAST_LIBS="$$($(TILE_FLOW) -s print-BC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //')" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TILE_DIR)/synth/flow_vars.txt)" \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-    ECO_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc ECO_HOLD_MARGIN=0 \
+    ECO_SDC=$(PROJECT)/constraints/qht_tile/layout.sdc ECO_HOLD_MARGIN=0 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
     ECO_DB=$(TILE_RESULTS)/5_2_route_before_eco.odb ECO_OUT=$(TILE_RESULTS)/5_2_route.odb \
     ECO_ROUTE_DRC=$(TILE_DIR)/reports/5_route_drc.rpt \
     $(LAYOUT_RUN) flow/common/eco_hold.tcl

@@ -65,6 +65,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 
+# ports whose buffer repair folded away
+source $::eco_scripts/port_buffers.tcl
+buffer_bare_ports $::env(ECO_PORT_BUFFER) eco_port_buffer
+
 # new, resized and moved cells; the others are held in place
 set changed {}
 foreach inst [$block getInsts] {

@@ -165,7 +165,7 @@ $(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.done FORCE
 TOP_ECO = EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TOP_LEFS)" ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
     PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-    ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 \
+    ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
     ECO_DB=$(TOP_RESULTS)/5_2_route_before_eco.odb ECO_OUT=$(TOP_RESULTS)/5_2_route.odb \
     ECO_ROUTE_DRC=$(TOP_DIR)/reports/5_route_drc.rpt \
     $(LAYOUT_RUN) flow/common/eco_hold.tcl
