@@ -20,10 +20,13 @@ source $constraint_dir/../common/environment.sdc
 # The tester drives scan_in a fifth of the shift period after the edge and
 # strobes scan_out a fifth of the period before the next one. Its edges are placed
 # to within 250 ps, so scan_in changes between 750 and 1250 ps after the edge.
-set_input_delay -clock scan_clk -max 1250 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 750 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 1000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+# Like every other port, they count from the mean clock arrival.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 1250 [get_ports scan_in*]
+set_input_delay {*}$tester -min 750 [get_ports scan_in*]
+set_output_delay {*}$tester -max 1000 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 
 set port_clock scan_clk
 source $constraint_dir/interfaces.sdc
