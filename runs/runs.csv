@@ -21,3 +21,8 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_tile,route,1.20,0.00,-0.10,,0,6949,68,thru_out budget 420 ps; core 124.31 x 82.89 um; scan port buffers kept; whole sign-off FAIL on setup alone (-1.4 ps at SS on thru_in[68])
 2026-12-23,qht_top,route,,,,,637,,,SRAM row with the FIFO pair's strap and pin-site faults: router left 637 violations, extraction refused the layout
 2026-12-23,qht_top,route,-90.14,-10048.04,2.49,,0,,,SRAMs on sites clear of M5 tracks at their pins, one write-mask tie per SRAM, 120 um top region: no router violation
+2026-12-23,qht_tile,route,0.97,0.00,0.13,,0,6950,68,ECO and final parasitics from sign-off's extractor (the layout tool's read 2% less resistance); sign-off slack +0.85 / +0.39 ps; whole sign-off PASS
+2026-12-23,qht_top,route,-103.27,-19678.89,2.91,,0,,,rebuilt on a new machine from acbe617; sign-off setup -64.9 ps at SS (319 endpoints): readout, lane prep, duplication bus into tile 0
+2026-12-23,qht_top,route,-36.58,-3390.27,4.09,,0,,,clock mux as OA22 (the synthesized OA222 put clk on two pins: 33 ps of reconvergence on every path) with its select gates beside it; V6 cut pitch on the M2 to M7 grid vias; sign-off setup -27.5 ps (194 endpoints), electrical only cand0_credit's port buffer
+2026-12-23,qht_top,route,-38.20,-10934.90,3.95,,0,,,scripted clock trunk to the eight tiles (pins within 7 ps) with the top's tree under a tap; tile 7's outputs then needed 117 ps of hold buffers at FF; sign-off setup -35.5 ps (246 endpoints); trunk taken out
+2026-12-23,qht_top,route,-73.91,-4204.49,2.91,,0,,,thru_in port buffers at their ports in the top region's fence: the duplication bus into tile 0 meets; sign-off setup -62.4 ps (92 endpoints, TNS 2.07 ns), worst in the readout's offer selection; test_mode left without a port buffer (0.8 ns edge)

@@ -23,11 +23,11 @@ step() {
 
 # layouts and sign-off, the tile first, since the top's run needs its verdict
 step tile_flow      make final-tile
-step tile_signoff   signoff run signoff/qht_tile.toml -j 4
+step tile_signoff   signoff run signoff/qht_tile.toml -j 6 --record
 step top_flow       make final-top
 step power_sources  make power-sources
 step scan_order     make scan-order
-step top_signoff    signoff run signoff/qht_top.toml -j 4
+step top_signoff    signoff run signoff/qht_top.toml -j 6 --record
 
 # the project's own checks
 step scan_tile      make scan-check-tile
