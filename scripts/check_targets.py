@@ -182,12 +182,12 @@ def ir(arguments, verdicts):
             raise Unreadable(f"report {path} has no figure ir_drop_pct (the ir check was not run or did not finish)")
         for item in report.get("checks", {}).get("ir", {}).get("items", []):
             print(f"{level}: {item.get('name')} {item.get('status')}: {item.get('text')}")
-        print(f"{level}: worst rail {drop:.3f}% at the workload's power, from {path}")
+        print(f"{level}: worst rail {drop:.3f}% at the worst-case events' power, from {path}")
         total += IR_POWER_SCALE * drop
 
     verdicts.item("targets/block/ir_drop", total <= IR_DROP_MAX_PCT,
                   f"{total:.3f}% static drop on the worst rail of each level added, at {IR_POWER_SCALE:g} times "
-                  f"the workload's power (at most {IR_DROP_MAX_PCT:g}%)")
+                  f"the worst-case events' power (at most {IR_DROP_MAX_PCT:g}%)")
 
 
 def simulation(arguments, verdicts):

@@ -39,6 +39,7 @@ step targets_tile   make targets-tile
 step targets_top    make targets-top
 step xcheck_top     make xcheck-top
 step bist_gate_top  make bist-gate-top
+step bist_fault_top make bist-fault-gate-top
 step workload_gate  make workload-gate-top
 step tap_rtl        make tap-rtl
 step tap_gate_top   make tap-gate-top

@@ -3,7 +3,7 @@
 
 include tools/sim.mk
 
-.PHONY: targets-tile targets-top xcheck-top bist-gate-top workload-gate-top tap-rtl tap-gate-top
+.PHONY: targets-tile targets-top xcheck-top bist-gate-top bist-fault-gate-top workload-gate-top tap-rtl tap-gate-top
 
 # The including Makefile keeps its own default goal, restored at the end.
 targets_default_goal := $(.DEFAULT_GOAL)
@@ -105,6 +105,12 @@ bist-gate-top: $(TARGETS_DIR)/cells/models.done
 # beside sign-off's two-state gate-level runs of the top.
 workload-gate-top: $(TARGETS_DIR)/cells/models.done
 	$(call gate_run,workload,tb/qht_tb.sv,qht_tb,+test=workload,BENCH PASS,FIGURE event_cycles)
+
+# The planted SRAM fault (stub store 1, BIST fail bit 3) on the final netlists:
+# the BIST must find it in that memory alone.
+bist-fault-gate-top: SIM_DEFINES = QHT_SRAM_FAULT
+bist-fault-gate-top: $(TARGETS_DIR)/cells/models.done
+	$(call gate_run,bist_fault,tb/qht_tb.sv,qht_tb,+test=bist_fault +fault_mask=2,BENCH PASS,BIST done)
 
 # The TAP's answer to every instruction code, on the RTL and on the netlists.
 # The RTL's clock gates are kit cells, so the RVT models come with it.
