@@ -442,7 +442,8 @@ track did, the router dropped vias onto the pins whose M4 pads broke spacing to
 the macro's own supply rails 48 nm inside, and 300 violations stayed. Each SRAM's
 64 write-mask pins share one tie cell. With the top region at 120 um and a 25 um
 column east of tile 7 for the 320 port buffers there, the die is 1,237.7 x 97.7
-um.
+um. The duplication bus's 288 input buffers stand in a column at the region's
+west edge, beside their pins, and drive the 120 um to tile 0 from there.
 
 Power grid
 ----------
@@ -459,8 +460,14 @@ levels add, so we split the 2.4% into 1.8% for the top and 0.6% for the tile. Th
 top gets the larger share because it carries the current of all eight tiles from
 bumps of one net about 70 um apart, while no cell of a tile is more than a few um
 from an M6 strap that the top feeds from above. At 0.7 V the shares are 12.6 mV
-and 4.2 mV. The workload's power comes from the bench's activity and has not been
-measured yet.
+and 4.2 mV. Power is taken from the bench's worst-case events (``test=worst_case``:
+full stub rate, every cell of every column hit, the duplication bus toggling in
+every cycle), and the drops of the two levels, measured at that power, are added
+and scaled by 1.25 for the requirement.
+
+As built, the top joins its M2 rails straight to the M7 straps, with a cut pitch
+of 78 nm on the via stacks (pdngen's default arrays broke V6 spacing), and the
+tiles' M6 straps to M7 the same way.
 
 Clock tree
 ----------
@@ -480,11 +487,25 @@ and the top's own port registers within 37 ps of the mean of its registers at bo
 corners. The whole hierarchy stays within the 120 ps that the requirements allow.
 
 As built, the tree is the tree builder's own from the clock mux, with the tiles'
-clock pins as sinks that carry the insertion delay of the tile's timing view, and
-with a skew bound of 25 ps. Each tile builds its tree from its ``clk`` pin the
-same way (latency 220 ps at SS, skew 12.4 ps). The hand-built symmetric trunk is
-not built yet. The skew script measures the balance on the flat design (see the
-design review, R7).
+clock pins as sinks that carry the insertion delay of the tile's timing view, a
+skew bound of 25 ps and register clock edges held under 60 ps. Each tile builds
+its tree from its ``clk`` pin the same way (latency 220 ps at SS, skew 12.4 ps).
+The skew script measures the balance on the flat design (see the design review,
+R7).
+
+The mux is an ``OA22x2`` beside the clock pins, with its two select gates next to
+it. Synthesis gives it as an ``OA222`` with a consensus term, which puts ``clk``
+on two of its pins. The timer then launches through the slower and captures
+through the faster, 33 ps on every path at SS, so the floorplan swaps it. The
+tester stops both clocks while the select changes, so the consensus term guards no
+edge.
+
+The symmetric trunk was built by script and tried on the routed top (the top's
+closure record in runs/). It brought the eight tiles' clock pins within 7 ps of
+each other at SS. Its long wires and large buffers, though, tracked the corners
+differently from the top's own tree under it, tile 7's outputs needed 117 ps of
+hold buffers at FF, and the top's setup got 8 ps worse. So the tree builder's tree
+stands, whose adjacent tile pins lie 11.7 ps apart.
 
 Port budgets
 ------------
