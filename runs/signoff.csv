@@ -1,6 +1,6 @@
 name,figure,value
-qht_tile,bench_event_cycles,128.11
-qht_tile,bench_traffic_end_ns,2690.9
+qht_tile,bench_event_cycles,128
+qht_tile,bench_traffic_end_ns,3163.7
 qht_tile,bench_traffic_start_ns,13
 qht_tile,cell_area_um2,6949.69
 qht_tile,core_area_um2,10303.9
@@ -10,23 +10,24 @@ qht_tile,exceptions,5
 qht_tile,hold_slack_ns,0.000391
 qht_tile,multicycles,3
 qht_tile,period_ns,0.7407
-qht_tile,power_mw,9.61419
+qht_tile,power_mw,12.2204
 qht_tile,setup_slack_ns,0.000853
 qht_tile,synth_cells,33973
 qht_tile,timed_endpoints,60939
 qht_tile,wire_length_um,274047
-qht_top,bench_event_cycles,128.11
-qht_top,bench_traffic_end_ns,2690.9
+qht_top,bench_event_cycles,128
+qht_top,bench_traffic_end_ns,3163.7
 qht_top,bench_traffic_start_ns,13
-qht_top,cell_area_um2,4820.43
+qht_top,cell_area_um2,4654.17
 qht_top,core_area_um2,118096
 qht_top,die_area_um2,120976
 qht_top,excepted_endpoints,5524
 qht_top,exceptions,21
-qht_top,hold_slack_ns,0.004698
+qht_top,hold_slack_ns,0.00164
 qht_top,max_delays_ns,45.7407
 qht_top,period_ns,0.7407
-qht_top,setup_slack_ns,-0.088898
-qht_top,synth_cells,22658
+qht_top,power_mw,149.191
+qht_top,setup_slack_ns,-0.048916
+qht_top,synth_cells,22486
 qht_top,timed_endpoints,60978
-qht_top,wire_length_um,513304
+qht_top,wire_length_um,481726

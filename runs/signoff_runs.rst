@@ -53,3 +53,41 @@ goals       bench_event_cycles 128.11 against 128
 ==========  ==============================================================
 
 The next milestone starts from these.
+
+Release run (commit 1228e6f)
+----------------------------
+
+``make signoff`` from a clean clone of commit 1228e6f, on 2026-12-24, rebuilt both
+levels and ran both whole sign-off runs with ``--record`` (runs/signoff.csv holds
+their figures) and the project's own checks. 21 steps passed and 3 failed.
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL qht_top (not signed off): 23 passed; failed: ir, clocks, electrical, rebuilt; open: equiv, rtl, slack
+   fail drop/VDD: 10.769 % (at most 1.8), 75.4 mV at u_out_stream_0.u_sram.u_macro (52.888, 23.664)
+   fail drop/VSS: 13.368 % (at most 1.8), 93.6 mV at u_stub_store.u_sram0.u_macro (6.232, 23.28)
+   fail slew/func/TT: 134.76 ps (at most 60), u_tap.dr_shift[11]$_DFFE_PP_/CLK; 2551 of 5473 pins over
+   fail slew/func/SS: 4 pins over; worst _27459_/A2 1.16 ns (at most 0.32), _27458_/A 1.16 ns (at most 0.32)
+   fail doc/scan_chains.csv: differs from build/scan/qht_top/scan_chains.csv
+   fail setup/func/SS: -0.048916 ns (at least 0), u_link_rx.dec_word[1][59]$_DFF_P_/QN to
+        u_stub_store.u_sram1.u_macro/wdata_in[59]; 83 of 14779 endpoints miss, by 1.265 ns in all
+
+The top passes lock, placement, size, structure, grid, design, routing, lvs,
+macros, parasitics, corners, crossings, power, bench, coverage, gatesim (24 of 24),
+exceptions, constrained, sdc, drc, mutants, levels and goals. ``rebuilt`` failed
+because the committed chain order came from an earlier layout; commit f6b46d2
+holds the order of this layout. The failing steps of the project's own checks were
+the top's sign-off, ``targets-top`` (the IR drops of both levels added at 1.25
+times the power, 17.3% against 3%) and flat timing (setup -49.3 ps in the top's
+logic, -22.6 ps from ``thru_in`` into tile 0's bus register and -35.3 ps from
+tile 7's lockup latch to ``scan_out``; hold +1.6 ps at FF).
+
+Release bars. ``signoff run signoff/qht_tile.toml --release`` on the same layout
+gave SIGNOFF PASS (28 passed) once runs/signoff.csv held the release run's
+figures; a first try against the earlier figures failed ``record`` alone (power
+9.61 recorded, 12.22 mW measured). ``signoff run signoff/qht_top.toml --release``
+in the working tree gave SIGNOFF FAIL: equiv, rtl, ir, slack, clocks,
+electrical, rebuilt, levels and record. Its levels and record failed because it
+ran beside the tile's earlier run and the earlier figures, and its other
+failures are those above.
