@@ -66,13 +66,14 @@ First review
      - A clock tree rooted in the top region and balanced at SS leaves tile 7
        about 73 ps late at FF.
      - high
-     - Root on the south edge at the middle of the row, symmetric trunk with equal
-       wire and stages, top registers balanced to the tiles' registers.
-     - ``make clock-skew`` on the routed levels (layouts of commit ``8917a77``):
-       62.7 ps across the hierarchy at SS and 51.7 ps at FF (limit 120), 12.4
-       and 10.3 ps within a tile (limit 60), adjacent tiles' clock pins 11.7 and
-       8.3 ps apart (limit 40). The tree is the tree builder's, not yet the
-       hand-built trunk. Sign-off's ``clocks`` check passes on the tile.
+     - Root on the south edge at the middle of the row, a tree that balances the
+       top's registers to the tiles' registers through the insertion delay of the
+       tile's timing view.
+     - ``make clock-skew`` on the release layouts (commit ``1228e6f``): 73.6 ps
+       across the hierarchy at SS and 50.3 ps at FF (limit 120), 12.4 and 10.4 ps
+       within a tile (limit 60), adjacent tiles' clock pins 12.9 and 12.1 ps apart
+       (limit 40). The tree is the tree builder's from the mux. The scripted
+       symmetric trunk was tried and taken out (the top's closure record in runs/).
    * - R8
      - A tile sized from synthesized area routes at 73 to 84%.
      - high

@@ -105,10 +105,11 @@ the worst-case event, which is 2.4% at the workload's own power. The block spend
 all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
 0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
 left to the chip. The drop in the bumps, the chip's redistribution and the
-package comes on top and must be budgeted by the chip. The tile's drop is 0.33%
-in its last sign-off run. The top's drop and the block's power have not been
-measured yet (see the open items). The requirements count 3 mW for each SRAM,
-and any power figure that includes the SRAMs is an estimate.
+package comes on top and must be budgeted by the chip. In the release run, at
+the worst-case events' power, the tile drops 0.50% and the top 10.8% on VDD and
+13.4% on VSS, far over its share (see the open items). The block then draws
+149.2 mW, 12.22 mW in each tile and 51.4 mW in the top. The requirements count
+3 mW for each SRAM, and any power figure that includes the SRAMs is an estimate.
 
 Clocks
 ------
@@ -288,22 +289,16 @@ Open items at hand-off
 The list is taken from signoff/pending and reflects the state at the commit that
 the README names for its figures. The block is not signed off.
 
-* Setup of the top's own logic is not closed at 740.7 ps: -88.9 ps at SS in its
-  sign-off run, worst from the BIST engine into an SRAM's write data (an estimate,
-  since it rests on the register file's typical view).
-* The clock mux has slow edges (up to 1.19 ns at SS on 10 pins), which fail the
-  slew limit and the clock checks.
-* The TAP pins' budgets read 211 ps off the 8 ns once counted from the mean
-  clock arrival.
-* 219 crossings in the functional and BIST modes and 1,161 in capture are not yet
-  listed for the crossing check.
-* The equivalence and RTL checks of sign-off stop at the 32 ``scan_in`` pins of
-  tile 0, which the scan stitching rewires. The project's own equivalence check
-  passes.
-* The two-state gate-level runs of the final netlist fail, while the four-state
-  runs of the same netlists pass the workload and the BIST.
-* The top's GDS has 35,788 via spacing faults in its grid between M2 and M7.
-* The tile's GDS inside the top's, with its via cells renamed for the merge, has
-  not yet been judged by the tile's own sign-off run.
-* The sustained event interval is 128.11 cycles, over the goal of 128.
-* The block's power and the top's IR drop are not measured.
+* Setup of the top's own logic is not closed at 740.7 ps: -48.9 ps at SS in the
+  release run, in the readout's offer selection, the lane prep and the link's
+  word into stub store 1 (paths into the SRAMs are estimates, since they rest on
+  the register file's typical view). Flat timing adds tile 7's ``scan_out``
+  (-35.3 ps) and ``thru_in`` into tile 0 (-22.6 ps).
+* The top's static drop is 10.8% on VDD and 13.4% on VSS against its 1.8% share,
+  worst at the SRAMs in the top region.
+* Half the top's register clock pins have edges of up to 134.8 ps at TT against
+  60 ps.
+* ``test_mode`` reaches the reset bypass gates with a 1.16 ns edge.
+* Sign-off's equivalence and RTL checks stop at the 32 ``scan_in`` pins of tile
+  0, which the scan stitching rewires and the configuration can't describe. The
+  project's own equivalence check proves the final netlist equal to the RTL.

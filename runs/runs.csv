@@ -26,3 +26,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_top,route,-36.58,-3390.27,4.09,,0,,,clock mux as OA22 (the synthesized OA222 put clk on two pins: 33 ps of reconvergence on every path) with its select gates beside it; V6 cut pitch on the M2 to M7 grid vias; sign-off setup -27.5 ps (194 endpoints), electrical only cand0_credit's port buffer
 2026-12-23,qht_top,route,-38.20,-10934.90,3.95,,0,,,scripted clock trunk to the eight tiles (pins within 7 ps) with the top's tree under a tap; tile 7's outputs then needed 117 ps of hold buffers at FF; sign-off setup -35.5 ps (246 endpoints); trunk taken out
 2026-12-23,qht_top,route,-73.91,-4204.49,2.91,,0,,,thru_in port buffers at their ports in the top region's fence: the duplication bus into tile 0 meets; sign-off setup -62.4 ps (92 endpoints, TNS 2.07 ns), worst in the readout's offer selection; test_mode left without a port buffer (0.8 ns edge)
+2026-12-24,qht_top,route,-70.90,-3253.78,1.64,,0,4654,,release run of 1228e6f: port buffers for every bare port, tree builder's tree; sign-off setup -48.9 ps (83 endpoints); IR 10.8% VDD and 13.4% VSS; top SIGNOFF FAIL, tile SIGNOFF PASS
