@@ -170,7 +170,9 @@ run of its own, named in its row.
        next core reset. The output streams stop reading and sending in the cycle
        of the start, and the three ready outputs fall with it and stay low until
        that reset, so the link's words are ignored.
-     - ``test=bist_traffic``, in sign-off's coverage and mutant runs
+     - ``test=bist_traffic``, in sign-off's coverage and mutant runs. A copy of
+       the RTL that lets functional writes reach the SRAMs during BIST still
+       passes it, so the test does not show that no stub is written then.
 
 Found while deriving the plan
 -----------------------------
