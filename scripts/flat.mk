@@ -35,7 +35,7 @@ $(FLAT_DIR)/inputs.sha256: FORCE
 	$(if $(FLAT_TOP_SPEF),cp $(FLAT_TOP_SPEF) $(FLAT_STAGED)/qht_top.spef)
 	cp $(FLAT_TILE_NETLIST) $(FLAT_STAGED)/qht_tile.v
 	cp $(FLAT_TILE_SPEF) $(FLAT_STAGED)/qht_tile.spef
-	$(call record_inputs,$(FLAT_STAGED)/* $(FLAT_SDC_FILES) scripts/flat_timing.tcl,copied from $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF))
+	$(call record_inputs,$(FLAT_STAGED)/* $(FLAT_SDC_FILES) scripts/flat_timing.tcl scripts/parasitic_annotation.tcl,copied from $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF))
 
 $(FLAT_DIR)/libs.txt:
 	@mkdir -p $(@D)

@@ -80,39 +80,12 @@ puts $handle "Flat timing of qht_top, mode $mode, tiles: $tiles"
 close $handle
 
 # annotation
-# Drivers without parasitics count only where their net has a load, since the
-# extraction leaves out nets that end at an unconnected output.
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set unannotated 0
-set partial 0
-set section ""
-foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count kind]} {
-        set section [expr {$kind eq "" ? "none" : "partial"}]
-        continue
-    }
-    set name [string trim $line]
-    if {$name eq "" || $section eq ""} {
-        continue
-    }
-    if {$section eq "partial"} {
-        incr partial
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        incr unannotated
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-        incr unannotated
-    }
-}
+source [file dirname [file normalize [info script]]]/parasitic_annotation.tcl
+lassign [unannotated_loads] text unannotated
 set handle [open $report a]
 puts $handle $text
 close $handle
-puts $figures "annotation $mode [expr {$unannotated + $partial}]"
+puts $figures "annotation $mode $unannotated"
 
 # worst paths
 proc worst_path {min_max corner args} {

@@ -93,7 +93,7 @@ $(VIEWS_TOP)/views.done: $(VIEWS_TOP)/views.inputs $(VIEWS_KIT)
 # KLayout. Another folder of views can be checked in their place (VIEWS_CHECKED).
 VIEWS_CHECKED ?= $(VIEWS_DIR)
 VIEWS_UNANNOTATED ?= 0
-VIEWS_CHECK_SCRIPTS := scripts/views_check.sh scripts/views_check.tcl scripts/views_check.py
+VIEWS_CHECK_SCRIPTS := scripts/views_check.sh scripts/views_check.tcl scripts/views_check.py scripts/parasitic_annotation.tcl
 
 # $(1) folder of views
 define views_check

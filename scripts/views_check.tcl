@@ -45,30 +45,8 @@ if {[given CHECK_MACRO]} {
 if {[given CHECK_SPEF]} {
     read_spef $::env(CHECK_SPEF)
 
-    # Nets that end at an unconnected output have no parasitics and no load, so
-    # only nets with a load are counted.
-    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    set unannotated 0
-    set section ""
-    foreach line [split $text \n] {
-        if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count kind]} {
-            set section [expr {$kind eq "" ? "none" : "partial"}]
-            continue
-        }
-        set name [string trim $line]
-        if {$name eq "" || $section eq ""} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {$section eq "partial" || $pin eq ""} {
-            incr unannotated
-            continue
-        }
-        set net [$pin net]
-        if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-            incr unannotated
-        }
-    }
+    source [file dirname [file normalize [info script]]]/parasitic_annotation.tcl
+    lassign [unannotated_loads] text unannotated
     puts $text
     puts "views-check unannotated $unannotated"
 }
