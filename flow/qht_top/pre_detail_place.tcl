@@ -1,12 +1,11 @@
-# Before legalization: one write-mask tie for each SRAM, beside its pins
+# Before legalization: SRAM ties, port buffers, test_mode's repeaters, and the end of the fences
 
 # The SRAMs' write masks are tied high. Repair makes one tie cell for each of the
-# 256 pins after the fences are drawn, and they had crowded the pin edges, or
-# been legalized outside the top region's fence with wires across it. One tie
-# for each SRAM serves, because its pins all lie on one edge and a constant has
-# no timing, so the others are removed and the one left joins the fence.
+# 256 pins, and they had crowded the pin edges. One tie for each SRAM serves,
+# because its pins all lie on one edge and a constant has no timing, so the
+# others are removed.
 set block [ord::get_db_block]
-set group [$block findGroup top_region]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set kept {}
 set removed 0
 foreach inst [$block getInsts] {
@@ -41,9 +40,6 @@ foreach inst [$block getInsts] {
         set macro_box [$sram getBBox]
         set x [expr {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 3000 : [$macro_box xMax] + 2500}]
         $inst setLocation $x [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-        if {[$inst getGroup] eq "NULL"} {
-            $group addInst $inst
-        }
         continue
     }
     $pin disconnect
@@ -58,8 +54,7 @@ utl::info FLW 70 "[dict size $kept] SRAM write-mask ties kept, $removed removed"
 # Repair puts each thru_in port's buffer beside tile 0, so that the port's own
 # driver pulls the 120 um wire across the top region (46 ps at the port and 150 ps
 # of slew). The buffer goes to its port instead, sized to drive that wire, and
-# joins the top region's fence, outside which legalization had put it back
-# beside the tile. It is kept as it is, so that repair leaves it there.
+# is kept as it is, so that repair leaves it there.
 set moved 0
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
@@ -72,15 +67,12 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]] || [[$buffer getMaster] getName] eq "qht_tile"} {
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
         continue
     }
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     $buffer swapMaster $buffer_master
     $buffer setLocation [expr {[$pin_box xMax] + 200}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {[$buffer getGroup] eq "NULL"} {
-        $group addInst $buffer
-    }
     set_dont_touch [$buffer getName]
     incr moved
 }
@@ -89,15 +81,76 @@ utl::info FLW 28 "$moved duplication-bus input buffers moved to their ports"
 # ports that the port buffering passed by, so that the repairs after
 # legalization see their wires
 source [file dirname [file normalize [info script]]]/../common/port_buffers.tcl
-set added [buffer_bare_ports BUFx4_ASAP7_75t_R port_buffer]
+buffer_bare_ports BUFx4_ASAP7_75t_R port_buffer
 
-# Those with their pins by the top region join its fence, as the bus's do.
-set region_box [lindex [[$group getRegion] getBoundaries] 0]
-for {set index 0} {$index < $added} {incr index} {
-    set buffer [$block findInst "port_buffer_$index"]
-    lassign [$buffer getLocation] x y
-    set edge 3000
-    if {$x >= [$region_box xMin] - $edge && $x <= [$region_box xMax] && $y >= [$region_box yMin] - $edge && $y <= [$region_box yMax] + $edge} {
-        $group addInst $buffer
+# test_mode
+# Repair leaves a net under case analysis alone, so the buffer at test_mode's pin
+# beside the clock mux drove the 600 um wire to the reset bypass in the top
+# region with an edge of 1.16 ns. A chain of repeaters along the strip carries it.
+set port_net [$block findNet test_mode]
+set driver {}
+foreach iterm [$port_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
     }
 }
+if {$driver eq ""} {
+    utl::error FLW 71 "test_mode has no port buffer"
+}
+set net [[$driver findITerm Y] getNet]
+lassign [$driver getLocation] start_x start_y
+set far {}
+set far_x 0
+set far_y 0
+foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $start_x) > 120 * $dbu} {
+        lappend far $iterm
+        incr far_x $x
+        incr far_y $y
+    }
+}
+set repeaters 0
+if {[llength $far] > 0} {
+    set far_x [expr {$far_x / [llength $far]}]
+    set far_y [expr {$far_y / [llength $far]}]
+    set repeaters [expr {int(ceil(abs($far_x - $start_x) / (120.0 * $dbu)))}]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set name test_mode_repeater_$index
+        set repeater [odb::dbInst_create $block $master $name]
+        set x [expr {$start_x + ($far_x - $start_x) * $index / $repeaters}]
+        $repeater setLocation $x [expr {$index == $repeaters ? $far_y : $start_y}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        [$repeater findITerm Y] connect $net
+        set_dont_touch $name
+    }
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+utl::info FLW 72 "$repeaters repeaters on test_mode"
+
+# fences
+# The fences have served global placement. Cells added from here on (repair and
+# clock buffers) join no group, and legalization had put 1,700 of them in a wall
+# at the top region's east edge, up to 100 um from their loads, so the fences go
+# before the first legalization.
+set fences 0
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    incr fences
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+utl::info FLW 73 "$fences fences removed"

@@ -6,10 +6,8 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export LAYOUT_SDC = $(TOP_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
-# The register clock pins' edges must stay under 60 ps at TT, which half of the
-# top's had missed (131 ps) with the tree builder's own aim.
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-    -max_sink_slew 60 $(CTS_TOOL_ARGS)
+    $(CTS_TOOL_ARGS)
 export CTS_TOOL_ARGS ?=
 
 # signals on M2 to M7, clocks from M4
