@@ -15,6 +15,10 @@ SYNTH_VERSION = $(GATESYN) --version
 # The tree builder's skew bound, in ps, keeps it from spending skew on timing.
 CTS_TOOL_ARGS = -max_skew 25
 LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+# The top's repairs take the layout tool's own settings (tools/layout_settings.tcl),
+# which its global routing step sources as a hook.
+TOP_LAYOUT_TOOL_VARS = LAYOUT_TOOL_SETTINGS=$(PROJECT)/tools/layout_settings.tcl \
+    PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/tools/layout_settings.tcl
 LAYOUT_VERSION = $(LAYPNR) -version
 
 # A database of the layout tool can't be read by openroad, so every stage is
