@@ -217,7 +217,7 @@ ports                                            clock           direction  budg
 ``thru_in[287:0]``                               ``clk``         in         370 ps        functional, BIST, capture
 ``thru_out[287:0]``                              ``clk``         out        370 ps        functional, BIST, capture
 ``scan_in[31:0]``                                ``clk``         in         370 ps        functional, BIST, capture (idle)
-``scan_out[31:0]``                               ``clk``         out        150 ps        functional, BIST, capture (idle)
+``scan_out[31:0]``                               ``clk``         out        0             functional, BIST, capture (idle)
 ``scan_in[31:0]``                                ``scan_clk``    in         750 to        scan shift
                                                                             1,250 ps
 ``scan_out[31:0]``                               ``scan_clk``    out        1 ns          scan shift
@@ -228,8 +228,9 @@ ports                                            clock           direction  budg
 ``scan_en``                                      ``clk``         in         0             layout only, held in each mode
 ===============================================  ==============  =========  ============  ===================================
 
-``scan_out`` leaves the lockup latch at the end of tile 7's segments, which opens
-on the falling edge, so its budget is the smallest. In shift, ``scan_in`` arrives
+Outside shift the tester doesn't read ``scan_out``. After a capture it strobes the
+first bit before the first shift edge, a whole shift period later, so there
+``scan_out`` need only settle by the next ``clk`` edge. In shift, ``scan_in`` arrives
 750 to 1,250 ps after the rising edge of ``scan_clk``, the tester's drive time of
 1 ns with its placement accuracy of 250 ps. ``tdo`` changes on the falling edge
 of ``tck``, and the TAP budgets are a fifth of the ``tck`` period.

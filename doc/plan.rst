@@ -537,7 +537,9 @@ therefore takes 200 ps, so the sending side has 519 ps from the rising edge, hal
 of it behind the latch, and ``scan_in`` takes 588 ps (519 + 30 + 40), which
 leaves 131 ps from the pin to the first scan flop. Nothing leaves the latch before
 the falling edge, so the minimum input delay of ``scan_in`` is 300 ps. At the top,
-``scan_out`` leaves tile 7's latch and takes 150 ps in place of the bus's 370 ps.
+``scan_out`` leaves tile 7's latch. The tester reads it only in shift, and after a
+capture it strobes the first bit a whole shift period later, so outside shift
+``scan_out`` need only settle by the next ``clk`` edge (an output delay of 0).
 
 The south inputs ``rst`` and ``tile_id`` come across the strip from the top's
 registers, with no channel skew, and take 150 ps.

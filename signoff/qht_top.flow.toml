@@ -56,11 +56,12 @@ name = ["scan_in*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.370]
 
-# scan_out leaves tile 7's lockup latch, which opens on the falling edge.
+# Outside shift the tester doesn't read scan_out: after a capture it strobes the
+# first bit a whole shift period later, before the first shift edge.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "capture", "bist"]
-output_ns = [0.0, 0.150]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["stub*"]

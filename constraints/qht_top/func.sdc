@@ -24,7 +24,8 @@ source $constraint_dir/core_reset.sdc
 # The chains are idle outside shift, and get the duplication bus's budgets.
 set_input_delay {*}$outside -max 370 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-# scan_out leaves tile 7's lockup latch, which opens on the falling edge, so it
-# gets 150 ps where the registered outputs get 370.
-set_output_delay {*}$outside -max 150 [get_ports scan_out*]
+# The tester reads scan_out only in shift. After a capture it strobes the first bit
+# before the first shift edge, a whole shift period later, so outside shift
+# scan_out need only settle by the next clk edge.
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

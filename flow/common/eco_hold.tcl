@@ -62,6 +62,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# the layout tool's own repair settings, where its setup gives them
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}
 repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 

@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the layout tool's own repair settings, where its setup gives them
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

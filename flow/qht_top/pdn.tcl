@@ -12,12 +12,17 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps
-# M7 pairs every 10.8 um cross every other pair of the tiles' M6 straps. M8 and M9
-# carry the current from the bumps, whose 50 um grid alternates VDD and VSS, so
-# every bump column has a pair of M9 straps under it.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
+# M7 pairs every 5.4 um cross every pair of the tiles' M6 straps, and in the top
+# region and the strip they take each row's rails up every 5.4 um, where 10.8 um
+# had left 17 mV under the buffers in the channels. M8 and M9 carry only power,
+# from bumps on a 50 um grid that alternates VDD and VSS in both directions. On
+# 1.6 um straps at 12.5 and 25 um pitches they had dropped 12 to 40 mV, so both
+# layers now hold pairs of straps every 6 um, nearly as wide and as close as the
+# kit allows (2 um, 1 um apart), and every bump's pad meets two or three straps
+# of its net.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.96 -spacing 1.04 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 1.04 -pitch 6.0 -offset 1.0
 
 # The cut pitches keep the via arrays within the kit's cut spacing.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -33,10 +38,12 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # pins up to the top's M8 straps, whatever the macro's place on the M7 pitch.
 # The grid starts at the halo, half a micron outside the macro, and the offsets
 # keep every vertical strap over half a micron inside the macro's edges: a strap at
-# the pin edge hemmed the pins in, and the router left 300 faults there.
+# the pin edge hemmed the pins in, and the router left 300 faults there. The M5
+# and M6 straps are wide, because at 0.12 and 0.288 um the vias between them
+# carried each macro's 10 mA through two cuts a crossing.
 define_pdn_grid -macro -cells fakeregfile_128x64 -name srams -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.3
+add_pdn_stripe -grid srams -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.5 -pitch 4.0 -offset 2.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -154,3 +154,8 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 utl::info FLW 73 "$fences fences removed"
+
+# the layout tool's own repair settings, where its setup gives them
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}

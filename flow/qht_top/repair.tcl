@@ -12,6 +12,10 @@ estimate_parasitics -placement
 # The flow's own step reads the constraints as it wrote them and pads every cell
 # before legalizing, and on the top's fenced region it then undid its repair as a
 # loss. This step reads the project's constraints and legalizes without padding.
+# the layout tool's own repair settings, where its setup gives them
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}
 repair_timing -repair_tns 100
 detailed_placement
 check_placement

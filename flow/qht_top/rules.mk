@@ -62,7 +62,7 @@ TOP_HOOKS := $(wildcard flow/common/*.tcl flow/qht_top/*.tcl)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
     WORK_HOME=$(TOP_DIR) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_DIR)/logs \
     REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects \
-    TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(VIEW_DIR) $(LAYOUT_TOOL_VARS)
+    TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(VIEW_DIR) $(LAYOUT_TOOL_VARS) $(TOP_LAYOUT_TOOL_VARS)
 TOP_LEFS = $$($(TOP_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')
 TOP_LIBS = $$(sed -n 's/^LIB_FILES: //p' $(TOP_DIR)/synth/flow_vars.txt)
 
@@ -102,7 +102,7 @@ $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
 # tree starts from the repaired layout.
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.inputs
 	$(TOP_FLOW) do-place
-	REPAIR_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPAIR_DB=$(TOP_RESULTS)/3_place.odb \
+	$(TOP_LAYOUT_TOOL_VARS) REPAIR_LIBS="$(TOP_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPAIR_DB=$(TOP_RESULTS)/3_place.odb \
 	REPAIR_SDC=$(TOP_SDC) REPAIR_OUT=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
 	REPAIR_DONT_USE="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
 	$(LAYOUT_RUN) flow/qht_top/repair.tcl > $(TOP_DIR)/logs/3_6_place_repair_timing.log 2>&1 \
@@ -162,7 +162,7 @@ grt-top: $(TOP_DIR)/grt.done ;
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.done FORCE
 	$(call record_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl flow/common/extract.tcl,)
 
-TOP_ECO = EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TOP_LEFS)" ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+TOP_ECO = $(TOP_LAYOUT_TOOL_VARS) EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TOP_LEFS)" ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
     PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
