@@ -61,7 +61,7 @@ input_ns = [0.0, 0.370]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "capture", "bist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["stub*"]
