@@ -85,30 +85,31 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to south
-over the whole height (y 1.071 to 96.669), 1.6 um wide. ``VSS`` straps stand at
-x = 11.08 + 25k um (k = 0 to 49) and ``VDD`` straps 3.2 um east of them, at
-x = 14.28 + 25k um (k = 0 to 48). Under them, M8 straps of 1.6 um run east to
-west, ``VSS`` at y = 4.08 + 12.5k and ``VDD`` at y = 7.28 + 12.5k um (k = 0 to 7).
-M7 straps join the tiles' M6 straps and the SRAMs' own grids.
+over the whole height (y 1.071 to 96.669), 1.96 um wide. ``VSS`` straps stand at
+x = 2.08 + 6k um and ``VDD`` straps 3 um east of them, at x = 5.08 + 6k um (k = 0
+to 205, centres). Under them, M8 straps of 1.96 um run east to west, ``VSS`` at
+y = 2.08 + 6k and ``VDD`` at y = 5.08 + 6k um (k = 0 to 15). M7 straps every
+5.4 um join the tiles' M6 straps, the rails of the top's rows and the SRAMs' own
+grids.
 
 The grid was designed for bumps on a 50 um grid over the die. The first bump sits
 25 um in from the lower left corner, and ``VDD`` and ``VSS`` alternate in both
 directions, which gives two rows (y = 25 and 75 um) of 25 bumps each, 25 of each
 net. Bump (i, j) at x = 25 + 50i, y = 25 + 50j is ``VDD`` when i + j is even.
-The IR analysis feeds each bump's current into the block at one point, on the
-nearest M9 strap of its net at the bump's height (the points of
-``signoff/qht_top.power.toml``, written by ``make power-sources``). The chip's
-connection from each bump to the block must land there.
+Each bump lands on a pad of 16 um, which must join every M9 strap of its net that
+runs under it (two or three straps). The IR analysis feeds the bump's current in
+along those straps, at points 2 um apart under the pad (the points of
+``signoff/qht_top.power.toml``, written by ``make power-sources``).
 
 The requirements allow a static drop of 3% per rail at 1.25 times the power of
 the worst-case event, which is 2.4% at the workload's own power. The block spends
 all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
 0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
 left to the chip. The drop in the bumps, the chip's redistribution and the
-package comes on top and must be budgeted by the chip. In the release run, at
-the worst-case events' power, the tile drops 0.50% and the top 10.8% on VDD and
-13.4% on VSS, far over its share (see the open items). The block then draws
-149.2 mW, 12.22 mW in each tile and 51.4 mW in the top. The requirements count
+package comes on top and must be budgeted by the chip. In release 1.1, at the worst-case events' power, the tile drops 0.50% and the top
+1.56% on VDD and 2.17% on VSS, over its share on VSS in the south-west corner (see
+the open items). The block then draws 161.2 mW, 12.22 mW in each tile and
+63.4 mW in the top. The requirements count
 3 mW for each SRAM, and any power figure that includes the SRAMs is an estimate.
 
 Clocks
@@ -217,7 +218,7 @@ ports                                            clock           direction  budg
 ``thru_in[287:0]``                               ``clk``         in         370 ps        functional, BIST, capture
 ``thru_out[287:0]``                              ``clk``         out        370 ps        functional, BIST, capture
 ``scan_in[31:0]``                                ``clk``         in         370 ps        functional, BIST, capture (idle)
-``scan_out[31:0]``                               ``clk``         out        0             functional, BIST, capture (idle)
+``scan_out[31:0]``                               ``clk``         out        100 ps        functional, BIST, capture (idle)
 ``scan_in[31:0]``                                ``scan_clk``    in         750 to        scan shift
                                                                             1,250 ps
 ``scan_out[31:0]``                               ``scan_clk``    out        1 ns          scan shift
@@ -230,7 +231,8 @@ ports                                            clock           direction  budg
 
 Outside shift the tester doesn't read ``scan_out``. After a capture it strobes the
 first bit before the first shift edge, a whole shift period later, so there
-``scan_out`` need only settle by the next ``clk`` edge. In shift, ``scan_in`` arrives
+``scan_out`` need only settle within the cycle, and its budget of 100 ps stands
+for the wire off the block. In shift, ``scan_in`` arrives
 750 to 1,250 ps after the rising edge of ``scan_clk``, the tester's drive time of
 1 ns with its placement accuracy of 250 ps. ``tdo`` changes on the falling edge
 of ``tck``, and the TAP budgets are a fifth of the ``tck`` period.
@@ -290,16 +292,11 @@ Open items at hand-off
 The list is taken from signoff/pending and reflects the state at the commit that
 the README names for its figures. The block is not signed off.
 
-* Setup of the top's own logic is not closed at 740.7 ps: -48.9 ps at SS in the
-  release run, in the readout's offer selection, the lane prep and the link's
-  word into stub store 1 (paths into the SRAMs are estimates, since they rest on
-  the register file's typical view). Flat timing adds tile 7's ``scan_out``
-  (-35.3 ps) and ``thru_in`` into tile 0 (-22.6 ps).
-* The top's static drop is 10.8% on VDD and 13.4% on VSS against its 1.8% share,
-  worst at the SRAMs in the top region.
-* Half the top's register clock pins have edges of up to 134.8 ps at TT against
-  60 ps.
-* ``test_mode`` reaches the reset bypass gates with a 1.16 ns edge.
+* The top's static drop on VSS is 2.17% against its 1.8% share, at the stub store
+  SRAM in the south-west corner, whose bump is VDD. Both levels added come to
+  3.34% at 1.25 times the power, against 3%. The figure counts each SRAM at the
+  kit's model's 7.4 mW, where the specification counts 3 mW, and was not measured
+  with 3 mW.
 * Sign-off's equivalence and RTL checks stop at the 32 ``scan_in`` pins of tile
   0, which the scan stitching rewires and the configuration can't describe. The
   project's own equivalence check proves the final netlist equal to the RTL.

@@ -465,9 +465,14 @@ full stub rate, every cell of every column hit, the duplication bus toggling in
 every cycle), and the drops of the two levels, measured at that power, are added
 and scaled by 1.25 for the requirement.
 
-As built, the top joins its M2 rails straight to the M7 straps, with a cut pitch
-of 78 nm on the via stacks (pdngen's default arrays broke V6 spacing), and the
-tiles' M6 straps to M7 the same way.
+As built, the top joins its M2 rails straight to M7 straps every 5.4 um, with a
+cut pitch of 78 nm on the via stacks (pdngen's default arrays broke V6 spacing),
+and the tiles' M6 straps to M7 the same way. M8 and M9 carry only power, so both
+hold pairs of 1.96 um straps every 6 um, near the kit's limits of 2 um width and
+1 um spacing. Each bump lands on a 16 um pad over two or three M9 straps of its
+net. The SRAMs have M5, M6 and M7 straps of their own. The top meets its share on
+VDD but not on VSS, whose current reaches the SRAMs in the south-west corner from
+bumps 50 to 80 um away, because the corner's bump is VDD (runs/qht_top_closure.rst).
 
 Clock tree
 ----------
@@ -539,7 +544,8 @@ leaves 131 ps from the pin to the first scan flop. Nothing leaves the latch befo
 the falling edge, so the minimum input delay of ``scan_in`` is 300 ps. At the top,
 ``scan_out`` leaves tile 7's latch. The tester reads it only in shift, and after a
 capture it strobes the first bit a whole shift period later, so outside shift
-``scan_out`` need only settle by the next ``clk`` edge (an output delay of 0).
+``scan_out`` need only settle within the cycle (an output delay of 100 ps for the
+wire off the block).
 
 The south inputs ``rst`` and ``tile_id`` come across the strip from the top's
 registers, with no channel skew, and take 150 ps.

@@ -100,3 +100,80 @@ release by one cycle against the candidates, which the cycle-exact reference mod
 would have to follow, so it was not made under the RTL freeze. The top region's
 scan chain segments put ``scan_in`` paths into the first flops' ``SI`` pins, which
 sign-off times in every mode, and they miss by up to 11 ps.
+
+Second round: fences, test_mode, the grid and the repair settings
+-----------------------------------------------------------------
+
+The release run (commit 1228e6f) left the top with setup at -48.9 ps, clock-pin
+slew at TT of 134.8 ps, a 1.16 ns edge on ``test_mode``'s wire and a static drop
+of 10.8% on VDD and 13.4% on VSS.
+
+The first three had one cause. Reading the placed cells by x showed 1,700 cells
+in a 10 um wall at the top region's east edge: clock buffers (147 leaf buffers at
+x = 120 to 122 um), setup and hold buffers and the repairs' slew buffers. The
+region's fence took the cells of global placement, but every cell added later
+joined no group, and legalization pushed each one out of the region to its
+nearest edge. A leaf buffer at x = 121 um drove sinks at x = 23 to 29 um over 21
+fF of wire::
+
+    clkbuf_leaf_46__09212_ at 121122 73710 in_slew 23.8 out_slew 28.4
+        sinks bbox 23220 70470 121122 77490, wire capacitance 20.813
+
+The fences are now removed before the first legalization, when they have served
+global placement. The legalizer then moves each cell only locally.
+
+``test_mode`` is held by case analysis in the layout's constraints, so repair
+never sees its wire, and its port buffer beside the clock pins drove the 600 um to
+the reset bypass in the top region. The placement now puts five repeaters along
+the strip, 120 um apart.
+
+The power grid fed each bump's current into one 1.6 um M9 strap at one point,
+and the M8 and M9 straps were 1.6 um wide at pitches of 12.5 and 25 um. Even the
+east end of the die, with the least current, dropped 12 mV, and the top region
+50 to 75 mV. M8 and M9 carry nothing but power, so both now hold pairs of 1.96 um
+straps every 6 um, near the kit's limits of 2 um width and 1 um spacing, and
+sign-off's feed points lie on every strap of a bump's net under a 16 um pad. Two
+local drops remained. The buffers in the channels between tiles (8.6 W/mm2 under
+tile 0's east edge) sat 17 mV down with M7 straps every 10.8 um, which M7 every
+5.4 um removed. Each SRAM's 10 mA passed between its M5 and M6 straps through two
+cuts a crossing, and wider straps there took 2 mV off the SRAM pins.
+
+The rest of the setup margin came from the layout tool's own repair settings
+(tools/README.rst), given to every session that repairs.
+
+==============================================  =========  =========  ========  =========  ==============
+top layout                                      flow       sign-off   sign-off  clock pin  static drop
+                                                setup      setup      hold      slew, TT   VDD / VSS
+==============================================  =========  =========  ========  =========  ==============
+release, commit 1228e6f                         -70.9 ps   -48.9 ps   +1.6 ps   134.8 ps   10.8 / 13.4%
+fences gone, test_mode, M8 and M9 every 6 um    -37.8 ps   +7.4 ps    +9.2 ps   25.8 ps    2.42 / 2.65%
+and M7 every 5.4 um (a trial repair aim)        -31.4 ps   -1.0 ps    +10.9 ps  --         1.91 / 2.51%
+and SRAM grid, wider M8 and M9, pad points      -11.5 ps   -9.5 ps    +7.8 ps   33.1 ps    1.56 / 2.15%
+and M7 every 2.7 um                             stopped: the ECO's router found no way to many pins
+tool settings in placement and after the tree   -3.7 ps    +13.5 ps   +9.6 ps   26.9 ps    1.57 / 2.17%
+and in every repair session, commit 188a21a     +8.0 ps    +8.1 ps    +8.6 ps   --         1.56 / 2.17%
+==============================================  =========  =========  ========  =========  ==============
+
+The flow's figures are ``final_timing.txt`` of ``make final-top``. Sign-off's are
+``--only slack,clocks,electrical`` and ``--only power,ir`` runs of the top's
+configuration. A run with ``--only`` in a folder of its own doesn't find the
+tile's own run, so for the drop these runs took a trial copy of the
+configuration that adds the tile's 12.22 mW of the release run by
+``power.macro_mw``; the release run below takes it from the tile's run itself.
+The trial repair aim of the third row (the layout tool's table-only aim) cost
+setup and was dropped. A ``--only drc`` run of the fourth row's layout passed,
+with the new straps and via arrays.
+
+VSS still drops 15.2 mV (2.17%) at ``u_stub_store.u_sram0`` in the die's
+south-west corner, against 12.6 mV. The bumps alternate in both directions and
+the corner's bump is VDD, so the corner's two SRAMs (7.4 mW each by the kit's
+model, where the specification counts 3 mW) and their logic draw VSS current from
+bumps 50 to 80 um away. The minimum drop of any cell there is 11 to 13 mV, so the
+drop lies in the M8 and M9 straps on the way, which are already near the kit's
+widest and closest. The next step, M7 straps every 2.7 um, left the ECO's router
+searching for access to pins past them (5,663 cells repaired and 10,326 nets
+routed again before it was stopped), and was not kept. A trial with the SRAM row
+moved from the south edge into the middle of the region (26 um higher, between
+the two rows of bumps) passed VSS but dropped 15.0 mV (2.15%) on VDD at the
+region's west edge, and its placement left one chain's lockup latch 260 ps from
+tile 0, so the row stays at the south edge.

@@ -27,3 +27,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-23,qht_top,route,-38.20,-10934.90,3.95,,0,,,scripted clock trunk to the eight tiles (pins within 7 ps) with the top's tree under a tap; tile 7's outputs then needed 117 ps of hold buffers at FF; sign-off setup -35.5 ps (246 endpoints); trunk taken out
 2026-12-23,qht_top,route,-73.91,-4204.49,2.91,,0,,,thru_in port buffers at their ports in the top region's fence: the duplication bus into tile 0 meets; sign-off setup -62.4 ps (92 endpoints, TNS 2.07 ns), worst in the readout's offer selection; test_mode left without a port buffer (0.8 ns edge)
 2026-12-24,qht_top,route,-70.90,-3253.78,1.64,,0,4654,,release run of 1228e6f: port buffers for every bare port, tree builder's tree; sign-off setup -48.9 ps (83 endpoints); IR 10.8% VDD and 13.4% VSS; top SIGNOFF FAIL, tile SIGNOFF PASS
+2026-12-24,qht_top,route,-37.77,-710.02,9.16,,0,,,fences removed before legalization (1700 buffers had stood in a wall at the top region's edge); test_mode repeaters; M8 and M9 every 6 um; sign-off setup +7.4 ps; clock-pin slew 25.8 ps at TT; IR 2.42% VDD and 2.65% VSS
+2026-12-24,qht_top,route,-11.47,-61.20,7.83,,0,,,and M7 every 5.4 um; wide SRAM straps; M8 and M9 1.96 um; feed points every 2 um under 16 um pads; sign-off setup -9.5 ps (8 endpoints); IR 1.56% VDD and 2.15% VSS; drc passes
+2026-12-24,qht_top,route,8.02,0.00,8.58,,0,5265,,release 1.1 (188a21a): layout tool's repair settings in every repair session; sign-off setup +8.1 ps and hold +8.6 ps; IR 1.56% VDD and 2.17% VSS; top fails sdc (scan_out budget 0) and ir; tile SIGNOFF PASS

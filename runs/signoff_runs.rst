@@ -91,3 +91,47 @@ in the working tree gave SIGNOFF FAIL: equiv, rtl, ir, slack, clocks,
 electrical, rebuilt, levels and record. Its levels and record failed because it
 ran beside the tile's earlier run and the earlier figures, and its other
 failures are those above.
+
+Release run 1.1 (commits 188a21a and 4a693e7)
+---------------------------------------------
+
+``make signoff`` from a clean clone of commit 188a21a, on 2026-12-24, rebuilt both
+levels and ran both whole sign-off runs with ``--record`` and the project's own
+checks. 23 steps passed and 2 failed. The tile's layout is the same as in the
+release run of 1228e6f (its DEF is identical), and it passed again:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL qht_top (not signed off): 26 passed; failed: sdc; open: equiv, rtl, ir
+   fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 29 more: [0, 0] ns against the
+        mean clock arrival at SS (max above 0)
+   fail drop/VSS: 2.1691 % (at most 1.8), 15.2 mV at u_stub_store.u_sram0.u_macro (6.232, 23.28)
+
+The top now passes slack (setup +8.1 ps, hold +8.6 ps), clocks (clock-pin slew
+29.4 ps at TT), electrical, rebuilt, drc with the new grid, mutants (90%, 95% of
+the control mutants) and every other check but sdc and the open items. sdc failed
+because the mode constraints gave ``scan_out`` an output delay of 0 outside shift,
+and a budget must be above zero. The other failing step was ``targets-top``: the
+worst drops of both levels added, 0.50% and 2.17%, come to 3.34% at 1.25 times the
+power, against 3%. Flat timing passed (setup +9.4 ps, hold +8.6 ps at FF), as did
+clock skew (29.4 ps across the hierarchy at SS, 24.1 ps at FF; 12.4 and 10.4 ps
+within a tile; 9.5 and 7.2 ps between adjacent tiles' pins), both equivalence
+checks, the scan, BIST, workload and TAP runs and the views.
+
+Commit 4a693e7 gives ``scan_out`` 100 ps outside shift in the mode constraints and
+changes no input of the layout but a comment, so the top was built again (the same
+DEF) and its sign-off and own checks were run again on a clean clone of that
+commit. 18 steps ran, and 17 passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qht_top (not signed off): 27 passed; open: equiv, rtl, ir; not applicable: frozen, antenna, faults, record
+   fail drop/VSS: 2.1691 % (at most 1.8), 15.2 mV at u_stub_store.u_sram0.u_macro (6.232, 23.28)
+
+Every check that fails is on the pending list: ir, and equiv and rtl for the
+rewired ``scan_in`` pins of tile 0 (193 registers undecided in rtl). The failing
+own step is ``targets-top`` again (3.34% against 3%). Flat timing, clock skew,
+equivalence, scan, gate-level runs and views passed with the same figures as
+above. runs/signoff.csv holds the tile's figures of the first run and the top's
+of the second. ``signoff run --release`` was not run on this release.
