@@ -21,11 +21,5 @@ source $constraint_dir/interfaces.sdc
 source $constraint_dir/tap.sdc
 source $constraint_dir/core_reset.sdc
 
-# The chains are idle outside shift, and get the duplication bus's budgets.
-set_input_delay {*}$outside -max 370 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-# The tester reads scan_out only in shift. After a capture it strobes the first bit
-# before the first shift edge, a whole shift period later, so outside shift
-# scan_out need only settle within the cycle, with 100 ps for its wire off the block.
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_in and scan_out outside shift
+source $constraint_dir/scan_idle.sdc

@@ -24,13 +24,5 @@ source $constraint_dir/core_reset.sdc
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-# The scan chains run from scan_in through the tiles to scan_out, and on clk they
-# get the duplication bus's budgets so that the layout keeps them short.
-set_input_delay {*}$outside -max 370 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-# The tester reads scan_out only in shift. After a capture it strobes the first bit
-# before the first shift edge, a whole shift period later, so outside shift
-# scan_out need only settle by the next clk edge. The mode constraints add 100 ps
-# for its wire off the block, which the layout meets with margin.
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_in and scan_out outside shift
+source $constraint_dir/scan_idle.sdc
