@@ -26,11 +26,14 @@ gds = "build/flow_top/qht_top/results/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The stitching rewires tile 0's scan_in pins to the top's own chain segments. With
+# scan_en at 0 a tile's scan_in reaches nothing (the tile's own configuration
+# states the same), so they are held at 0 in the compared mode.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chain stitching are added by the layout after synthesis"
+reason = "scan flops and chain stitching are added by the layout after synthesis, and tile 0's scan_in pins, which the stitching rewires, reach nothing in the tile while scan_en is 0"
 
 # The tiles are hardened, and the top sees them through their abstract and the
 # timing views of the placed tile.
