@@ -44,6 +44,7 @@ step workload_gate  make workload-gate-top
 step tap_rtl        make tap-rtl
 step tap_gate_top   make tap-gate-top
 step flat_timing    make flat-timing
+step sram_corners   make sram-corners
 step clock_skew     make clock-skew
 step tile_id        python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
 step equiv_tile     make equiv-tile

@@ -3,7 +3,8 @@
 
 include tools/sim.mk
 
-.PHONY: targets-tile targets-top xcheck-top bist-gate-top bist-fault-gate-top workload-gate-top tap-rtl tap-gate-top
+.PHONY: targets-tile targets-top xcheck-top bist-gate-top bist-fault-gate-top workload-gate-top tap-rtl tap-gate-top \
+        sram-corners
 
 # The including Makefile keeps its own default goal, restored at the end.
 targets_default_goal := $(.DEFAULT_GOAL)
@@ -128,5 +129,69 @@ tap-rtl:
 
 tap-gate-top: $(TARGETS_DIR)/cells/models.done
 	$(call gate_run,tap,tb/tap_tb.sv,tap_tb,,TAP PASS,)
+
+# Paths into and out of the top's four register files at SS and FF. The register
+# file has a typical view only, so it is derated by the kit's own corner ratio,
+# taken from BUFx2, on its delays and on its setup and hold checks. The
+# constraints' own derate, as sign-off reads it at that corner, is timed beside
+# it. One session a corner and derate, in the layout tool on four threads.
+SRAM_CORNERS_DIR := $(PROJECT)/build/sram_corners
+SRAM_CORNERS_STAGED := $(SRAM_CORNERS_DIR)/inputs
+SRAM_CORNERS_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SRAM_CORNERS_SPEF ?= $(TOP_RESULTS)/6_final.spef
+SRAM_CORNERS_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_CORNERS_SDC = $(TOP_SDC_DIR)/qht_top/func.sdc
+SRAM_CORNERS_INSTANCES ?= u_stub_store.u_sram0.u_macro u_stub_store.u_sram1.u_macro \
+    u_out_stream_0.u_sram.u_macro u_out_stream_1.u_sram.u_macro
+SRAM_CORNERS_RUNS := ss_kit ff_kit ss_present ff_present
+SRAM_CORNERS_RUN ?= $(LAYOUT_RUN)
+sram-corners $(SRAM_CORNERS_DIR)/%: TOOL_THREADS = 4
+
+# The inputs are copied before they are hashed, as for flat timing, so that a
+# layout rebuilt during a run can't mix into the result.
+$(SRAM_CORNERS_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(SRAM_CORNERS_STAGED)
+	@rm -f $(SRAM_CORNERS_STAGED)/*
+	cp $(SRAM_CORNERS_NETLIST) $(SRAM_CORNERS_STAGED)/qht_top.v
+	cp $(SRAM_CORNERS_SPEF) $(SRAM_CORNERS_STAGED)/qht_top.spef
+	cp $(VIEW_DIR)/qht_tile_slow.lib $(VIEW_DIR)/qht_tile_fast.lib $(SRAM_CORNERS_STAGED)/
+	$(call record_inputs,$(SRAM_CORNERS_STAGED)/* $(SRAM_CORNERS_LIB) $(TOP_SDC_FILES) scripts/sram_corners.tcl scripts/parasitic_annotation.tcl,copied from $(SRAM_CORNERS_NETLIST) $(SRAM_CORNERS_SPEF) $(VIEW_DIR); instances $(SRAM_CORNERS_INSTANCES))
+
+$(SRAM_CORNERS_DIR)/libs.txt: $(TILE_CONFIG)
+	@mkdir -p $(@D)
+	$(TILE_FLOW) -s print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES > $@
+
+sram_kit_libs = $$(sed -n 's/^$(1)_NLDM_LIB_FILES: //p' $(SRAM_CORNERS_DIR)/libs.txt)
+
+$(SRAM_CORNERS_DIR)/derate.txt: $(SRAM_CORNERS_DIR)/libs.txt scripts/sram_corner_derate.py
+	python3 scripts/sram_corner_derate.py --tt $(call sram_kit_libs,TC) --ss $(call sram_kit_libs,WC) \
+	    --ff $(call sram_kit_libs,BC) --out $@.new > $(@D)/derate.log
+	@cat $(@D)/derate.log
+	@mv $@.new $@
+
+# $* is the corner and the derate, ss_kit for one.
+sram_corner = $(word 1,$(subst _, ,$(1)))
+sram_kit_corner = $(if $(filter ss,$(call sram_corner,$(1))),WC,BC)
+sram_tile_view = $(if $(filter ss,$(call sram_corner,$(1))),slow,fast)
+
+$(SRAM_CORNERS_DIR)/%.done: $(SRAM_CORNERS_DIR)/inputs.sha256 $(SRAM_CORNERS_DIR)/libs.txt $(SRAM_CORNERS_DIR)/derate.txt
+	@rm -f $(SRAM_CORNERS_DIR)/report.txt $(SRAM_CORNERS_DIR)/$*.*
+	SRAM_CORNER=$(call sram_corner,$*) SRAM_DERATE=$(word 2,$(subst _, ,$*)) SRAM_OUT=$(SRAM_CORNERS_DIR) \
+	SRAM_NETLIST=$(SRAM_CORNERS_STAGED)/qht_top.v SRAM_SPEF=$(SRAM_CORNERS_STAGED)/qht_top.spef \
+	SRAM_SDC=$(SRAM_CORNERS_SDC) SRAM_DERATE_FILE=$(SRAM_CORNERS_DIR)/derate.txt \
+	SRAM_INSTANCES="$(SRAM_CORNERS_INSTANCES)" \
+	SRAM_LIBS="$(call sram_kit_libs,$(call sram_kit_corner,$*)) $(SRAM_CORNERS_STAGED)/qht_tile_$(call sram_tile_view,$*).lib $(SRAM_CORNERS_LIB)" \
+	$(SRAM_CORNERS_RUN) scripts/sram_corners.tcl > $(SRAM_CORNERS_DIR)/$*.log 2>&1 \
+	|| { grep -v '^Warning' $(SRAM_CORNERS_DIR)/$*.log | tail -20; exit 1; }
+	@touch $@
+
+sram-corners: $(foreach run,$(SRAM_CORNERS_RUNS),$(SRAM_CORNERS_DIR)/$(run).done)
+	@{ echo "Register file timing of qht_top at SS and FF, functional mode"; \
+	  echo "inputs: $(SRAM_CORNERS_DIR)/inputs.sha256"; echo; \
+	  cat $(SRAM_CORNERS_DIR)/derate.log; \
+	  for run in $(SRAM_CORNERS_RUNS); do echo; cat $(SRAM_CORNERS_DIR)/$$run.txt; done; \
+	} > $(SRAM_CORNERS_DIR)/report.txt
+	@cat $(SRAM_CORNERS_DIR)/report.txt
+	@echo "report: $(SRAM_CORNERS_DIR)/report.txt"
 
 .DEFAULT_GOAL := $(targets_default_goal)
