@@ -21,10 +21,32 @@ Register file views
 The four SRAMs are the kit's ``fakeregfile_128x64``. It has a Liberty view at the
 typical corner only and an abstract (8.36 x 33.6 um), but no layout of its own.
 The GDS of the block therefore holds four empty cells of that name, at the
-places the DEF gives, which the chip's DRC and LVS must treat as black boxes. Its
-one Liberty view stands in at the slow and the fast corner, with its arcs derated
-by 10% each way. Every figure below that rests on the register file is marked as
-an estimate.
+places the DEF gives, which the chip's DRC and LVS must treat as black boxes.
+
+Its one Liberty view stands in at the slow and the fast corner. The constraints
+scale it by the spread of the kit's own RVT ``BUFx2`` between corners, over the
+buffer's whole delay tables: 1.24 to 1.60 at SS and 0.67 to 0.77 at FF. The scale
+applies to its delays and to its setup and hold checks, and never by less than
+10% each way, so SS times its delays at 0.90 to 1.60 and its checks at 1.60, and
+FF its delays at 0.67 to 1.10 and its checks as typical. Every path into and out
+of the four SRAMs meets timing so (``make sram-corners``). The table gives the
+figures with which the memory still closes. Each is the memory's own figure as
+timed plus the worst slack of its pin group, in functional mode at 740.7 ps.
+
+=================================  ===========  ===========  ===============
+memory figure                      typical      SS           FF
+=================================  ===========  ===========  ===============
+clock to read data, at most        218 ps       393 ps       531 ps
+clock to read data, at least       218 ps       24 ps        20 ps
+setup, address, data and enables   50 ps        172 ps       429 ps
+hold, address, data and enables    50 ps        140 ps       69 ps
+=================================  ===========  ===========  ===============
+
+The binding paths are the BIST's compare of read data into ``u_mbist.fail`` at
+SS (45 ps of slack at a clock to read data of 349 ps) and the stub stores' write
+data from ``u_link_rx`` at FF (hold). A real memory whose views exceed these
+figures needs the block's timing closed again. Every figure below that rests on
+the register file is an estimate.
 
 Outline
 -------
@@ -36,8 +58,9 @@ die                       1,237.734 x 97.740 um (120,976 um2)
 tiles                     126.468 x 85.050 um each, at y = 11.52 um, x = 130.944 um
                           for tile 0 and then on a 136.32 um pitch to tile 7
 channels between tiles    9.852 um
-top region                the 130.944 um west of tile 0, with the four SRAMs in one
-                          row on its south side
+top region                the 130.944 um west of tile 0, with the four SRAMs in two
+                          back-to-back pairs about x = 50 um, at the north and the
+                          south edge
 port buffer column        the 26.082 um between tile 7 and the east edge
 ========================  =========================================================
 
@@ -62,13 +85,13 @@ stream 0       ``stub0_valid``,                   65    north  M5               
                ``stub0_data[63:0]``
 stream 1       ``stub1_valid``,                   65    north  M5                  x 62.556 to 117.084   valid, then bit 0 first
                ``stub1_data[63:0]``
-candidates 0   ``cand0_valid``,                   67    south  M5                  x 57.612 to 69.804    valid, bits 0 to 63, ready, credit
+candidates 0   ``cand0_valid``,                   67    south  M5                  x 13.980 to 37.020    valid, bits 0 to 63, ready, credit
                ``cand0_data[63:0]``,
                ``cand0_ready``, ``cand0_credit``
-candidates 1   ``cand1_valid``,                   67    south  M5                  x 70.380 to 82.620    valid, bits 0 to 63, ready, credit
+candidates 1   ``cand1_valid``,                   67    south  M5                  x 62.988 to 85.980    valid, bits 0 to 63, ready, credit
                ``cand1_data[63:0]``,
                ``cand1_ready``, ``cand1_credit``
-resets, TAP    ``stub_ready``, ``rst_n``,         7     south  M5                  x 92.604 to 98.604    as listed, west to east
+resets, TAP    ``stub_ready``, ``rst_n``,         7     south  M5                  x 90.012 to 96.012    as listed, west to east
                ``tck``, ``tms``, ``tdi``,
                ``trst_n``, ``tdo``
 clocks, modes  ``scan_clk``, ``clk``,             4     south  M5                  x 669.804 to 674.316  as listed, west to east

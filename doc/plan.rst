@@ -430,13 +430,28 @@ The top region holds about 3,400 um2 of routed cells besides the four SRAMs
 and the candidate outputs sit on the west part of the die's edges, and the
 duplication-bus output and the scan outputs on the east edge.
 
-Routing moved the SRAMs. Standing in two columns over the full height, they left
-only M6 for the horizontal wires across most of the region (the macros block M2
-to M4), and global routing overflowed on the way to tile 0. They now stand in one
-row along the region's south edge, in two pairs whose pin edges face each other
-across 26 um of logic: the stub stores west and the output FIFOs east, with the
-candidate outputs on the south edge under the FIFO pair. The row ends about 29 um
-short of the region's east edge, which every wire to tile 0 and the strip passes.
+Routing moved the SRAMs once, and the power grid moved them again. Standing in
+two columns over the full height, they left only M6 for the horizontal wires
+across most of the region (the macros block M2 to M4), and global routing
+overflowed on the way to tile 0. A row along the region's south edge routed, but
+put stub store 0 in the die's south-west corner, whose bump is VDD, and its VSS
+current then had 54 to 68 um to the nearest VSS bumps (2.17% of static drop
+against the top's 1.8%). The bumps alternate VDD and VSS on the 50 um grid, so the
+line x = 50 um lies midway between a bump of each net in both bump rows. The
+SRAMs now stand in two back-to-back pairs about that line, each macro 4 um from
+its partner and with its pins facing out: the stub stores at the north edge, under
+the stream pins, store 0 with its pins west and store 1 east, and the output FIFOs
+at the south edge, with each candidate stream's pins beside its FIFO's pin edge.
+Every macro's centre is then within 32 um of a bump of each net (56 um from the
+nearest VSS bump before), and no corner of a macro is farther than 41 um. The
+band of 19 um between the pairs keeps M2 and M4 across the region for the fetch,
+which reads both stores and writes both FIFOs, and the 60 um east of the pairs
+stay free for the way to tile 0 and the strip. Pairs with their pins facing in
+across 26 um of logic (x = 28.6 to 71.4 um) were tried as well. Each macro's
+centre then stood 42 um from a bump of one net, and the clock buffers in the rows
+beside the north macros' pin edges dropped 2.4 to 2.5% (runs/qht_top_closure.rst,
+"Third round").
+
 Each SRAM stands on a site where no M5 track crosses its 24 nm edge pins. Where a
 track did, the router dropped vias onto the pins whose M4 pads broke spacing to
 the macro's own supply rails 48 nm inside, and 300 violations stayed. Each SRAM's

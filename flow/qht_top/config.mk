@@ -25,8 +25,8 @@ export SDC_FILE = $(TOP_SDC)
 
 # floorplan
 # x: a 120 um top region from the core edge at 1.08, which holds the top's 4,000
-# um2 of placed cells beside the four SRAMs in their row, with 26 um of logic
-# between the SRAMs of each pair and 30 um free east of the row. Then the
+# um2 of placed cells beside the four SRAMs, which stand in two back-to-back
+# pairs about x = 50 um (floorplan.tcl), with 60 um free east of them. Then the
 # eight tiles on a pitch of one tile and a 9.9 um channel, snapped to the 0.192 um
 # grid on which the tiles' pin tracks meet the top's, and a 25 um column east of
 # tile 7 for the 320 port buffers of thru_out and scan_out (at 15 um the router

@@ -53,19 +53,23 @@ utl::info FLW 23 [format "tiles from x %.3f um on a %.3f um pitch, channels %.3f
     [expr {double($first_x) / $dbu}] [expr {double($tile_pitch) / $dbu}] [expr {double($tile_pitch - $tile_width) / $dbu}]]
 
 # SRAMs
-# One row along the south edge of the top region, in two pairs with their pin
-# edges facing each other across 26 um of logic: the stub stores west, the output
-# FIFOs east. With 18 um the router left spacing faults at the FIFOs' pins. The
-# macros block M2 to M4, so keeping them out of the north half leaves it every
-# horizontal layer, and the row stops 29 um short of the
-# region's east edge, where every wire to tile 0 and the strip passes. Two
-# columns spread over the full height had left only M6 across most of the
-# region, and an SRAM at the east edge choked the way to tile 0.
+# Placed from the bump map. The bumps alternate VDD and VSS on a 50 um grid, so
+# x = 50 um lies midway between a bump of each net in both bump rows. Each pair
+# stands back to back about that line, pins facing out, which keeps every macro's
+# centre within 32 um of a bump of each net. At the south-west corner,
+# whose bump is VDD, a stub store had dropped 2.17% on VSS. The stub stores are
+# at the north edge under their streams' pins, store 0 with its pins west under
+# stream 0 and store 1 east under stream 1. The output FIFOs are at the south
+# edge with the candidate outputs beside their pin edges. The band between the
+# pairs keeps M2 and M4 across the region for the fetch, and the east 60 um stay
+# free for the way to tile 0 and the strip. Pins facing in across 26 um of logic
+# (the pairs from x = 28.6 to 71.4 um) put each macro 42 um from one net's bump
+# and dropped 2.5%.
 set srams {
-    u_stub_store.u_sram0.u_macro     2.0 south MY
-    u_stub_store.u_sram1.u_macro    36.36 south R0
-    u_out_stream_0.u_sram.u_macro   48.72 south MY
-    u_out_stream_1.u_sram.u_macro   83.08 south R0
+    u_stub_store.u_sram0.u_macro    39.64 north R0
+    u_stub_store.u_sram1.u_macro    52.0  north MY
+    u_out_stream_0.u_sram.u_macro   39.64 south R0
+    u_out_stream_1.u_sram.u_macro   52.0  south MY
 }
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
@@ -116,3 +120,8 @@ foreach {name x side orientation} $srams {
 }
 
 source [file join [file dirname [info script]] pins.tcl]
+
+# layout tool settings kept in the database from here on
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}

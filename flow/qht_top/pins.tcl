@@ -63,14 +63,12 @@ set region [expr {$::env(TOP_REGION_WIDTH) + double([$core xMin]) / $dbu}]
 set half [expr {$region / 2}]
 spread [list stub0_valid {*}[bus stub0_data 64]] 4.0 [expr {$half - 2.0}] $north_y
 spread [list stub1_valid {*}[bus stub1_data 64]] [expr {$half + 2.0}] [expr {$region - 4.0}] $north_y
-# The candidate outputs stand under the logic between the output FIFOs, where
-# they leave without crossing an SRAM. The resets and the TAP sit west of them.
-set from 57.6
-set to 82.6
-set middle_gap [expr {($from + $to) / 2}]
-spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] $from [expr {$middle_gap - 0.3}] $south_y
-spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] [expr {$middle_gap + 0.3}] $to $south_y
-spread {stub_ready rst_n tck tms tdi trst_n tdo} [expr {$to + 10.0}] [expr {$to + 16.0}] $south_y
+# Each candidate stream leaves beside the pin edge of its output FIFO, stream 0
+# west of the FIFO pair and stream 1 east of it. The resets and the TAP sit east
+# of stream 1.
+spread [list cand0_valid {*}[bus cand0_data 64] cand0_ready cand0_credit] 14.0 37.0 $south_y
+spread [list cand1_valid {*}[bus cand1_data 64] cand1_ready cand1_credit] 63.0 86.0 $south_y
+spread {stub_ready rst_n tck tms tdi trst_n tdo} 90.0 96.0 $south_y
 
 # clocks and test controls
 # The core clock enters at the middle of the tile row, in the channel between

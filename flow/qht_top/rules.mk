@@ -84,7 +84,7 @@ $(TOP_DIR)/synth/qht_top.v: $(TOP_DIR)/synth.inputs
 synth-top: $(TOP_DIR)/synth/qht_top.v ;
 
 $(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth/qht_top.v FORCE
-	$(call record_inputs,$< $(TOP_SDC_FILES) $(TOP_HOOKS) $(TOP_CONFIG) flow/qht_top/outline.py $(VIEW_DIR)/qht_tile.lef tools/tools.mk tools/write_def.tcl,)
+	$(call record_inputs,tools/layout_settings.tcl $< $(TOP_SDC_FILES) $(TOP_HOOKS) $(TOP_CONFIG) flow/qht_top/outline.py $(VIEW_DIR)/qht_tile.lef tools/tools.mk tools/write_def.tcl,)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 	@mkdir -p $(TOP_RESULTS)
@@ -96,7 +96,7 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.def ;
 
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
-	$(call record_inputs,$< $(TOP_SDC_FILES) $(TOP_CONFIG) flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/qht_top/post_global_place.tcl flow/qht_top/pre_detail_place.tcl flow/common/scan_stitch.tcl flow/common/report_timing.tcl,)
+	$(call record_inputs,tools/layout_settings.tcl $< $(TOP_SDC_FILES) $(TOP_CONFIG) flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/qht_top/post_global_place.tcl flow/qht_top/pre_detail_place.tcl flow/common/scan_stitch.tcl flow/common/report_timing.tcl,)
 
 # The setup repair after placement takes the place of 3_place.odb, so the clock
 # tree starts from the repaired layout.
@@ -128,6 +128,7 @@ check-top: $(TOP_DIR)/placed.def
 
 picture-top: $(TOP_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_placed.png \
+	PICTURE_REGION_OUT=$(PROJECT)/doc/figures/qht_top_region_placed.png \
 	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/qht_top/picture.tcl
 
 # Clock tree, routing and GDS of the top, stage by stage as for the tile
@@ -139,7 +140,7 @@ TOP_STAGE_TIMING = TIMING_LIBS="$(TOP_LIBS)" TIMING_FAST_LIBS="$(TOP_FAST_LIBS)"
     TIMING_PROPAGATED=1 $(LAYOUT_RUN) flow/common/report_timing.tcl
 
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/placed.def FORCE
-	$(call record_inputs,$< $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/tools.mk,)
+	$(call record_inputs,tools/layout_settings.tcl $< $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/tools.mk,)
 
 $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.inputs
 	$(TOP_FLOW) do-cts
@@ -150,7 +151,7 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.inputs
 cts-top: $(TOP_DIR)/cts.def ;
 
 $(TOP_DIR)/grt.inputs: $(TOP_DIR)/cts.def FORCE
-	$(call record_inputs,$< $(TOP_SDC_FILES) flow/qht_top/route.mk,)
+	$(call record_inputs,tools/layout_settings.tcl $< $(TOP_SDC_FILES) flow/qht_top/route.mk,)
 
 $(TOP_DIR)/grt.done: $(TOP_DIR)/grt.inputs
 	$(TOP_FLOW) do-grt
@@ -160,7 +161,7 @@ $(TOP_DIR)/grt.done: $(TOP_DIR)/grt.inputs
 grt-top: $(TOP_DIR)/grt.done ;
 
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.done FORCE
-	$(call record_inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl flow/common/extract.tcl,)
+	$(call record_inputs,tools/layout_settings.tcl $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl flow/common/extract.tcl,)
 
 TOP_ECO = $(TOP_LAYOUT_TOOL_VARS) EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TOP_LEFS)" ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
@@ -193,4 +194,5 @@ final-top: $(TOP_DIR)/final.done ;
 
 picture-top-routed: $(TOP_DIR)/final.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_routed.png \
+	PICTURE_REGION_OUT=$(PROJECT)/doc/figures/qht_top_region_routed.png \
 	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/qht_top/picture.tcl
