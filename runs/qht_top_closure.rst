@@ -177,3 +177,85 @@ moved from the south edge into the middle of the region (26 um higher, between
 the two rows of bumps) passed VSS but dropped 15.0 mV (2.15%) on VDD at the
 region's west edge, and its placement left one chain's lockup latch 260 ps from
 tile 0, so the row stays at the south edge.
+
+Third round: the SRAMs from the bump map, the crosstalk buffers and the register file's corners
+-------------------------------------------------------------------------------------------------
+
+Release 1.1 left the top open on VSS drop alone: 2.17% (15.2 mV) at
+``u_stub_store.u_sram0.u_macro`` in the die's south-west corner. The ten worst
+instances of that layout (``scripts/ir_worst.py`` on sign-off's
+``ir/VSS.voltage.csv``) were the SRAM and the fill and end-cap cells of the
+corner's first rows, at 13.3 mV even where no current flows, so the corner's whole
+grid stood that far down::
+
+    VSS  u_stub_store.u_sram0.u_macro    6.232  23.280  15.18 mV  2.169%
+    VSS  FILLER_1_2                      1.782   1.620  13.32 mV  1.903%
+    VDD  u_out_stream_0.u_sram.u_macro  52.888  23.664  10.95 mV  1.564%
+    VDD  u_out_stream_1.u_sram.u_macro  87.286  23.664  10.07 mV  1.439%
+
+The four grid changes so far had added metal. This round moved the load
+instead. The bumps alternate on the 50 um grid, so x = 50 um lies between a VDD
+and a VSS bump in both bump rows, about 25 um from each. Two floorplans were
+tried on the same netlist, each with the crosstalk setting below:
+
+* pairs with their pins facing in across 26 um of logic, centred on x = 50 um
+  (macros at x = 28.6 and 63.0 um, stub stores north, output FIFOs south). Each
+  macro's centre stood 42 um from a bump of one net. VDD dropped 2.36% and VSS
+  2.55%, both at clock buffers in the short rows beside the north macros' pin
+  edges (``clkbuf_leaf_86__09212_`` at 61.8, 89.1 um), which the rows' end caps
+  show as row segments ending at the macros.
+* pairs back to back about x = 50 um, pins facing out (macros at x = 39.6 and
+  52.0 um). Every macro's centre is within 32 um of a bump of each net. Both nets
+  pass.
+
+The second is kept. Its worst point moved from the corner to the logic at stub
+store 0's pin edge, where the write and read paths' buffers stand in the row
+segments that end at the macro, 36 um from the nearest VDD bump::
+
+    VDD  _27066_                        38.772  77.490  12.14 mV  1.734%
+    VDD  rebuffer1689                   38.853  77.490  12.14 mV  1.734%
+    VDD  rebuffer28781                   1.458  85.590  11.94 mV  1.706%
+    VSS  u_stub_store.u_sram1.u_macro   56.344  73.968  11.37 mV  1.625%
+    VSS  u_out_stream_0.u_sram.u_macro  43.762  23.280  10.93 mV  1.562%
+    VSS  u_stub_store.u_sram0.u_macro   43.762  73.968  10.19 mV  1.456%
+
+The chains' 32 lockup latches into tile 0 stand at x = 120 to 125 um, within 11 um
+of the tile's west edge (119 to 123 um before), and all 32 chains trace end to
+end with 0.34% between them. The duplication bus's way to tile 0 keeps 15.3 ps of
+setup and 32.0 ps of hold in flat timing.
+
+The crosstalk buffers came from the layout tool's own repair, which by default
+buffers nets into and over hardened blocks against what switching neighbours
+could do to their edges, with no aim at sign-off set (RSZ-9972, 7,076 nets at
+global routing, and 250 after placement). Sign-off's timing and limits have no
+crosstalk term, and no report asked for these buffers, so the setting is off
+(tools/README.rst). Every slew, capacitance and timing limit still passes without
+them. Global routing's repair then added 2 buffers in place of 7,201.
+
+The register file had a typical view with 10% on its delays. Scaled by the kit's
+own spread between corners (1.24 to 1.60 at SS, 0.67 to 0.77 at FF, on delays and
+checks), the release 1.1 layout missed at SS by 46.3 ps, on the BIST's compare of
+read data into ``u_mbist.fail``. The new floorplan met it by 10.8 ps with the old
+constraints, and a layout that took the scaled figures as its own target met it
+by 44.9 ps, so the constraints now carry them (doc/integration.rst, "Register file
+views"). ``make sram-corners`` was seen to fail on a wrong SRAM instance name, a
+missing SPEF, a cut SPEF, a false path on one SRAM's enables and a derate file
+without its FF line.
+
+==============================================  =========  =========  ========  ========  ===========  ============  ==============
+top layout                                      flow       sign-off   sign-off  power,    logic        flat hop      static drop
+                                                setup      setup      hold      block     instances    setup         VDD / VSS
+==============================================  =========  =========  ========  ========  ===========  ============  ==============
+release 1.1 layout, shared scan budgets         +7.6 ps    +18.0 ps   +9.7 ps   160.6 mW  37,778       19.9-39.5 ps  1.57 / 2.17%
+crosstalk cures off                             +7.4 ps    +15.9 ps   +10.4 ps  146.8 mW  28,958       75.8-100.0    1.56 / 2.17%
+and pairs facing in about x = 50 um             +7.1 ps    +16.1 ps   +10.1 ps  147.3 mW  29,193       --            2.36 / 2.55%
+and pairs back to back about x = 50 um          +7.7 ps    +17.4 ps   +9.9 ps   147.5 mW  29,122       84.7-118.1    1.69 / 1.61%
+and the register file's corner derate           +9.7 ps    +16.3 ps   +10.4 ps  147.8 mW  28,639       80.3-107.1    1.73 / 1.63%
+==============================================  =========  =========  ========  ========  ===========  ============  ==============
+
+Logic instances are the final DEF's components without fill, taps and end caps
+(the tiles and SRAMs count one each). The flat hop is the worst setup slack of each
+pair of adjacent tiles in ``make flat-timing``, at SS. Sign-off's figures are
+``--only power,ir,slack,electrical`` runs with the tile's 12.22 mW given by
+``power.macro_mw`` in a trial copy of the configuration. The trials ran on four
+threads, and the kept floorplan gave the same layout on six.
