@@ -37,3 +37,28 @@ level  current placed netlist          bad input
 tile   pass (13 to 52 s)               fail, no answer (9 min)
 top    fail, no answer (14 min)        not run
 =====  ==============================  =====================
+
+Sign-off's equiv and rtl checks of the top
+------------------------------------------
+
+The scan stitching drives tile 0's 32 ``scan_in`` pins from the top's own chain
+segments, which the RTL ties. Sign-off's ``[[inserted]]`` table took top-level
+ports only under ``ports``, so these two checks stayed open as tool rows through
+release 1.1. Its ``hold`` takes an instance pin too. With scan_en at 0 a tile's
+``scan_in`` reaches nothing, as the tile's own configuration states, so
+``signoff/qht_top.flow.toml`` now holds ``u_tile_0/scan_in*`` at 0 in the compared
+mode. Both checks then pass on the routed top of commit 7276dae (``--only
+equiv,rtl``), with these notes::
+
+    PASS  equiv        6 of 6 items passed, 18 s
+            note: compared only with scan_en = 0, test_mode = 0, u_tile_0/scan_in* = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  rtl          7 of 7 items passed, 144 s
+            note: compared only with scan_en = 0, test_mode = 0, u_tile_0/scan_in* = 0
+            note: not a full proof: 82 of 21278 compare points rest on 20000 random cycles
+                  (u_lane_prep.prep_step[0][10], u_lane_prep.prep_step[0][11], u_lane_prep.prep_step[0][7] and 79 more)
+
+The rtl check's 82 points are the restructured adds of ``u_lane_prep``, which the
+random runs settle and no proof covers. Scan outputs and the scan mode itself are
+not compared by either check. The scan shift simulation and the chain trace test
+them.
