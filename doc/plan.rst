@@ -442,7 +442,7 @@ SRAMs now stand in two back-to-back pairs about that line, each macro 4 um from
 its partner and with its pins facing out: the stub stores at the north edge, under
 the stream pins, store 0 with its pins west and store 1 east, and the output FIFOs
 at the south edge, with each candidate stream's pins beside its FIFO's pin edge.
-Every macro's centre is then within 32 um of a bump of each net (56 um from the
+Every macro's centre is then within 32 um of a bump of each net (55 um from the
 nearest VSS bump before), and no corner of a macro is farther than 41 um. The
 band of 19 um between the pairs keeps M2 and M4 across the region for the fetch,
 which reads both stores and writes both FIFOs, and the 60 um east of the pairs

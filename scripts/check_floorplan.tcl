@@ -217,38 +217,56 @@ if {$level eq "qht_tile"} {
     item tiles/row [expr {[llength [lsort -unique $rows]] == 1}] "[llength [lsort -unique $rows]] distinct rows"
     item tiles/channels [expr {[llength $tiles] == 8 && $widest <= 12.0}] [format "widest channel %.2f um" $widest]
 
-    # SRAMs stand in pairs with their pin edges facing each other across the logic
-    # that serves them, at most 30 um apart
-    set facing {}
+    # SRAMs stand where the bump map serves both nets: each centre within 35 um of
+    # a bump of each net (bumps on a 50 um grid from 25 um in, VDD where the column
+    # and row add up to an even number), with only logic within 20 um in front of
+    # its pin edge
     set srams {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
             lappend srams $inst
         }
     }
+    set die [$block getDieArea]
+    set far {}
+    set blocked {}
     foreach inst $srams {
         set box [$inst getBBox]
+        set centre_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu - double([$die xMin]) / $dbu}]
+        set centre_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu - double([$die yMin]) / $dbu}]
+        set nearest [dict create VDD 1e9 VSS 1e9]
+        for {set column 0} {25.0 + 50.0 * $column < double([$die dx]) / $dbu} {incr column} {
+            for {set row 0} {25.0 + 50.0 * $row < double([$die dy]) / $dbu} {incr row} {
+                set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+                set distance [expr {hypot(25.0 + 50.0 * $column - $centre_x, 25.0 + 50.0 * $row - $centre_y)}]
+                if {$distance < [dict get $nearest $net]} {
+                    dict set nearest $net $distance
+                }
+            }
+        }
+        set worst [expr {max([dict get $nearest VDD], [dict get $nearest VSS])}]
+        if {$worst > 35.0} {
+            lappend far [format "%s:%.1fum" [$inst getName] $worst]
+        }
+
         set pins_west [expr {[$inst getOrient] in {R0 MX}}]
-        set partner 0
-        foreach other $srams {
-            set other_box [$other getBBox]
-            set other_west [expr {[$other getOrient] in {R0 MX}}]
-            if {$pins_west && !$other_west} {
-                set gap [expr {double([$box xMin] - [$other_box xMax]) / $dbu}]
-            } elseif {!$pins_west && $other_west} {
-                set gap [expr {double([$other_box xMin] - [$box xMax]) / $dbu}]
-            } else {
+        set front_low [expr {$pins_west ? [$box xMin] - 20 * $dbu : [$box xMax]}]
+        set front_high [expr {$pins_west ? [$box xMin] : [$box xMax] + 20 * $dbu}]
+        foreach other $macros {
+            if {$other eq $inst} {
                 continue
             }
-            if {$gap > 0 && $gap <= 30.0} {
-                set partner 1
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > $front_low && [$other_box xMin] < $front_high
+                && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+                lappend blocked "[$inst getName]:[$other getName]"
             }
         }
-        if {!$partner} {
-            lappend facing "[$inst getName]:[$inst getOrient]"
-        }
     }
-    item macros/orientation [expr {[llength $facing] == 0}] "[llength $facing] SRAMs without a facing partner [lrange $facing 0 3]"
+    item macros/bumps [expr {[llength $srams] == 4 && [llength $far] == 0}] \
+        "[llength $srams] SRAMs, [llength $far] with a centre over 35 um from a bump of either net [lrange $far 0 3]"
+    item macros/pin_edges [expr {[llength $blocked] == 0}] \
+        "[llength $blocked] SRAM pin edges with a macro within 20 um in front [lrange $blocked 0 3]"
 
     side_item pins/east_outputs {thru_out*} {east}
     side_item pins/scan_out {scan_out*} {east}
