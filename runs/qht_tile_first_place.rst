@@ -53,16 +53,16 @@ passes every item it runs.
 Results
 -------
 
-==================  ===========  ===========
-figure              first core   25% core
-==================  ===========  ===========
-core (um)           106.9 x 71.3 111.8 x 74.5
-placed utilization  71%          66%
-WNS (ps)            -14.2        +8.4
-TNS (ps)            -28.7        0
-worst hold (ps)     +11.5        -5.3
-GPL overflow        0.18         0.10
-==================  ===========  ===========
+==================  ============  ============
+figure              first core    25% core
+==================  ============  ============
+core (um)           106.9 x 71.3  111.8 x 74.5
+placed utilization  71%           66%
+WNS (ps)            -14.2         +8.4
+TNS (ps)            -28.7         0
+worst hold (ps)     +11.5         -5.3
+GPL overflow        0.18          0.10
+==================  ============  ============
 
 The worst paths after placement are the lane registers of the last column into
 ``lane1_out_data`` (+8.4 ps, a register straight to the port through the port

@@ -5,16 +5,16 @@ The routed top of commit acbe617, rebuilt on this machine, missed setup at SS by
 64.9 ps in sign-off (319 endpoints; the flow's own timing gave -103.3 ps, TNS
 -19.7 ns). Sign-off's endpoints sorted by cause:
 
-==============================================  =========  =========  ================
-class (start to end)                            endpoints  worst      logic levels
-==============================================  =========  =========  ================
-``u_link_rx.entry`` to ``u_readout.offer_entry``  72       -64.9 ps   37 to 42
-``u_lane_prep`` to ``u_lane_prep``                9        -41.7 ps   38 to 41
-``thru_in`` to ``u_tile_0/thru_in``               225      -31.7 ps   3
-``u_fetch`` to ``u_fetch``                        7        -20.2 ps   35
-``u_config`` to ``u_lane_prep``                   1        -18.4 ps   31
-``scan_in`` to top flops' ``SI``                  5        -11.4 ps   4 to 5
-==============================================  =========  =========  ================
+==================================================  =========  =========  ================
+class (start to end)                                endpoints  worst      logic levels
+==================================================  =========  =========  ================
+``u_link_rx.entry`` to ``u_readout.offer_entry``    72         -64.9 ps   37 to 42
+``u_lane_prep`` to ``u_lane_prep``                  9          -41.7 ps   38 to 41
+``thru_in`` to ``u_tile_0/thru_in``                 225        -31.7 ps   3
+``u_fetch`` to ``u_fetch``                          7          -20.2 ps   35
+``u_config`` to ``u_lane_prep``                     1          -18.4 ps   31
+``scan_in`` to top flops' ``SI``                    5          -11.4 ps   4 to 5
+==================================================  =========  =========  ================
 
 Two causes were common to many classes and one was a single class.
 
@@ -149,7 +149,7 @@ release, commit 1228e6f                         -70.9 ps   -48.9 ps   +1.6 ps   
 fences gone, test_mode, M8 and M9 every 6 um    -37.8 ps   +7.4 ps    +9.2 ps   25.8 ps    2.42 / 2.65%
 and M7 every 5.4 um (a trial repair aim)        -31.4 ps   -1.0 ps    +10.9 ps  --         1.91 / 2.51%
 and SRAM grid, wider M8 and M9, pad points      -11.5 ps   -9.5 ps    +7.8 ps   33.1 ps    1.56 / 2.15%
-and M7 every 2.7 um                             stopped: the ECO's router found no way to many pins
+and M7 every 2.7 um                             stopped    --         --        --         --
 tool settings in placement and after the tree   -3.7 ps    +13.5 ps   +9.6 ps   26.9 ps    1.57 / 2.17%
 and in every repair session, commit 188a21a     +8.0 ps    +8.1 ps    +8.6 ps   --         1.56 / 2.17%
 ==============================================  =========  =========  ========  =========  ==============
@@ -259,3 +259,34 @@ pair of adjacent tiles in ``make flat-timing``, at SS. Sign-off's figures are
 ``--only power,ir,slack,electrical`` runs with the tile's 12.22 mW given by
 ``power.macro_mw`` in a trial copy of the configuration. The trials ran on four
 threads, and the kept floorplan gave the same layout on six.
+
+The ten worst instances of each net in the release 1.2 layout (``python3
+scripts/ir_worst.py build/signoff/qht_top/ir 10`` after ``make signoff`` on a
+clean clone of b8b7cd8). On VDD they are the cells and end caps of the rows that
+end at stub store 0's pin edge (x = 38 to 39 um), and on VSS three of the SRAMs,
+then the clock and input buffers in the rows north of stub store 1::
+
+    VDD: worst 10 instances
+      instance                                          x um     y um     mV      %
+      _27066_                                         38.772   77.490  12.14  1.734
+      rebuffer1689                                    38.853   77.490  12.14  1.734
+      PHY_EDGE_ROW_282_1_Right_1810                   38.988   77.490  12.13  1.733
+      PHY_EDGE_ROW_283_1_Right_1811                   38.988   77.490  12.13  1.733
+      hold43767                                       38.475   77.490  12.12  1.731
+      rebuffer31681                                   38.502   77.490  12.12  1.731
+      hold43907                                       38.205   77.490  12.05  1.721
+      FILLER_283_684                                  38.043   77.490  11.99  1.714
+      load_slew5483                                   37.962   77.490  11.99  1.714
+      rebuffer28781                                    1.458   85.590  11.94  1.706
+    VSS: worst 10 instances
+      instance                                          x um     y um     mV      %
+      u_stub_store.u_sram1.u_macro                    56.344   73.968  11.37  1.625
+      u_out_stream_0.u_sram.u_macro                   43.762   23.280  10.93  1.562
+      u_stub_store.u_sram0.u_macro                    43.762   73.968  10.19  1.456
+      clkbuf_11_9__f__09212_                          63.504   85.860  10.18  1.454
+      input442                                        61.317   85.860  10.13  1.448
+      rebuffer28892                                   61.452   85.860  10.13  1.448
+      PHY_EDGE_ROW_313_3_Left_1711                    61.128   85.860  10.13  1.447
+      PHY_EDGE_ROW_314_3_Left_1712                    61.128   85.860  10.13  1.447
+      _27202_                                         63.180   85.860  10.07  1.438
+      rebuffer28894                                   61.722   85.860  10.04  1.434

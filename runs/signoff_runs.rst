@@ -135,3 +135,78 @@ own step is ``targets-top`` again (3.34% against 3%). Flat timing, clock skew,
 equivalence, scan, gate-level runs and views passed with the same figures as
 above. runs/signoff.csv holds the tile's figures of the first run and the top's
 of the second. ``signoff run --release`` was not run on this release.
+
+Release run 1.2 (commit b8b7cd8)
+--------------------------------
+
+A first ``make signoff`` on a clean clone of commit a46279d, on 2026-12-24, gave
+SIGNOFF PASS for the tile (27 passed) and for the top (30 passed), and 25 of the
+26 own steps passed. ``targets-top`` failed on one item of the floorplan check,
+which still asked for the SRAM pairs to face each other, as the release 1.1
+floorplan had them. Commit b8b7cd8 replaces that item with the new floorplan's
+rules (each SRAM's centre within 35 um of a bump of each net, and no macro in
+front of a pin edge) and changes nothing else that the build reads. On that
+clone ``signoff run signoff/qht_tile.toml --release`` gave SIGNOFF PASS (28
+passed). The machine was then replaced while the top's release run was going,
+and that run's logs were lost.
+
+``make signoff`` was then run again on a clean clone of commit b8b7cd8, on a new
+machine, and all 26 steps passed (2 hours 16 minutes). Both layouts are the same
+as in the first run (the top's DEF has the SHA-256 prefix ``591583ea513e`` in
+both), and so are the figures, which runs/signoff.csv holds.
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qht_top: 30 passed; not applicable: frozen, antenna, faults, record
+   pass setup/func/SS: 0.016274 ns (at least 0), thru_in[182] to u_tile_0/thru_in[182]
+   pass hold/func/FF: 0.010436 ns (at least 0), u_readout.entry_major[0][9]$_DFFE_PP_/QN to
+        u_readout.entry_major[0][4]$_DFFE_PP_/SI
+   pass drop/VDD: 1.7337 % (at most 1.8), 12.1 mV at _27066_ (38.772, 77.49)
+   pass drop/VSS: 1.6246 % (at most 1.8), 11.4 mV at u_stub_store.u_sram1.u_macro (56.344, 73.968)
+   pass total: 147.8 mW on the run +test=worst_case, mode func, corner TT
+   pass slew/func/TT: 27.05 ps (at most 60), u_out_stream_0.cand_data[30]$_DFFE_PP_/CLK
+
+The own steps gave flat timing of +8.1 ps setup (``u_tile_7/thru_out[50]`` to its
+port) and +5.2 ps hold for the whole block, 80.3 to 107.1 ps of setup on the
+tile-to-tile hop, clock skew of 32.3 ps (SS) and 36.5 ps (FF) across the
+hierarchy, both levels' drop added at 1.25 times the power of 2.793%, the
+register file met at SS by 44.9 ps (read data into ``u_mbist.fail``), and 32
+chains traced with 0.34% between them. The top's rtl check notes that 81 of
+21,278 compare points rest on random runs (82 in the run of a46279d).
+
+Surviving mutants. The top's mutants check passed (90% of all, 95% of the
+control mutants) with four survivors. Each was examined for a better test, and
+none was found that the specification allows:
+
+==========  ==============================================  ==================================================
+mutant      change                                          finding
+==========  ==============================================  ==================================================
+3           reset constant of ``u_readout.entry_valid``     The mutated netlist takes bank 0's write while
+                                                            ``rst`` is high. The first reset edge clears
+                                                            ``bank_live`` and the link's held flags, so from
+                                                            the second reset cycle on the write mask is zero.
+                                                            On the workload with ``rst_n`` low for one cycle
+                                                            the mutant read STALE = 1 against 0, and with two
+                                                            or four cycles nothing differed. The specification
+                                                            asks for at least four cycles, and at one cycle
+                                                            the good design already loses two candidates, so
+                                                            no case was added.
+11          bit 1 of ``in_r * q0[3:0]`` stuck at 0          The product is added to the upper product shifted
+                                                            by 4, and only bits 18:6 of the sum are read, so
+                                                            bit 1 reaches nothing. The mutated and the good
+                                                            lane preparation, simulated side by side over all
+                                                            1,024 radii and 256 Q0 values, differed in no
+                                                            cycle (bit 6 stuck, as a check of the sweep,
+                                                            differed in 122,881).
+20, 92      a column cell's clock gate enabled in every     With no hit the set bits reload themselves, and an
+            cycle                                           address reloads only while its set bit is low,
+                                                            when it is not read. Argued from the RTL, not
+                                                            simulated.
+==========  ==============================================  ==================================================
+
+The one-cycle reset cases and the sweep were scratch runs and are not in the
+repository. No formal proof of 11 was finished.
+
+Release bars. ``signoff run signoff/qht_tile.toml --release`` on the second
+clone, beside its tile run, gave SIGNOFF PASS (28 passed).
