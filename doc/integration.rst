@@ -9,10 +9,10 @@ edge, and the 288-bit duplication bus and the 32 scan chains crossing from the
 west edge to the east edge. Power comes from above, through bumps on a 50 um grid.
 
 The outline and every pin position below are read from the top's final DEF
-(``build/flow_top/qht_top/results/6_final.def``) of the build of 2026-12-23
-whose DEF has the SHA-256 prefix ``502069a372ae``, and the clock arrivals from
-the flat timing of that build's netlists with the tile's. Constraint figures
-are those of ``constraints/`` and layout settings those of ``flow/qht_top/``.
+(``build/flow_top/qht_top/results/6_final.def``) of release 1.2, whose DEF has
+the SHA-256 prefix ``591583ea513e``, and the clock arrivals from the flat timing
+of that build's netlists with the tile's. Constraint figures are those of
+``constraints/`` and layout settings those of ``flow/qht_top/``.
 Coordinates are in um from the die's lower left corner.
 
 Register file views
@@ -129,10 +129,12 @@ the worst-case event, which is 2.4% at the workload's own power. The block spend
 all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
 0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
 left to the chip. The drop in the bumps, the chip's redistribution and the
-package comes on top and must be budgeted by the chip. In release 1.1, at the worst-case events' power, the tile drops 0.50% and the top
-1.56% on VDD and 2.17% on VSS, over its share on VSS in the south-west corner (see
-the open items). The block then draws 161.2 mW, 12.22 mW in each tile and
-63.4 mW in the top. The requirements count
+package comes on top and must be budgeted by the chip. In release 1.2, at the
+worst-case events' power, the tile drops 0.50% and the top 1.73% on VDD and 1.63%
+on VSS. Both added come to 2.79% at 1.25 times the power. The worst VDD point is
+the logic at stub store 0's pin edge (38.8, 77.5 um), 36 um from the nearest VDD
+bump. The block then draws 147.8 mW, 12.22 mW in each tile and about 50.0 mW in
+the top. The requirements count
 3 mW for each SRAM, and any power figure that includes the SRAMs is an estimate.
 
 Clocks
@@ -157,9 +159,9 @@ feeds every tile's ``clk`` pin and every register of the top but the TAP's, whic
 run on ``tck``.
 
 In the flat timing of both final netlists with their parasitics (``make
-clock-skew``), ``clk`` reaches the block's 83,829 flops 578.9 ps after the pin on
-average at SS (528.7 to 591.8 ps), and 332.0 ps at FF (303.3 to 354.2 ps). The
-skew is 63.1 ps at SS and 50.8 ps at FF across the whole block, and at most
+clock-skew``), ``clk`` reaches the block's 83,829 flops 505.6 ps after the pin on
+average at SS (490.9 to 523.1 ps), and 297.1 ps at FF (280.0 to 316.6 ps). The
+skew is 32.3 ps at SS and 36.5 ps at FF across the whole block, and at most
 12.4 ps within a tile. The chip must plan its own clock at ``clk`` with these
 delays, because the port budgets below count from the mean arrival at the
 registers.
@@ -312,14 +314,15 @@ of the register file in place of the SRAMs.
 Open items at hand-off
 ----------------------
 
-The list is taken from signoff/pending and reflects the state at the commit that
-the README names for its figures. The block is not signed off.
+In release 1.2 both levels pass their whole sign-off run and the release bars,
+and signoff/pending holds no row for the routed block. What the chip must still
+allow for:
 
-* The top's static drop on VSS is 2.17% against its 1.8% share, at the stub store
-  SRAM in the south-west corner, whose bump is VDD. Both levels added come to
-  3.34% at 1.25 times the power, against 3%. The figure counts each SRAM at the
-  kit's model's 7.4 mW, where the specification counts 3 mW, and was not measured
-  with 3 mW.
-* Sign-off's equivalence and RTL checks stop at the 32 ``scan_in`` pins of tile
-  0, which the scan stitching rewires and the configuration can't describe. The
-  project's own equivalence check proves the final netlist equal to the RTL.
+* Every power and drop figure that includes the SRAMs counts each at the kit's
+  model's 7.4 mW, where the specification counts 3 mW. No run used 3 mW, so
+  these figures are pessimistic estimates.
+* The top's VDD drop (1.73%) is within 0.07 points of its 1.8% share, so a chip
+  grid or bump plan weaker than the one assumed above will use up the margin.
+* The register file's timing rests on its typical view scaled by the kit's own
+  spread between corners. A real memory must meet the SS and FF figures of
+  "Register file views" above.

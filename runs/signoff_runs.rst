@@ -209,4 +209,13 @@ The one-cycle reset cases and the sweep were scratch runs and are not in the
 repository. No formal proof of 11 was finished.
 
 Release bars. ``signoff run signoff/qht_tile.toml --release`` on the second
-clone, beside its tile run, gave SIGNOFF PASS (28 passed).
+clone, beside its tile run, gave SIGNOFF PASS (28 passed), and ``signoff run
+signoff/qht_top.toml --release`` on the same clone, after ``make signoff``, gave
+SIGNOFF PASS (31 passed, record among them: its 18 figures equal those that
+``make signoff`` wrote to runs/signoff.csv). Release 1.2 is signed off at both
+levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qht_top: 31 passed; not applicable: frozen, antenna, faults
