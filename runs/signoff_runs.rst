@@ -211,7 +211,7 @@ repository. No formal proof of 11 was finished.
 Release bars. ``signoff run signoff/qht_tile.toml --release`` on the second
 clone, beside its tile run, gave SIGNOFF PASS (28 passed), and ``signoff run
 signoff/qht_top.toml --release`` on the same clone, after ``make signoff``, gave
-SIGNOFF PASS (31 passed, record among them: its 18 figures equal those that
+SIGNOFF PASS (31 passed, record among them: its 18 figures agree with those that
 ``make signoff`` wrote to runs/signoff.csv). Release 1.2 is signed off at both
 levels.
 
