@@ -361,11 +361,21 @@ fewer than 16 candidates since it was assigned; otherwise it is dropped and
 counted as lost. So the first 16
 candidates of an event to reach the top are kept.
 
-A candidate that returns in the cycle in which its bank is assigned to a new event
-of the same tag is judged after the assignment: the RTL keeps it under the new
-event's number. The reference model drops it and counts it lost. This case needs
-eight releases within about 45 cycles, which legal traffic does not give, and it
-stays open until the two agree; no bench run covers it.
+A candidate that returns in the cycle of a release into its bank is judged
+against the bank as that release leaves it, with tag ``n[2:0]`` and a count of 0.
+It is kept under event n when it carries that tag, and dropped and counted as
+lost otherwise.
+
+The banks tell events apart by tag alone, so releases that come faster than the
+candidates return can put a candidate under a later event of its tag. With b the
+cycle in which event n is released, a candidate from column k = 3T + j (tile T,
+j = 0 to 2) reaches the banks in cycle b + 19 + 2T + j when nothing is ahead of
+it on the chain, and up to 63 cycles after the release when other candidates
+are. The gap counter holds every release at least 5 cycles after the one
+before, so event n+8, the next of the same tag, is released in cycle b + 40 at
+the earliest. When eight releases fall within a candidate's return time, the
+candidate is kept under event n+8's number. Legal traffic releases one event a
+frame (128 cycles) and never does this.
 
 Fetch
 -----
@@ -549,6 +559,8 @@ chain: west word and a local queue entry        the west word goes; the entry wa
 chain: several local queues                     oldest event, then lowest column
 more than four candidates in a column           the four lowest phi indexes are taken
 more than 16 candidates of an event             the first 16 to reach the top are kept
+a candidate returns as its bank is reassigned   judged against the bank as the release
+                                                leaves it
 output stream a candidate takes                 free (engine and FIFO with room)
 order of candidates on a stream                 free; a candidate's words are contiguous
 configuration against traffic                   configuration only between events; a stub

@@ -212,11 +212,9 @@ class Model:
         if not top_active:
             return
 
-        # return pipeline into the banks
+        # return pipeline
         arriving = self.return_stages[-1]
         self.return_stages = [returned] + self.return_stages[:-1]
-        if arriving is not None:
-            self.bank_write(arriving)
 
         # lane prep and injection
         self.injection = self.prep[1]
@@ -226,6 +224,11 @@ class Model:
         # entry keeps the word decoded while the head leaves after a gap.
         fill = [len(self.fifo[0]), len(self.fifo[1])]
         self.prep[0] = self.barrier()
+
+        # A candidate that returns in the cycle of a release is judged against
+        # its bank as that release leaves it, so the barrier goes first.
+        if arriving is not None:
+            self.bank_write(arriving)
         for stream in (0, 1):
             self.decode(stream, self.input_register[stream], fill[stream])
         self.input_register = words
