@@ -375,7 +375,8 @@ are. The gap counter holds every release at least 5 cycles after the one
 before, so event n+8, the next of the same tag, is released in cycle b + 40 at
 the earliest. When eight releases fall within a candidate's return time, the
 candidate is kept under event n+8's number. Legal traffic releases one event a
-frame (128 cycles) and never does this.
+frame (128 cycles) and never does this. The test ``reassign`` drives it on
+purpose, with a candidate that returns in cycle b + 43 behind twelve others.
 
 Fetch
 -----

@@ -945,6 +945,77 @@ def case_worst_case(nphi):
     return stimulus, {"whole": [], "clean": True}
 
 
+def released_with(stimulus, nphi, number, column):
+    """Release cycle of an event and the cycle in which its candidate of one
+    column reaches the banks, with the stimulus so far and nothing after it."""
+    pilot = Model(nphi)
+    pilot.run(stimulus.rows())
+    event = next(event for event in pilot.events if event["number"] == number)
+    arrivals = [cycle for cycle, candidate in event["kept"] if candidate.column == column]
+    assert len(arrivals) == 1, (number, column, arrivals)
+    return event["release"], arrivals[0]
+
+
+def empty_release(stimulus, number, cycle):
+    # an EOE pair on line L is released in cycle L + 3 when nothing waits
+    for stream in (0, 1):
+        stimulus.put(stream, cycle - 3, eoe_word(number))
+
+
+def case_reassign(nphi):
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+
+    # Tile 6 takes bend 10 and column 21 bend 13, every other column neither.
+    windows = []
+    for column in range(24):
+        bounds = (8, 11) if 18 <= column <= 20 else (12, 15) if column == 21 else (-16, 5)
+        windows += [window_word(column, layer, *bounds) for layer in range(6)]
+    setup = (packed(windows[:72]), packed(windows[72:]))
+    link.config(*setup)
+
+    def tile6(tag, cells, user):
+        words = []
+        for cell in cells:
+            words += track(tag, 19, cell, 0.5, bend=10, user=user + cell)
+        return words
+
+    # Event 0 puts twelve candidates of tile 6 on the chain ahead of its one
+    # candidate in column 21, which then reaches the banks in the cycle of the
+    # eighth release after it. Events 1 to 8 carry no stubs and are released
+    # five cycles apart, so bank 0 goes to event 8, of the same tag.
+    words = tile6(0, (4, 13, 22, 31), 0x100)
+    late = track(0, 21, 8, 0.5, bend=13, user=0x1F0)
+    link.frame(packed(words[:12] + late[:3]), packed(words[12:] + late[3:]), number=0)
+    release, arrival = released_with(stimulus, nphi, 0, 21)
+    assert arrival - 35 >= release + 5, (release, arrival)
+    for number in range(1, 9):
+        empty_release(stimulus, number, arrival - 5 * (8 - number))
+    kept_under = (8, arrival)
+
+    # an event one frame later
+    words = tile6(1, (6, 27), 0x200) + track(1, 21, 17, 0.5, bend=13, user=0x2F0)
+    words0, words1 = words[:9], words[9:]
+    link.frame(packed(words0), packed(words1), number=9)
+    checks = [(9, alone(9, words0, words1, nphi, [setup]))]
+
+    # Event 10's lone candidate in column 21 returns in the cycle in which
+    # event 12 takes bank 0, so the bank holds another tag and drops it.
+    words = track(2, 21, 20, 0.5, bend=13, user=0x3F0)
+    link.frame(packed(words[:3]), packed(words[3:]), number=10)
+    release, arrival = released_with(stimulus, nphi, 10, 21)
+    empty_release(stimulus, 11, arrival - 15)
+    empty_release(stimulus, 12, arrival)
+    dropped_at = (12, arrival)
+
+    # one more event at the frame rate
+    words = tile6(5, (10, 35), 0x500)
+    words0, words1 = words[:6], words[6:]
+    link.frame(packed(words0), packed(words1), number=13)
+    checks.append((13, alone(13, words0, words1, nphi, [setup])))
+    return stimulus, {"whole": checks, "kept_under": kept_under, "dropped_at": dropped_at}
+
+
 CASES = [
     ("workload", case_workload),
     ("config", case_config),
@@ -960,6 +1031,7 @@ CASES = [
     ("corners", case_corners),
     ("bist_traffic", case_bist_traffic),
     ("worst_case", case_worst_case),
+    ("reassign", case_reassign),
 ]
 
 
@@ -1009,6 +1081,16 @@ def build(name, function, nphi):
                         seen.add((candidate.column, candidate.phi_index, layer, entry[0] >> 7))
         missing = 24 * nphi * 12 - len(seen)
         assert missing == 0, "%s: %d cell layers not seen from one lane alone" % (name, missing)
+    released = {event["number"]: event for event in model.events}
+    if "kept_under" in options:
+        number, cycle = options["kept_under"]
+        event = released[number]
+        assert event["release"] == cycle and [c for c, _ in event["kept"]] == [cycle], \
+            "%s: event %d does not keep the candidate returning at its release" % (name, number)
+    if "dropped_at" in options:
+        number, cycle = options["dropped_at"]
+        assert released[number]["release"] == cycle, "%s: event %d not released in cycle %d" % (name, number, cycle)
+        assert not released[number - 2]["kept"], "%s: event %d keeps a candidate" % (name, number - 2)
     if options.get("clean"):
         counters = result["counters"]
         assert counters[2] == counters[3] == counters[5] == counters[6] == 0, (name, counters)

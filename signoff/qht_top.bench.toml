@@ -21,3 +21,11 @@ top = "qht_tb"
 files = ["tb/qht_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist_traffic", "+test=workload_late"]
+
+# The reassign case reads the readout's release and return stage by name, which
+# the design's own bench may not do, so it runs under a top of its own.
+[[extra_bench]]
+top = "qht_reassign_tb"
+files = ["tb/qht_tb.sv", "tb/reassign_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reassign"]

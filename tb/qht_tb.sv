@@ -1253,6 +1253,30 @@ module qht_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Bank reassignment
+
+  // The reassign case runs under tb/reassign_tb.sv, whose watcher counts the
+  // cycles in which a release meets a candidate returning to the released
+  // bank, of the new event's tag or of the tag that the bank held until then.
+  // Without those cycles the case tests nothing it was written for.
+  int watched_cycles = 0;
+  int release_meets_new = 0;
+  int release_meets_held = 0;
+
+  task automatic check_reassign();
+    $display("INFO reassign: %0d cycles watched, a release met a returning candidate of the new tag in %0d, of the tag its bank held in %0d",
+             watched_cycles, release_meets_new, release_meets_held);
+    if (watched_cycles == 0) begin
+      fail("reassign: no readout watcher, the case needs the top qht_reassign_tb");
+      return;
+    end
+    if (release_meets_new == 0)
+      fail("reassign: no release met a returning candidate of the new event's tag");
+    if (release_meets_held == 0)
+      fail("reassign: no release met a returning candidate of the tag its bank held");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic traffic_pass(string pass);
@@ -1281,6 +1305,8 @@ module qht_tb;
     end
     if (test_name == "worst_case")
       report_worst_case();
+    if (test_name == "reassign")
+      check_reassign();
     if (test_name == "workload")
       report_event_cycles();
     if (test_name == "workload_late")
