@@ -21,6 +21,10 @@ TOP_LAYOUT_TOOL_VARS = LAYOUT_TOOL_SETTINGS=$(PROJECT)/tools/layout_settings.tcl
     PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/tools/layout_settings.tcl
 LAYOUT_VERSION = $(LAYPNR) -version
 
+# An ECO's netlist update: the layout tool's own command, sourced by the ECO's
+# layout script (tools/eco_netlist.tcl)
+ECO_NETLIST_HOOK := tools/eco_netlist.tcl
+
 # A database of the layout tool can't be read by openroad, so every stage is
 # also written as DEF by the layout tool itself.
 LAYOUT_DEF = $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit tools/write_def.tcl
