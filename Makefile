@@ -172,6 +172,7 @@ final-tile: $(TILE_DIR)/final.done
 
 # qht_top
 include flow/qht_top/rules.mk
+include flow/qht_top/eco1.mk
 
 # The power sources of the top's sign-off, one a bump, from its routed grid.
 power-sources: $(TOP_DIR)/final.done

@@ -211,3 +211,63 @@ have not had a review of their own.
      - medium
      - The hold FIFO has six entries, judged at the start of the cycle.
      - ``test=paced``
+
+ECO 1
+-----
+
+The ECO plan (MAXCAND, the revision's IDCODE and the reassignment case) was read
+against the interface and the top's RTL before work started. With b the cycle in
+which event n is released, a candidate from column k = 3T + j reaches the banks
+in cycle b + 19 + 2T + j when nothing is ahead of it on the chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - failing case
+     - severity
+     - what the design now does
+     - covered by
+   * - E1
+     - Event n has 12 candidates in tile 6 and 4 in tile 7, and events n+1 to
+       n+8 are empty and released 5 cycles apart. Tile 7's candidates return in
+       b+43 to b+46, when bank ``n[0]`` already holds event n+8, and a rule that
+       drops a candidate in the assignment cycle alone does not catch them.
+     - high
+     - No RTL change. The RTL's rule stands, the reference model follows it, and
+       the interface states the limit: releases closer together than the return
+       time can give a candidate to a later event of its tag.
+     - ``test=reassign`` (coverage and mutant runs)
+   * - E2
+     - A lone candidate returns by b+35, and eight releases need b+40 at least, so
+       a test built that way meets a bank that holds event n+6 and tests nothing.
+     - medium
+     - The test holds the chain with twelve candidates in tile 6, and the
+       candidate of column 21 returns in b+43 with the eighth release. The bench
+       fails unless a release and a return meet in one cycle.
+     - ``test=reassign``
+   * - E3
+     - EOE n is sampled in its frame's last cycle and released in b = c+2, and a
+       MAXCAND write in the next frame's first cycle lands in b+6 while n's
+       candidates return from b+19 to b+63. A live compare judges n by the new
+       value.
+     - high
+     - Each bank copies MAXCAND when it is assigned.
+     - ``test=maxcand_switch`` (ECO configuration)
+   * - E4
+     - The frozen check verifies what ``[frozen]`` names. Listing M1 to M7 as
+       layers fails on the first rerouted net and leaves the M8 and M9 grid
+       unchecked.
+     - medium
+     - ``layers`` lists the supply layers above M7 and their vias (M8, M9, V7,
+       V8).
+     - sign-off's frozen check of the ECO configuration
+   * - E5
+     - The routed top is filled, so an ECO cell has no free site, and the
+       placement check counts every removed start cell.
+     - medium
+     - The ECO takes out fill only where it places a cell and refills after. The
+       displaced fill is listed under ``except`` with its reason, and the
+       estimate of cells_removed counts it.
+     - sign-off's frozen check; the ECO's record

@@ -93,14 +93,20 @@ bits    field       meaning
 
 Top registers:
 
-=======  =====  ========  ===========  ===========================================
-address  name   bits      reset value  meaning
-=======  =====  ========  ===========  ===========================================
-0x00     Q0     data 7:0  -96          signed curvature of column 0's lower edge
-0x01     DQ     data 5:0  8            unsigned curvature width of one column
-=======  =====  ========  ===========  ===========================================
+=======  =======  ========  ===========  ===========================================
+address  name     bits      reset value  meaning
+=======  =======  ========  ===========  ===========================================
+0x00     Q0       data 7:0  -96          signed curvature of column 0's lower edge
+0x01     DQ       data 5:0  8            unsigned curvature width of one column
+0x02     MAXCAND  data 4:0  16           candidates kept of an event, 1 to 16
+                                         (release 1.3 only)
+=======  =======  ========  ===========  ===========================================
 
-Any other address is rejected. Every bend window resets to bend_lo = -16 and
+Any other address is rejected, and so is address 0x02 in release 1.2. A write
+to MAXCAND is judged on all of data bits 15:0 at decode, because the hold FIFO
+keeps bits 7:0 only: a value of 0 or above 16 is rejected like any other word
+out of range. MAXCAND takes bits 4:0 of an accepted write. A block that never
+writes it keeps 16 candidates of an event, as release 1.2 does. Every bend window resets to bend_lo = -16 and
 bend_hi = 15, which accepts every bend. A window with bend_lo above bend_hi
 accepts nothing.
 
@@ -164,6 +170,7 @@ stub, not open, ``expect`` set and not = tag    rejected
 EOE                                             accepted     not ``open``, ``expect`` = EOE tag + 1
 configuration, fields in range                  accepted     not ``open``, ``expect`` none
 configuration, a field out of range             rejected
+(MAXCAND data 0 or above 16, release 1.3)
 any word while the hold FIFO holds 6 words      rejected
 ==============================================  ===========  ===========================================
 
@@ -361,6 +368,18 @@ fewer than 16 candidates since it was assigned; otherwise it is dropped and
 counted as lost. So the first 16
 candidates of an event to reach the top are kept.
 
+In release 1.3 each bank also takes a copy of MAXCAND when it is assigned, so an
+event is judged by the value in force at its release. The copy matters because
+an event's candidates return up to 63 cycles after its release, by which time a
+write in the next configuration frame can have landed. A bank keeps at most its
+copy's number of candidates. The copy is counted down one cycle after each
+candidate that the bank keeps, and the bank is full when the copy equals the
+count of last cycle's take, so a later candidate of the event is dropped and
+counted as lost. With MAXCAND at 5, for example, the first five candidates of
+an event to reach the top are kept and the rest add to CAND_LOST. A candidate
+that returns in its bank's assignment cycle is judged with the new copy, which
+is at least 1, so the cap never drops it.
+
 A candidate that returns in the cycle of a release into its bank is judged
 against the bank as that release leaves it, with tag ``n[2:0]`` and a count of 0.
 It is kept under event n when it carries that tag, and dropped and counted as
@@ -472,7 +491,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 ===========  ====  ====================  ==================================================
 instruction  code  data register         use
 ===========  ====  ====================  ==================================================
-IDCODE       0001  32 bits               0x0514_8001 (manufacturer field left 0)
+IDCODE       0001  32 bits               0x0514_8001 in release 1.2, 0x1514_8001 in
+                                         release 1.3 (version field bits 31:28 raised
+                                         to 1, manufacturer field left 0)
 BIST         1000  8 bits                start and read the memory BIST
 STATUS       1001  192 bits              snapshot of the twelve status counters
 BYPASS       1111  1 bit                 every other code also selects BYPASS
@@ -514,7 +535,7 @@ i     name        counts
 5     ABORTS      ABORT items sent into the array
 6     DISCARDS    words discarded at the barrier, both streams
 7     CAND_IN     candidates kept in the readout banks
-8     CAND_LOST   candidates dropped at the banks (full, wrong tag, or not fetched in time)
+8     CAND_LOST   candidates dropped at the banks (full, over MAXCAND, wrong tag, or not fetched in time)
 9     CAP_DROP    candidates dropped at the read cap
 10    STALE       candidates dropped by the staleness check
 11    CAND_OUT    candidates made visible to the output streams, both streams
@@ -560,6 +581,7 @@ chain: west word and a local queue entry        the west word goes; the entry wa
 chain: several local queues                     oldest event, then lowest column
 more than four candidates in a column           the four lowest phi indexes are taken
 more than 16 candidates of an event             the first 16 to reach the top are kept
+more than MAXCAND candidates (release 1.3)      the first MAXCAND to reach the top are kept
 a candidate returns as its bank is reassigned   judged against the bank as the release
                                                 leaves it
 output stream a candidate takes                 free (engine and FIFO with room)

@@ -16,11 +16,6 @@ sdc = ["constraints/qht_top/capture.sdc"]
 name = "bist"
 sdc = ["constraints/qht_top/bist.sdc"]
 
-[files]
-synth = "build/flow_top/qht_top/synth/qht_top.v"
-def = "build/flow_top/qht_top/results/6_final.def"
-gds = "build/flow_top/qht_top/results/6_final.gds"
-
 # The kit's model of the register file has the wrong ports, so the project's own stands in.
 [[macro]]
 name = "fakeregfile_128x64"
@@ -143,9 +138,3 @@ reason = "the snapshot is copied on clk after the synchronized request and then 
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 gives it; it is an outside pin that the tester releases with tck stopped"
-
-# The tester's chain order is committed, and scan-order writes it again from the
-# final layouts of both levels.
-[[rebuilt]]
-committed = "doc/scan_chains.csv"
-built = "build/scan/qht_top/scan_chains.csv"

@@ -1,36 +1,40 @@
-Tests for ECO 1 (release 1.3)
-=============================
+ECO 1 (release 1.3)
+===================
 
 Release 1.3 changes the top alone. It adds the register MAXCAND (address 0x02,
 1 to 16, reset 16), which caps the candidates that each bank keeps of its event
 at the value in force at the event's release, and it raises the IDCODE version
-field from 0 to 1 (0x1514_8001). The three patches here hold the reference
-model, the bench and the cases for it. They are kept out of the tree because
-release 1.2's RTL rejects address 0x02 and reads the old IDCODE, so they apply
-on a copy of the tree that already carries the ECO's RTL patch::
+field from 0 to 1 (0x1514_8001). Release 1.2's RTL, bench and scripts stay as
+they are, so make still builds its top. The patches here hold the change, and
+``make eco1-src`` applies them, in name order, to a copy of the tree in
+build/eco1/src, from which the ECO's synthesis, sign-off configuration and own
+checks read::
 
-    git apply ECO_RTL.patch
-    git apply eco/eco1/model.patch eco/eco1/bench.patch eco/eco1/cases.patch
+    git apply eco/eco1/*.patch
     make model
 
-``patch -p1`` takes them as well. None of them touches rtl/.
+``patch -p1`` takes them as well.
 
-===============  ==========================================================================
-patch            contents
-===============  ==========================================================================
-``model.patch``  model/qht_model.py: MAXCAND accepted at decode when data bits 15:0 lie in
-                 1 to 16, written at the barrier like Q0 and DQ (stream 0 wins a shared
-                 cycle), copied into the bank at each release and applied at the bank write.
-                 model/gen_cases.py: the five maxcand cases, and the corners case's
-                 rejected register word to address 0x02 now carries 17 in place of 1, since 1
-                 is a legal MAXCAND in release 1.3 and would cap the rest of that case at one
-                 candidate an event. model/selftest.py: three hand-worked MAXCAND checks
-``bench.patch``  IDCODE 0x1514_8001 in tb/qht_tb.sv, tb/tap_tb.sv and tb/xcheck_tb.sv, the
-                 maxcand rows of tests/cases/README.rst, and a ``[[extra_bench]]`` of qht_tb
-                 in signoff/qht_top.bench.toml with the five new runs
-``cases.patch``  tests/cases/maxcand_* as the patched model writes them, and the corners
-                 case's stim.hex (four lines, expected outputs unchanged)
-===============  ==========================================================================
+=================  ========================================================================
+patch              contents
+=================  ========================================================================
+``design.patch``   rtl/: MAXCAND in qht_config, its range judged a stage early in
+                   qht_link_rx (data bits 15:0 from the input register), each bank's copy
+                   counted down a cycle late in qht_readout, which closes the bank when its
+                   room is used up, the wiring in qht_top, and the IDCODE in qht_tap
+``model.patch``    model/qht_model.py: MAXCAND accepted at decode when data bits 15:0 lie in
+                   1 to 16, written at the barrier like Q0 and DQ (stream 0 wins a shared
+                   cycle), copied into the bank at each release and applied at the bank write.
+                   model/gen_cases.py: the five maxcand cases, and the corners case's
+                   rejected register word to address 0x02 now carries 17 in place of 1, since 1
+                   is a legal MAXCAND in release 1.3 and would cap the rest of that case at one
+                   candidate an event. model/selftest.py: three hand-worked MAXCAND checks
+``bench.patch``    IDCODE 0x1514_8001 in tb/qht_tb.sv, tb/tap_tb.sv and tb/xcheck_tb.sv, the
+                   maxcand rows of tests/cases/README.rst, and a ``[[extra_bench]]`` of qht_tb
+                   in signoff/qht_top.bench.toml with the five new runs
+``cases.patch``    tests/cases/maxcand_* as the patched model writes them, and the corners
+                   case's stim.hex (four lines, expected outputs unchanged)
+=================  ========================================================================
 
 The cases are in the patch so that ``make model`` passes on the patched copy.
 ``python3 model/gen_cases.py`` there writes the same files.
@@ -73,7 +77,7 @@ run (bist_fault, bist_traffic, workload_late, reassign and the five new ones).
 patch, which compared the bank's count with its copy of MAXCAND where this one
 counts the copy down, passed the same runs.
 
-On release 1.2's RTL with the three patches every new run fails. The first
+On release 1.2's RTL with the three test patches every new run fails. The first
 error of each is a candidate beyond the cap, because release 1.2 rejects the
 MAXCAND write and keeps up to 16:
 
@@ -100,5 +104,5 @@ bank only once its room is 0, without the keep of the cycle before, fails all
 five runs. One that caps each bank by the live MAXCAND register in place of its
 copy passes four and fails maxcand_switch, which is the run written for it.
 
-Not in these patches: doc/interface.rst still gives IDCODE 0x0514_8001 and no
-MAXCAND row, and doc/integration.rst the old IDCODE.
+The specification of release 1.3 stands beside release 1.2's in doc/interface.rst
+(top registers, word checks, readout chain, TAP), so it needs no patch.
