@@ -299,7 +299,8 @@ final layouts.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001,
 BIST 1000, STATUS 1001, BYPASS 1111 and every other code). Its IDCODE is
-``0x0514_8001`` with the manufacturer field left 0. The block has no
+``0x0514_8001`` in release 1.2 and ``0x1514_8001`` in release 1.3, with the
+manufacturer field left 0. The block has no
 boundary-scan register. During a scan session ``trst_n`` holds the TAP in
 Test-Logic-Reset.
 

@@ -170,7 +170,7 @@ stub, not open, ``expect`` set and not = tag    rejected
 EOE                                             accepted     not ``open``, ``expect`` = EOE tag + 1
 configuration, fields in range                  accepted     not ``open``, ``expect`` none
 configuration, a field out of range             rejected
-(MAXCAND data 0 or above 16, release 1.3)
+MAXCAND, data 0 or above 16 (release 1.3)       rejected
 any word while the hold FIFO holds 6 words      rejected
 ==============================================  ===========  ===========================================
 

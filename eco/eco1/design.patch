@@ -90,7 +90,7 @@ index 766814f..4f7b5ab 100644
  
              same_event[s] = open_event[s] && word_tag == open_tag[s];
 diff --git a/rtl/qht_readout.sv b/rtl/qht_readout.sv
-index 08455fb..a678d32 100644
+index 08455fb..3f4d268 100644
 --- a/rtl/qht_readout.sv
 +++ b/rtl/qht_readout.sv
 @@ -5,6 +5,9 @@
@@ -127,7 +127,7 @@ index 08455fb..a678d32 100644
 +  // the CAND_IN increment with a light load.
 +  logic       last_kept;
 +  logic       last_bank;
-+  logic [1:0] taken;
++  logic [1:0] bank_took;
 +  logic [1:0] bank_open;
 +
 +  always_ff @(posedge clk) begin
@@ -141,8 +141,8 @@ index 08455fb..a678d32 100644
 +
 +  always_comb begin
 +    for (int bank = 0; bank < 2; bank++) begin
-+      taken[bank] = last_kept && last_bank == 1'(bank);
-+      bank_open[bank] = bank_live[bank] && bank_room[bank] != 5'(taken[bank]);
++      bank_took[bank] = last_kept && last_bank == 1'(bank);
++      bank_open[bank] = bank_live[bank] && bank_room[bank] != 5'(bank_took[bank]);
 +    end
 +  end
 +
@@ -179,7 +179,7 @@ index 08455fb..a678d32 100644
 +          if (!bank_open[bank]) begin
 +            bank_live[bank] <= 1'b0;
 +          end
-+          bank_room[bank] <= bank_room[bank] - 5'(taken[bank]);
++          bank_room[bank] <= bank_room[bank] - 5'(bank_took[bank]);
            bank_count[bank] <= bank_count[bank] + 5'(write_mask[bank] != '0);
            entry_valid[bank] <= (entry_valid[bank] & ~take_mask[bank]) | write_mask[bank];
          end

@@ -30,25 +30,32 @@ $(ECO1_DIR)/src.inputs: FORCE
 	$(call record_inputs,$(ECO1_TRACKED),)
 
 $(ECO1_DIR)/src.done: $(ECO1_DIR)/src.inputs
-	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
+	find $(ECO1_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git ls-files -z | xargs -0 cp --parents -t $(ECO1_SRC)
 	for patch in $(ECO1_PATCHES); do \
 	    patch -p1 -s -d $(ECO1_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	mkdir -p $(ECO1_SRC)/build/flow $(ECO1_SRC)/build/flow_top $(ECO1_SRC)/build/signoff
-	ln -s $(TILE_DIR) $(ECO1_SRC)/build/flow/qht_tile
-	ln -s $(VIEW_DIR) $(ECO1_SRC)/build/flow_top/tile
-	ln -s $(ECO1_FLOW_DIR) $(ECO1_SRC)/build/flow_top/qht_top
-	ln -s $(PROJECT)/build/signoff/qht_tile $(ECO1_SRC)/build/signoff/qht_tile
-	ln -s $(PROJECT)/build/signoff/qht_top_eco1 $(ECO1_SRC)/build/signoff/qht_top
+	ln -sfn $(TILE_DIR) $(ECO1_SRC)/build/flow/qht_tile
+	ln -sfn $(VIEW_DIR) $(ECO1_SRC)/build/flow_top/tile
+	ln -sfn $(ECO1_FLOW_DIR) $(ECO1_SRC)/build/flow_top/qht_top
+	ln -sfn $(PROJECT)/build/signoff/qht_tile $(ECO1_SRC)/build/signoff/qht_tile
+	ln -sfn $(PROJECT)/build/signoff/qht_top_eco1 $(ECO1_SRC)/build/signoff/qht_top
 	python3 scripts/eco_design.py $(ECO1_SRC)/designs/qht_top.json build/eco1/src $(ECO1_DIR)/qht_top.json
 	touch $@
 
 eco1-src: $(ECO1_DIR)/src.done
 
+# Each stage keeps the sums of what it reads, as the top's stages do, so a new
+# copy of unchanged sources redoes nothing.
+ECO1_SYNTH := $(ECO1_FLOW_DIR)/synth
+
+$(ECO1_SYNTH)/synth.inputs: $(ECO1_DIR)/src.done FORCE
+	$(call record_inputs,$(addprefix $(ECO1_SRC)/,$(TOP_RTL)) $(TOP_DIR)/synth/flow_vars.txt $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk,)
+
 # the patched RTL, synthesized as the top was
-$(ECO1_FLOW_DIR)/synth/qht_top.v: $(ECO1_DIR)/src.done $(TOP_DIR)/synth/qht_top.v tools/synth.tcl
+$(ECO1_SYNTH)/qht_top.v: $(ECO1_SYNTH)/synth.inputs
 	@mkdir -p $(@D)
 	SYNTH_TOP=qht_top SYNTH_OUT=$(@D) SYNTH_FILES="$(addprefix $(ECO1_SRC)/,$(TOP_RTL))" SYNTH_PARAMS= \
 	SYNTH_LIBS="$(TOP_LIBS)" \
@@ -58,17 +65,18 @@ $(ECO1_FLOW_DIR)/synth/qht_top.v: $(ECO1_DIR)/src.done $(TOP_DIR)/synth/qht_top.
 	cp $(TOP_DIR)/synth/flow_vars.txt $(@D)/flow_vars.txt
 	touch $(ECO1_FLOW_DIR)/placed.def
 
-eco1-synth: $(ECO1_FLOW_DIR)/synth/qht_top.v
+eco1-synth: $(ECO1_SYNTH)/qht_top.v
 
 # The target netlist: the patched RTL's synthesis with the start's masters and
 # scan structure, its new registers listed by what the start lacks.
-$(ECO1_DIR)/start_scan.txt: $(TOP_DIR)/final.done flow/common/eco_scan_dump.tcl
-	DUMP_DB=$(TOP_RESULTS)/6_final.odb DUMP_OUT=$@ $(LAYOUT_RUN) flow/common/eco_scan_dump.tcl > $(ECO1_DIR)/start_scan.log 2>&1 \
-	    || { tail -20 $(ECO1_DIR)/start_scan.log; exit 1; }
+$(ECO1_DIR)/target.inputs: $(ECO1_SYNTH)/qht_top.v $(TOP_DIR)/final.done FORCE
+	$(call record_inputs,$(ECO1_SYNTH)/qht_top.v $(TOP_RESULTS)/6_final.odb flow/common/eco_scan_dump.tcl flow/common/eco_target.tcl scripts/eco_new_registers.py,)
 
-$(ECO1_DIR)/target.v: $(ECO1_FLOW_DIR)/synth/qht_top.v $(ECO1_DIR)/start_scan.txt flow/common/eco_target.tcl scripts/eco_new_registers.py
-	python3 scripts/eco_new_registers.py $(ECO1_DIR)/start_scan.txt $< > $(ECO1_DIR)/new_registers.txt
-	TARGET_LEFS="$(TOP_LEFS)" TARGET_LIBS="$(TOP_LIBS)" TARGET_SYNTH=$< TARGET_SCAN=$(ECO1_DIR)/start_scan.txt \
+$(ECO1_DIR)/target.v: $(ECO1_DIR)/target.inputs
+	DUMP_DB=$(TOP_RESULTS)/6_final.odb DUMP_OUT=$(ECO1_DIR)/start_scan.txt $(LAYOUT_RUN) flow/common/eco_scan_dump.tcl \
+	    > $(ECO1_DIR)/start_scan.log 2>&1 || { tail -20 $(ECO1_DIR)/start_scan.log; exit 1; }
+	python3 scripts/eco_new_registers.py $(ECO1_DIR)/start_scan.txt $(ECO1_SYNTH)/qht_top.v > $(ECO1_DIR)/new_registers.txt
+	TARGET_LEFS="$(TOP_LEFS)" TARGET_LIBS="$(TOP_LIBS)" TARGET_SYNTH=$(ECO1_SYNTH)/qht_top.v TARGET_SCAN=$(ECO1_DIR)/start_scan.txt \
 	TARGET_NEW="$$(cat $(ECO1_DIR)/new_registers.txt)" TARGET_OUT=$@ \
 	$(LAYOUT_RUN) flow/common/eco_target.tcl > $(ECO1_DIR)/target.log 2>&1 || { tail -20 $(ECO1_DIR)/target.log; exit 1; }
 
@@ -76,9 +84,12 @@ $(ECO1_DIR)/target.v: $(ECO1_FLOW_DIR)/synth/qht_top.v $(ECO1_DIR)/start_scan.tx
 # own flow folder
 ECO1_LAYOUT_SCRIPTS := flow/qht_top/eco1_layout.tcl flow/qht_top/eco1_readout.tcl flow/common/eco_place.tcl scripts/eco_compose.py $(ECO_NETLIST_HOOK)
 
-$(ECO1_RESULTS)/5_route.odb: $(ECO1_DIR)/target.v $(TOP_DIR)/final.done $(ECO1_LAYOUT_SCRIPTS)
+$(ECO1_DIR)/layout.inputs: $(ECO1_DIR)/target.v FORCE
+	$(call record_inputs,$(ECO1_DIR)/target.v $(TOP_RESULTS)/6_final.odb $(ECO1_LAYOUT_SCRIPTS) tools/tools.mk,)
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_DIR)/layout.inputs
 	@mkdir -p $(@D) $(ECO1_FLOW_DIR)/logs $(ECO1_FLOW_DIR)/reports
-	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SYNTH_TARGET=$< ECO_TARGET=$(ECO1_DIR)/target_kept.v \
+	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_SYNTH_TARGET=$(ECO1_DIR)/target.v ECO_TARGET=$(ECO1_DIR)/target_kept.v \
 	ECO_OUT=$@ ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" ECO_LEFS="$(TOP_LEFS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed 's/^[A-Z_]*: //')" \
 	ECO_NETLIST_HOOK=$(PROJECT)/$(ECO_NETLIST_HOOK) ECO_REPORT=$(ECO1_DIR)/eco_report.txt \
@@ -107,7 +118,7 @@ eco1-final: $(ECO1_FLOW_DIR)/final.done
 ECO1_KEEP = -o $(ECO1_SRC)/build/flow/qht_tile/final.done -o $(ECO1_SRC)/build/flow_top/qht_top/final.done
 
 eco1-check-%: $(ECO1_FLOW_DIR)/final.done $(ECO1_DIR)/src.done
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) $(ECO1_KEEP) $*
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) PROJECT=$(ECO1_SRC) $(ECO1_KEEP) $*
 
 # release 1.2's top sign-off, which the ECO's configuration replaces in make signoff
 .PHONY: signoff-top-1.2

@@ -45,7 +45,7 @@ proc eco_cell {name master location inputs {output Y}} {
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
-    set net [odb::dbNet_create $block eco1_$name]
+    set net [odb::dbNet_create $block eco1_${name}_y]
     [$inst findITerm $output] connect $net
     lappend ::eco_cells $inst
     return $net
