@@ -21,10 +21,11 @@ $(ECO1_DIR)/%: TOOL_THREADS = 6
 eco1-src eco1-synth eco1-layout eco1-final: TOOL_THREADS = 6
 
 # patched copy
-# Every tracked file is copied and the patches applied in name order. The copy's
-# build folder links to the tile's build and views, and to the ECO's layout in
-# the place of the top's.
-ECO1_TRACKED = $(shell git ls-files)
+# The sources, scripts and settings are copied, not the documents and records,
+# and the patches applied in name order. The copy's build folder links to the
+# tile's build and views, and to the ECO's layout in the place of the top's.
+ECO1_COPIED := Makefile constraints designs eco flow model rtl scripts signoff tb tests tools doc/scan.rst doc/scan_chains.csv
+ECO1_TRACKED = $(shell git ls-files -- $(ECO1_COPIED))
 
 $(ECO1_DIR)/src.inputs: FORCE
 	$(call record_inputs,$(ECO1_TRACKED),)
@@ -32,7 +33,7 @@ $(ECO1_DIR)/src.inputs: FORCE
 $(ECO1_DIR)/src.done: $(ECO1_DIR)/src.inputs
 	mkdir -p $(ECO1_SRC)
 	find $(ECO1_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	git ls-files -z | xargs -0 cp --parents -t $(ECO1_SRC)
+	git ls-files -z -- $(ECO1_COPIED) | xargs -0 cp --parents -t $(ECO1_SRC)
 	for patch in $(ECO1_PATCHES); do \
 	    patch -p1 -s -d $(ECO1_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
