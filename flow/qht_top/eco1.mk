@@ -125,3 +125,10 @@ eco1-check-%: $(ECO1_FLOW_DIR)/final.done $(ECO1_DIR)/src.done
 .PHONY: signoff-top-1.2
 signoff-top-1.2:
 	signoff run signoff/qht_top.toml -j 6
+
+# the ECO's new cells in the top region, red on the routed cells
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_FLOW_DIR)/final.done
+	sed 's/\\//g' $(ECO1_RESULTS)/5_route.odb.cells > $(ECO1_DIR)/picture_cells.txt
+	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_DIR)/picture_cells.txt \
+	    $(PROJECT)/doc/figures/qht_top_eco1_cells.png 140 0.2 $(TOP_LEFS)

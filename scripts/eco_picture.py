@@ -1,0 +1,90 @@
+"""Picture of an ECO's cells in a routed DEF: the placed cells of the region in
+grey, macros in blue, the ECO's new cells in red, as a PNG at a given size of pixel.
+
+usage: eco_picture.py DEF CELLS_FILE OUT_PNG X_MAX_UM UM_PER_PIXEL LEF..."""
+import re
+import struct
+import sys
+import zlib
+
+
+def read_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    def_path, cells_path, out_path, x_max, scale = sys.argv[1:6]
+    x_max = float(x_max)
+    scale = float(scale)
+    sizes = read_sizes(sys.argv[6:])
+    new = {line.strip() for line in open(cells_path) if line.strip()}
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    width = int(x_max / scale)
+    height = int((die[3] - die[1]) / scale)
+    pixels = bytearray([255, 255, 255] * width * height)
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    placed = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+
+    def paint(x0, y0, x1, y1, colour, grow=0):
+        left = max(0, int(x0 / scale) - grow)
+        right = min(width, int(x1 / scale) + 1 + grow)
+        bottom = max(0, int(y0 / scale) - grow)
+        top = min(height, int(y1 / scale) + 1 + grow)
+        for y in range(bottom, top):
+            row = (height - 1 - y) * width
+            for x in range(left, right):
+                pixels[(row + x) * 3:(row + x) * 3 + 3] = colour
+
+    marked = []
+    for statement in components.split(";"):
+        match = placed.search(statement)
+        if not match:
+            continue
+        name, master, x, y, orient = match.groups()
+        if master not in sizes or re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            continue
+        x0, y0 = float(x) / units, float(y) / units
+        w, h = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        if x0 > x_max:
+            continue
+        name = name.replace("\\", "")
+        if master.startswith(("qht_tile", "fakeregfile")):
+            paint(x0, y0, x0 + w, y0 + h, (150, 180, 230))
+        elif name in new:
+            marked.append((x0, y0, x0 + w, y0 + h))
+        else:
+            paint(x0, y0, x0 + w, y0 + h, (200, 200, 200))
+    for box in marked:
+        paint(*box, (220, 30, 30), grow=1)
+    write_png(out_path, width, height, pixels)
+    print("%d new cells marked of %d listed" % (len(marked), len(new)))
+
+
+main()
