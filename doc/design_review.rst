@@ -267,7 +267,45 @@ in cycle b + 19 + 2T + j when nothing is ahead of it on the chain.
      - The routed top is filled, so an ECO cell has no free site, and the
        placement check counts every removed start cell.
      - medium
-     - The ECO takes out fill only where it places a cell and refills after. The
-       displaced fill is listed under ``except`` with its reason, and the
-       estimate of cells_removed counts it.
-     - sign-off's frozen check; the ECO's record
+     - The ECO takes out fill only where it places a cell and refills after.
+       Sign-off's placement item does not count fill, so ``except`` lists only
+       the 8 gates of the old decode that the change replaces, with the reason,
+       and the ECO's record gives the fill taken out (186) and put back (236).
+     - sign-off's frozen check; runs/eco1.rst
+
+A second reviewer then worked cases through the specification of release 1.3
+and its RTL: a unit bench of the readout against a reference of the cap (six
+seeds of 200,000 cycles with random MAXCAND, releases every 5 cycles or more and
+core resets), full-top cases of the patched model (writes piled up behind a held
+EOE, a write during an event, both streams in one cycle, a reset during a capped
+event), the range flag's timing against decode and FIFO-full rejects, and the
+IDCODE. No functional fault was found. The three findings were in the documents
+and the code's form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - failing case
+     - severity
+     - what the design now does
+     - covered by
+   * - F1
+     - The word-check table's MAXCAND line began in the first column, so it read
+       as a row with no verdict.
+     - low
+     - It is a row of its own with the verdict rejected.
+     - the page as rendered
+   * - F2
+     - The readout's new take signal was hidden by a loop index of the same
+       name, and the RTL linter warned of it, where release 1.2 gave no warning.
+     - low
+     - The signal is named ``bank_took``.
+     - the RTL linter
+   * - F3
+     - The integration notes and the ECO's test notes still gave release 1.2's
+       IDCODE alone.
+     - low
+     - Both give each release's IDCODE.
+     - doc/integration.rst, "Test"

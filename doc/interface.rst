@@ -581,7 +581,8 @@ chain: west word and a local queue entry        the west word goes; the entry wa
 chain: several local queues                     oldest event, then lowest column
 more than four candidates in a column           the four lowest phi indexes are taken
 more than 16 candidates of an event             the first 16 to reach the top are kept
-more than MAXCAND candidates (release 1.3)      the first MAXCAND to reach the top are kept
+more than MAXCAND candidates (release 1.3)      the first to reach the top, up to MAXCAND
+                                                as it stood at the event's release, are kept
 a candidate returns as its bank is reassigned   judged against the bank as the release
                                                 leaves it
 output stream a candidate takes                 free (engine and FIFO with room)
