@@ -289,13 +289,15 @@ Test
 ----
 
 The block has 32 scan chains, from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, of 2,618 to 2,627 flops each. Each chain runs
-through a segment of the top's flops and then a segment of each tile, with a
-lockup latch at the end of every segment. They shift at 200 MHz on ``scan_clk``,
-so one load takes 13.1 us. The page "Scan chains and test protocol" gives the
-protocol, the tester's timing and the chains' parities, and
-``doc/scan_chains.csv`` lists every chain flop by flop. Both are written from the
-final layouts.
+``scan_out[i]`` on the east edge, of 2,618 to 2,628 flops each in release 1.3
+(2,627 at most in release 1.2). Each chain runs through a segment of the top's
+flops and then a segment of each tile, with a lockup latch at the end of every
+segment. They shift at 200 MHz on ``scan_clk``, so one load takes 13.1 us. The
+page "Scan chains and test protocol" gives the protocol, the tester's timing, the
+chains' parities and the chains that changed from release 1.2.
+``eco/eco1/scan_chains.csv`` lists every chain of release 1.3 flop by flop, and
+``doc/scan_chains.csv`` those of release 1.2. All are written from the final
+layouts.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001,
 BIST 1000, STATUS 1001, BYPASS 1111 and every other code). Its IDCODE is
