@@ -30,11 +30,12 @@ scan-check-tile: $(TILE_DIR)/final.done
 scan-check-top: $(SCAN_TOP_DEF) $(TILE_DIR)/final.done
 	$(call scan_trace,$(SCAN_DIR)/qht_top,--def $(SCAN_TOP_DEF) --tile-def $(SCAN_TILE_DEF),$(TOP_LEFS))
 
-# The page and the tester's chain order are committed. Sign-off's rebuilt check
-# holds the committed order equal to the one that scan-order writes from the
-# final layouts.
+# The tester's chain order of release 1.2 is committed, and sign-off's rebuilt
+# check holds it equal to the one that scan-order writes from the final layouts.
+# The committed page is release 1.3's (make scan-doc-eco1), so release 1.2's page
+# is written into the build folder.
 scan-doc: scan-check-top
-	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out doc/scan.rst --order doc/scan_chains.csv
+	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out $(SCAN_DIR)/qht_top/scan.rst --order doc/scan_chains.csv
 
 scan-order: scan-check-top
 	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --order $(SCAN_DIR)/qht_top/scan_chains.csv

@@ -122,6 +122,9 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--out", help="page to write")
     parser.add_argument("--order", help="chain order file to write")
+    parser.add_argument("--previous", help="trace of the previous release, whose chains the page compares")
+    parser.add_argument("--release", help="names of this release and the previous one, as 'NEW,OLD'")
+    parser.add_argument("--order-name", help="chain order file that the page names, where it is not --order")
     args = parser.parse_args()
     if not args.out and not args.order:
         parser.error("give --out, --order or both")
@@ -144,9 +147,36 @@ def main():
         with open(args.order, "w") as handle:
             handle.write(order)
     if args.out:
+        text = page(trace, chains, top, args.order_name or args.order)
+        if args.previous:
+            with open(args.previous) as handle:
+                previous = json.load(handle)
+            text += changes(trace, previous, args.release.split(","))
         with open(args.out, "w") as handle:
-            handle.write(page(trace, chains, top, args.order))
+            handle.write(text)
     return 0
+
+
+def changes(trace, previous, releases):
+    """The chains of this trace against the previous release's, chain by chain."""
+    new, old = releases
+    before = {record["chain"]: record for record in previous["chains"]}
+    rows = []
+    for record in trace["chains"]:
+        old_record = before[record["chain"]]
+        if record["flops"] != old_record["flops"] or record["parity"] != old_record["parity"]:
+            rows.append([record["chain"], old_record["flops"], record["flops"],
+                         old_record["parity"], record["parity"]])
+    added = sum(record["flops"] for record in trace["chains"]) - sum(record["flops"] for record in previous["chains"])
+    heading = f"Changes from release {old}"
+    text = ["", heading, "-" * len(heading), ""]
+    text += [fill(
+        f"Release {new} has {added} top flops more than release {old}, on {len(rows)} of the "
+        f"{len(trace['chains'])} chains; the tile segments are unchanged. A tester program of "
+        f"release {old} must take the chain lengths, parities and order of this page and its "
+        f"order file, and the IDCODE of this release. The chains that changed:"), ""]
+    text += [table(["chain", f"flops {old}", f"flops {new}", f"parity {old}", f"parity {new}"], rows), ""]
+    return "\n".join(text)
 
 
 def page(trace, chains, top, order_path):
