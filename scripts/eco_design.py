@@ -21,9 +21,9 @@ def main():
     bench["inc"] = [moved(path) for path in bench.get("inc", [])]
     bench["data"] = [moved(path) for path in bench.get("data", [])]
     bench["plusargs"] = [run + " +cases=" + moved("tests/cases") for run in bench["plusargs"]]
-    for key in ("spec", "model"):
-        if design.get(key):
-            design[key] = moved(design[key])
+    # The specification stays the project's own, where both releases stand.
+    if design.get("model"):
+        design["model"] = moved(design["model"])
     flow = design.get("flow")
     if flow:
         flow["config"] = moved(flow["config"])
