@@ -314,6 +314,30 @@ the next core reset. The interface specification gives the registers bit by bit.
 The BIST passes on the final netlists in simulation, with the project's own model
 of the register file in place of the SRAMs.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's top with ECO 1 (runs/eco1.rst), and the tile is the
+same. For the chip:
+
+* The configuration stream gains the top register MAXCAND at address 0x02 (1 to
+  16, reset 16). Firmware that never writes it sees release 1.2's behaviour. A
+  write of 0 or above 16 is rejected and counted in PERR0 or PERR1, and an event
+  is judged by the value in force at its release (doc/interface.rst, "Readout
+  chain").
+* The IDCODE is ``0x1514_8001``.
+* Ports, pin shapes and places, outline and the M8 and M9 grid are those of
+  release 1.2: sign-off's frozen check of the ECO layout holds them to release
+  1.2's DEF. The LEF abstract is therefore the same, and the power figures and
+  bumps below still apply.
+* The timing views are written again from the ECO layout (``make
+  eco1-check-views``). The ECO adds no cell on a port's path, so the port
+  budgets above stand.
+* For the tester, the chains hold 19 flops more (2,618 to 2,628 flops), seven
+  chains change in length or parity, and the order file is
+  eco/eco1/scan_chains.csv ("Scan chains and test protocol", "Changes from
+  release 1.2").
+
 Open items at hand-off
 ----------------------
 
