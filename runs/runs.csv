@@ -31,3 +31,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-24,qht_top,route,-11.47,-61.20,7.83,,0,,,and M7 every 5.4 um; wide SRAM straps; M8 and M9 1.96 um; feed points every 2 um under 16 um pads; sign-off setup -9.5 ps (8 endpoints); IR 1.56% VDD and 2.15% VSS; drc passes
 2026-12-24,qht_top,route,8.02,0.00,8.58,,0,5265,,release 1.1 (188a21a): layout tool's repair settings in every repair session; sign-off setup +8.1 ps and hold +8.6 ps; IR 1.56% VDD and 2.17% VSS; top fails sdc (scan_out budget 0) and ir; tile SIGNOFF PASS
 2026-12-24,qht_top,route,9.65,0.00,10.43,,0,4361,,release 1.2 (b8b7cd8): SRAMs in back-to-back pairs about x = 50 um from the bump map; crosstalk cures off; register file at the kit corner derate; sign-off setup +16.3 ps and hold +10.4 ps; IR 1.73% VDD and 1.63% VSS; both levels SIGNOFF PASS
+2026-12-25,qht_top_eco1,route,7.45,0.00,8.34,,0,4381,,release 1.3 (ECO 1 on release 1.2): MAXCAND and the banks' room counts by hand and the decode by the netlist update; 154 cells added and 8 replaced and none moved; 388 nets rerouted; sign-off setup +11.7 ps and hold +8.4 ps; IR 1.74% VDD and 1.63% VSS; SIGNOFF PASS

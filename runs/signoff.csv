@@ -31,3 +31,19 @@ qht_top,setup_slack_ns,0.016274
 qht_top,synth_cells,22500
 qht_top,timed_endpoints,60978
 qht_top,wire_length_um,381202
+qht_top_eco1,bench_event_cycles,128
+qht_top_eco1,bench_traffic_end_ns,3163.7
+qht_top_eco1,bench_traffic_start_ns,13
+qht_top_eco1,cell_area_um2,4380.68
+qht_top_eco1,core_area_um2,118096
+qht_top_eco1,die_area_um2,120976
+qht_top_eco1,excepted_endpoints,5588
+qht_top_eco1,exceptions,21
+qht_top_eco1,hold_slack_ns,0.008351
+qht_top_eco1,max_delays_ns,45.7407
+qht_top_eco1,period_ns,0.7407
+qht_top_eco1,power_mw,147.879
+qht_top_eco1,setup_slack_ns,0.011701
+qht_top_eco1,synth_cells,22569
+qht_top_eco1,timed_endpoints,61130
+qht_top_eco1,wire_length_um,383479

@@ -136,6 +136,56 @@ equivalence, scan, gate-level runs and views passed with the same figures as
 above. runs/signoff.csv holds the tile's figures of the first run and the top's
 of the second. ``signoff run --release`` was not run on this release.
 
+Release run 1.3 (ECO 1)
+-----------------------
+
+On 2026-12-25 the work tree was built from an empty build folder, step by step
+as ``make signoff`` takes them: the tile and release 1.2's top to GDS (the
+top's DEF again ``591583ea513e``), the ECO (``make eco1-final``, DEF
+``502e4415018f``), the tile's and the ECO top's whole sign-off runs with
+``--record``, and the project's own checks of the ECO top in its patched copy.
+The ECO's inputs are those of commit ``feae51d``. ``make signoff`` was not run
+as one command on a clean clone in this release; a clean clone of ``feae51d``
+passed ``.ci/run`` with an empty HOME (25 steps, 55 minutes beside three
+sign-off runs).
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qht_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS qht_top_eco1: 31 passed; not applicable: antenna, faults, record
+   pass setup/func/SS: 0.011701 ns (at least 0), u_link_rx.open_tag[1][2]$_DFFE_PP_/QN to
+        u_link_rx.entry[1][0][18]$_DFFE_PP_/D
+   pass hold/func/FF: 0.008351 ns (at least 0), u_readout.bank_room[1][4]$_DFF_P_/QN to
+        u_readout.bank_room[0][4]$_DFF_P_/SI
+   pass drop/VDD: 1.737 % (at most 1.8), 12.2 mV at _27066_ (38.772, 77.49)
+   pass drop/VSS: 1.6264 % (at most 1.8), 11.4 mV at u_stub_store.u_sram1.u_macro (56.344, 73.968)
+   pass total: 147.9 mW on the run +test=worst_case, mode func, corner TT
+   pass frozen: ports, pins, outline, placement, M8, M9, V7, V8: 0 changes (except allows 8)
+   pass goals: cells_added 154 (at most 200), cells_removed 8 (10), cells_moved 0 (0),
+        nets_rerouted 388 (400)
+
+The ECO top's release run (``--release``) had not ended when this record was first written; its verdict follows below.
+
+The own checks on the ECO top all passed: scan trace (32 chains, 2,618 to 2,628
+flops, 0.38% apart) and shift (0 wrong bits), targets (SLVT 20.1% of the top's
+cells, hold buffers 2.99% of its area, both levels' drop at 1.25 times the power
+2.797%), four-state X, BIST, planted fault, workload (128.00) and TAP runs of the
+final netlists (IDCODE 15148001), flat timing (+7.4 ps setup and +4.8 ps hold
+for the whole block), skew (32.3 ps SS, 36.6 ps FF across the hierarchy), the
+register file at SS and FF (+44.9 ps), tile_id, equivalence to the patched RTL
+and the views (27 items). The top's rtl check notes that 81 of 21,335 compare
+points rest on random runs. The mutants check passed (90% of all, 95% of the
+control mutants) with the same four survivors as release 1.2.
+
+The first whole run of the ECO configuration stopped at mutants: the reassign
+case's watcher named the readout inside the design, which the mutant runs'
+flattened netlist lacks, so the bench did not build there. The watcher now
+binds to the readout module (commit ``27ec9d1``), and release 1.2's
+configuration passed coverage and mutants with it. The second start failed
+design at once, since the ECO's design description named a plan in the patched
+copy, which holds no documents; it now names the project's own.
+
 Release run 1.2 (commit b8b7cd8)
 --------------------------------
 
