@@ -165,7 +165,13 @@ sign-off runs).
    pass goals: cells_added 154 (at most 200), cells_removed 8 (10), cells_moved 0 (0),
         nets_rerouted 388 (400)
 
-The ECO top's release run (``--release``) had not ended when this record was first written; its verdict follows below.
+The release runs on the same layouts, ``signoff run --release`` for each level,
+passed too:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_top_eco1: 32 passed; not applicable: antenna, faults   (--release)
+   PASS  record       18 of 18 items passed, 0 s
 
 The own checks on the ECO top all passed: scan trace (32 chains, 2,618 to 2,628
 flops, 0.38% apart) and shift (0 wrong bits), targets (SLVT 20.1% of the top's
