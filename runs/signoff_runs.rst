@@ -147,7 +147,8 @@ top's DEF again ``591583ea513e``), the ECO (``make eco1-final``, DEF
 The ECO's inputs are those of commit ``feae51d``. ``make signoff`` was not run
 as one command on a clean clone in this release; a clean clone of ``feae51d``
 passed ``.ci/run`` with an empty HOME (25 steps, 55 minutes beside three
-sign-off runs).
+sign-off runs), and a clean clone of ``4f59d38``, whose later commits hold only
+records and documents, passed it alone in 26 minutes.
 
 .. code-block:: text
 
