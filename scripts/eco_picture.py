@@ -7,18 +7,7 @@ import struct
 import sys
 import zlib
 
-
-def read_sizes(lefs):
-    sizes = {}
-    for path in lefs:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+from scan_chains import read_def, read_lefs
 
 
 def write_png(path, width, height, pixels):
@@ -39,16 +28,14 @@ def main():
     def_path, cells_path, out_path, x_max, scale = sys.argv[1:6]
     x_max = float(x_max)
     scale = float(scale)
-    sizes = read_sizes(sys.argv[6:])
+    masters = read_lefs(sys.argv[6:])
     new = {line.strip() for line in open(cells_path) if line.strip()}
-    text = open(def_path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    layout = read_def(def_path)
+    units = float(layout["dbu"])
+    die = [value / units for value in layout["die"]]
     width = int(x_max / scale)
     height = int((die[3] - die[1]) / scale)
     pixels = bytearray([255, 255, 255] * width * height)
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    placed = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
 
     def paint(x0, y0, x1, y1, colour, grow=0):
         left = max(0, int(x0 / scale) - grow)
@@ -61,16 +48,13 @@ def main():
                 pixels[(row + x) * 3:(row + x) * 3 + 3] = colour
 
     marked = []
-    for statement in components.split(";"):
-        match = placed.search(statement)
-        if not match:
+    for name, component in layout["components"].items():
+        master = component["master"]
+        if master not in masters or "orient" not in component or re.match(r"(FILLER|DECAP|TAPCELL)", master):
             continue
-        name, master, x, y, orient = match.groups()
-        if master not in sizes or re.match(r"(FILLER|DECAP|TAPCELL)", master):
-            continue
-        x0, y0 = float(x) / units, float(y) / units
-        w, h = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
+        x0, y0 = component["x"] / units, component["y"] / units
+        w, h = masters[master]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
             w, h = h, w
         if x0 > x_max:
             continue

@@ -93,6 +93,8 @@ def read_def(path, keep=None):
                     section = head
                 elif head == "DESIGN":
                     design["name"] = words[1]
+                elif head == "DIEAREA":
+                    design["die"] = [int(word) for word in words if word.lstrip("-").isdigit()]
                 continue
             if head == "END" and len(words) > 1 and words[1] == section:
                 section = None

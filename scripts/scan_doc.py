@@ -128,6 +128,8 @@ def main():
     args = parser.parse_args()
     if not args.out and not args.order:
         parser.error("give --out, --order or both")
+    if args.previous and not args.release:
+        parser.error("--previous needs --release")
 
     with open(args.json) as handle:
         trace = json.load(handle)

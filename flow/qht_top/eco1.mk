@@ -136,11 +136,9 @@ picture-eco1: $(ECO1_FLOW_DIR)/final.done
 # The tester's page of release 1.3, with its changes from release 1.2's chains,
 # which are traced in release 1.2's final layouts of both levels
 .PHONY: scan-doc-eco1
-$(ECO1_DIR)/release_1.2_chains.json: $(TOP_DIR)/final.done
-	python3 scripts/scan_chains.py --def $(TOP_RESULTS)/6_final.def --tile-def $(TILE_RESULTS)/6_final.def \
-	    --lef $(TOP_LEFS) --json $@ --report $(ECO1_DIR)/release_1.2_chains.txt > $(ECO1_DIR)/release_1.2_chains.log
+$(ECO1_DIR)/release_1.2/chains.json: $(TOP_DIR)/final.done
+	$(call scan_trace,$(@D),--def $(TOP_RESULTS)/6_final.def --tile-def $(TILE_RESULTS)/6_final.def,$(TOP_LEFS))
 
-scan-doc-eco1: $(ECO1_DIR)/release_1.2_chains.json $(ECO1_FLOW_DIR)/final.done
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) PROJECT=$(ECO1_SRC) $(ECO1_KEEP) scan-check-top
+scan-doc-eco1: $(ECO1_DIR)/release_1.2/chains.json eco1-check-scan-check-top
 	python3 scripts/scan_doc.py --json $(ECO1_SRC)/build/scan/qht_top/chains.json --out doc/scan.rst \
 	    --order-name eco/eco1/scan_chains.csv --previous $< --release 1.3,1.2
