@@ -35,6 +35,7 @@
       "rtl/qht_fetch.sv",
       "rtl/qht_out_stream.sv",
       "rtl/qht_status.sv",
+      "rtl/qht_version_bit.sv",
       "rtl/qht_tap.sv",
       "rtl/qht_mbist.sv",
       "rtl/qht_top.sv",

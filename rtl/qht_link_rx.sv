@@ -99,11 +99,18 @@ module qht_link_rx (
     logic [1:0]  dec_valid;
     logic [63:0] dec_word [2];
 
+    // A MAXCAND write is judged in the input register's cycle, because the hold
+    // FIFO keeps data bits 7:0 only and decode has no time for a 16-bit compare.
+    logic [1:0] dec_maxcand;
+
     always_ff @(posedge clk) begin
         in_word[0] <= stub0_data;
         in_word[1] <= stub1_data;
         dec_word[0] <= in_word[0];
         dec_word[1] <= in_word[1];
+        for (int s = 0; s < 2; s++) begin
+            dec_maxcand[s] <= in_word[s][55:48] == 8'h02 && in_word[s][15:0] != 16'd0 && in_word[s][15:0] <= 16'd16;
+        end
         if (rst) begin
             in_valid <= 2'b00;
             dec_valid <= 2'b00;
@@ -149,7 +156,7 @@ module qht_link_rx (
             if (dec_word[s][61]) begin
                 config_ok = dec_word[s][60:56] < 5'd24 && dec_word[s][55:53] < 3'd6;
             end else begin
-                config_ok = dec_word[s][55:49] == 7'd0;
+                config_ok = dec_word[s][55:49] == 7'd0 || dec_maxcand[s];
             end
 
             same_event[s] = open_event[s] && word_tag == open_tag[s];

@@ -5,6 +5,9 @@
 // each bank keeps the first 16 candidates of its event to reach the top. Every
 // cycle we offer the fetch one waiting candidate, older bank first, and the
 // newer bank only once the older is empty and 64 cycles past its release.
+// Each bank also takes a copy of MAXCAND when it is assigned and counts it down
+// as it keeps candidates. A bank whose room is used up closes, so it keeps at
+// most that many candidates of its event.
 
 module qht_readout (
   input  logic        clk,
@@ -16,6 +19,7 @@ module qht_readout (
 
   input  logic        rel_valid,
   input  logic [7:0]  rel_event,
+  input  logic [4:0]  maxcand,
 
   input  logic        pref_valid,
   input  logic        pref_store,
@@ -148,9 +152,36 @@ module qht_readout (
   logic [2:0]              bank_tag [2];
   logic [7:0]              bank_event [2];
   logic [4:0]              bank_count [2];
+  logic [4:0]              bank_room [2];
   logic [BANK_ENTRIES-1:0] entry_valid [2];
   logic [BANK_ENTRIES-1:0] entry_major [2];
   entry_t                  entry [2][BANK_ENTRIES];
+
+  // Room of each bank
+  // The room is counted down a cycle late, from registers that hold last cycle's
+  // take and its bank, so that only registers decide whether a bank is open: the
+  // judgement of a returning candidate is timing critical. The take is a copy of
+  // the CAND_IN increment with a light load.
+  logic       last_kept;
+  logic       last_bank;
+  logic [1:0] bank_took;
+  logic [1:0] bank_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_kept <= 1'b0;
+    end else begin
+      last_kept <= incoming_keep;
+    end
+    last_bank <= incoming_bank;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_took[bank] = last_kept && last_bank == 1'(bank);
+      bank_open[bank] = bank_live[bank] && bank_room[bank] != 5'(bank_took[bank]);
+    end
+  end
 
   // Judge the candidate against the bank as it stands after a release in the
   // same cycle, because the release and the write land on the same edge.
@@ -163,7 +194,7 @@ module qht_readout (
   logic [3:0] incoming_slot;
 
   assign released_here = rel_valid && rel_event[0] == incoming_bank;
-  assign effective_live = released_here || bank_live[incoming_bank];
+  assign effective_live = released_here || bank_open[incoming_bank];
   assign effective_tag = released_here ? rel_event[2:0] : bank_tag[incoming_bank];
   assign effective_count = released_here ? 5'd0 : bank_count[incoming_bank];
   assign incoming_keep = incoming_valid && effective_live && effective_tag == incoming_tag && effective_count < 5'(BANK_ENTRIES);
@@ -198,6 +229,7 @@ module qht_readout (
         bank_tag[bank] <= '0;
         bank_event[bank] <= '0;
         bank_count[bank] <= '0;
+        bank_room[bank] <= 5'd16;
         entry_valid[bank] <= '0;
       end
     end else begin
@@ -207,11 +239,16 @@ module qht_readout (
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_clear[bank]) begin
           bank_live[bank] <= 1'b1;
+          bank_room[bank] <= maxcand;
           bank_tag[bank] <= rel_event[2:0];
           bank_event[bank] <= rel_event;
           bank_count[bank] <= 5'(write_mask[bank] != '0);
           entry_valid[bank] <= write_mask[bank];
         end else begin
+          if (!bank_open[bank]) begin
+            bank_live[bank] <= 1'b0;
+          end
+          bank_room[bank] <= bank_room[bank] - 5'(bank_took[bank]);
           bank_count[bank] <= bank_count[bank] + 5'(write_mask[bank] != '0);
           entry_valid[bank] <= (entry_valid[bank] & ~take_mask[bank]) | write_mask[bank];
         end

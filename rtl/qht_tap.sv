@@ -22,7 +22,19 @@ module qht_tap (
     input  logic [191:0] status_snapshot
 );
 
-    localparam logic [31:0] IDCODE_VALUE = 32'h0514_8001;
+    // version field (bits 31:28) from tie cells, the rest fixed
+    localparam logic [3:0] VERSION = 4'h2;
+    localparam logic [27:0] IDCODE_FIXED = 28'h514_8001;
+
+    logic [3:0] version;
+    logic [31:0] idcode_value;
+
+    qht_version_bit #(.VALUE(VERSION[0])) u_version_28 (.bit_out(version[0]));
+    qht_version_bit #(.VALUE(VERSION[1])) u_version_29 (.bit_out(version[1]));
+    qht_version_bit #(.VALUE(VERSION[2])) u_version_30 (.bit_out(version[2]));
+    qht_version_bit #(.VALUE(VERSION[3])) u_version_31 (.bit_out(version[3]));
+
+    assign idcode_value = {version, IDCODE_FIXED};
 
     localparam logic [3:0] IR_IDCODE = 4'b0001;
     localparam logic [3:0] IR_BIST = 4'b1000;
@@ -168,7 +180,7 @@ module qht_tap (
             if (select_status) begin
                 dr_shift <= status_snapshot;
             end else if (select_idcode) begin
-                dr_shift <= {160'd0, IDCODE_VALUE};
+                dr_shift <= {160'd0, idcode_value};
             end else if (select_bist) begin
                 dr_shift <= {184'd0, 2'b00, bist_result_synced};
             end else begin

@@ -167,6 +167,7 @@ module qht_top (
     // configuration registers and window writes
     logic [7:0]  q0;
     logic [5:0]  dq;
+    logic [4:0]  maxcand;
     logic        win_valid0;
     logic [17:0] win_data0;
     logic        win_valid1;
@@ -181,6 +182,7 @@ module qht_top (
         .cfg_word1(cfg_word1),
         .q0(q0),
         .dq(dq),
+        .maxcand(maxcand),
         .win_valid0(win_valid0),
         .win_data0(win_data0),
         .win_valid1(win_valid1),
@@ -305,6 +307,7 @@ module qht_top (
         .ro_data(ro_data[8]),
         .rel_valid(rel_valid),
         .rel_event(rel_event),
+        .maxcand(maxcand),
         .pref_valid(pref_valid),
         .pref_store(pref_store),
         .offer_take(offer_take),
