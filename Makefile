@@ -6,7 +6,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 
 .PHONY: all ci signoff power-sources model synth-tile floorplan-tile place-tile early-tile check-tile picture-tile \
-        cts-tile grt-tile route-tile final-tile picture-tile-routed picture-top-routed \
+        cts-tile grt-tile route-tile spares-tile final-tile picture-tile-routed picture-top-routed \
         FORCE
 all: place-tile
 
@@ -157,8 +157,27 @@ $(TILE_DIR)/route.done: $(TILE_DIR)/route.inputs flow/common/eco_hold.tcl flow/c
 
 route-tile: $(TILE_DIR)/route.done
 
+# Spare cells go into the fill of the routed tile as an ECO, so that the tile keeps
+# release 1.2's places, wires and margins (runs/release_2_0.rst). The filled
+# layout before it is the start that sign-off's frozen check compares with.
+include flow/qht_tile/spares.mk
+TILE_SPARE_SCRIPTS := flow/qht_tile/spares.mk flow/common/spare_cells.tcl flow/common/spare_eco.tcl flow/common/eco_place.tcl
+
+$(TILE_DIR)/spares.inputs: $(TILE_DIR)/route.done FORCE
+	$(call record_inputs,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_SPARE_SCRIPTS),$(TILE_SPARE_VARS))
+
+$(TILE_DIR)/spares.done: $(TILE_DIR)/spares.inputs
+	DEF_DB=$(TILE_RESULTS)/5_3_fillcell.odb DEF_OUT=$(TILE_DIR)/base.def $(LAYOUT_DEF)
+	$(TILE_SPARE_VARS) ECO_DB=$(TILE_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TILE_RESULTS)/5_route.odb \
+	ECO_FILL_CELLS="$$($(TILE_FLOW) -s print-FILL_CELLS | sed 's/^[A-Z_]*: //')" ECO_REPORT=$(TILE_DIR)/reports/spare_eco.txt \
+	$(LAYOUT_RUN) flow/common/spare_eco.tcl > $(TILE_DIR)/logs/5_4_spares.log 2>&1 || { tail -20 $(TILE_DIR)/logs/5_4_spares.log; exit 1; }
+	grep -v '^fill:' $(TILE_DIR)/reports/spare_eco.txt
+	touch $@
+
+spares-tile: $(TILE_DIR)/spares.done
+
 # final database, netlist, DEF, parasitics and GDS
-$(TILE_DIR)/final.done: $(TILE_DIR)/route.done flow/qht_tile/gds_names.py flow/common/extract.tcl
+$(TILE_DIR)/final.done: $(TILE_DIR)/spares.done flow/qht_tile/gds_names.py flow/common/extract.tcl
 	$(TILE_FLOW) do-finish do-gds
 	python3 flow/qht_tile/gds_names.py $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds
 	EXTRACT_LEFS="$(TILE_LEFS)" EXTRACT_DEF=$(TILE_RESULTS)/6_final.def EXTRACT_SPEF=$(TILE_RESULTS)/6_final.spef \
@@ -172,7 +191,6 @@ final-tile: $(TILE_DIR)/final.done
 
 # qht_top
 include flow/qht_top/rules.mk
-include flow/qht_top/eco1.mk
 
 # The power sources of the top's sign-off, one a bump, from its routed grid.
 power-sources: $(TOP_DIR)/final.done

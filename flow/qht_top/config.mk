@@ -42,6 +42,7 @@ export DIE_AREA := $(shell $(call OUTLINE,die))
 export CORE_AREA := $(shell $(call OUTLINE,core))
 export SRAM_HALO = 2.0
 export FOOTPRINT_TCL = $(FLOW_SETTINGS)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)/version_field.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -60,7 +61,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/qht_tile_fast.lib $(P
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
-# The top's segment of each of the 32 chains comes first, then the tiles'.
+# The top's segment of each of the 32 chains comes first, then the tiles'. The
+# spare cells follow the chains.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)/pre_detail_place.tcl
 export SCAN_CHAINS = 32

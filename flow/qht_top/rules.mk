@@ -96,7 +96,7 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.inputs
 floorplan-top: $(TOP_DIR)/floorplan.def ;
 
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/floorplan.def FORCE
-	$(call record_inputs,tools/layout_settings.tcl $< $(TOP_SDC_FILES) $(TOP_CONFIG) flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/qht_top/post_global_place.tcl flow/qht_top/pre_detail_place.tcl flow/common/scan_stitch.tcl flow/common/report_timing.tcl,)
+	$(call record_inputs,tools/layout_settings.tcl $< $(TOP_SDC_FILES) $(TOP_CONFIG) flow/qht_top/place.mk flow/qht_top/regions.tcl flow/qht_top/repair.tcl flow/qht_top/post_global_place.tcl flow/qht_top/pre_detail_place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/report_timing.tcl,)
 
 # The setup repair after placement takes the place of 3_place.odb, so the clock
 # tree starts from the repaired layout.
