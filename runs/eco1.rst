@@ -11,6 +11,14 @@ ECO's inputs unchanged since): the flow's own timing, the project's checks in
 the patched copy, and the ECO configuration's whole sign-off run and its release
 run (runs/signoff_runs.rst, "Release run 1.3").
 
+Release 2.0 takes ECO 1 into the RTL, so its patches (eco/eco1), its make
+targets (flow/qht_top/eco1.mk), its layout scripts (flow/qht_top/eco1_layout.tcl
+and eco1_readout.tcl) and its sign-off configuration (signoff/qht_top_eco1.toml)
+have left the tree. They stand as this record describes them at commit
+``095bd77``, from which ``make eco1-final`` and ``make signoff`` still build and
+sign off release 1.3. The shared ECO scripts (flow/common/eco_*.tcl,
+scripts/eco_*.py and the netlist update in tools/) stay for the next ECO.
+
 The change
 ----------
 

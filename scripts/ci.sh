@@ -29,13 +29,12 @@ signoff_group() {
     step lock        "" signoff run signoff/qht_top.toml --only lock --out build/ci/so_lock
     step top_bench   "" signoff run signoff/qht_top.toml --only design,bench,coverage,mutants -j 6 --out build/ci/so_top_bench
     step tile_bench  "" signoff run signoff/qht_tile.toml --only lock,design,bench,coverage -j 2 --out build/ci/so_tile_bench
-    step eco1_bench  "" signoff run signoff/qht_top_eco1.toml --only lock,design,bench -j 2 --out build/ci/so_eco1_bench
 }
 
 # Each level goes through detailed routing and GDS, then its routed slack and
 # router violations are judged against signoff/pending, and its last netlist is
-# proved equal to the RTL. The ECO then runs on release 1.2's routed top, and its
-# netlist is proved equal to the patched RTL.
+# proved equal to the RTL. The floorplan checks hold each placed level to its
+# spare cells and their ties.
 flow_group() {
     step model       "" make model
     step tile_flow   "" make final-tile
@@ -53,14 +52,7 @@ flow_group() {
     step top_route   "" python3 scripts/check_route.py qht_top build/flow_top/qht_top/results/5_2_route.odb.drc.rpt signoff/pending
     step tile_id     "" python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
     step top_equiv   equiv/qht_top make equiv-top
-    step eco1_flow   "" make eco1-final
-    step eco1_slack  "" python3 scripts/check_slack.py qht_top_eco1 routed build/eco1/flow/final_timing.txt signoff/pending
-    step eco1_route  "" python3 scripts/check_route.py qht_top_eco1 build/eco1/flow/results/5_route.odb.drc.rpt signoff/pending
-    step eco1_equiv  "" make eco1-check-equiv-top
 }
-
-# The ECO's patched copy is made once, before both groups read it.
-step eco1_src "" make eco1-src
 
 signoff_group &
 signoff_pid=$!
