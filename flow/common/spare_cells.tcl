@@ -4,7 +4,7 @@
 # clusters, one at the centre of each grid cell. A cluster goes to the nearest
 # stretch of row that can hold it. Grid points on a macro find no row within half
 # a pitch and are left out. The detailed placer legalizes the clusters with the
-# rest.
+# rest. Every spare cell and tie net is dont_touch.
 
 # The flow sources this file inside a procedure, beside the other hooks' names,
 # so what the procedures below read lives in the spare namespace.
@@ -99,11 +99,9 @@ proc spare::add_cluster {index spot} {
                 }
             }
 
-            # The tree builder stops on a dont_touch flop, so the flops are left
-            # free and are found again by name.
-            if {![$master isSequential]} {
-                $inst setDoNotTouch 1
-            }
+            # Repair would resize the flops too. The tree builder stops on a
+            # dont_touch flop, so the clock tree's hooks free them while it runs.
+            $inst setDoNotTouch 1
         }
     }
     $tie_net setDoNotTouch 1
