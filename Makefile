@@ -84,8 +84,9 @@ place-tile: $(TILE_DIR)/placed.def
 early-tile: $(TILE_DIR)/placed.def
 	signoff run signoff/qht_tile.toml --early $< --out $(BUILD)/signoff_early_tile
 
+# The tile's spares come into its fill after routing, so its placed layout has none.
 check-tile: $(TILE_DIR)/placed.def
-	LEVEL=qht_tile DEF=$< MAX_LAYER=M6 PENDING=signoff/pending \
+	LEVEL=qht_tile DEF=$< MAX_LAYER=M6 PENDING=signoff/pending SPARE_CLUSTERS=0 SPARE_FLOPS=$(SPARE_TILE_FLOPS) \
 	LEFS="$$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 

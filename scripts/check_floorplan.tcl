@@ -1,6 +1,7 @@
 # Floorplan and scan targets of one placed or routed level, read from its DEF.
 # Environment: LEVEL (qht_tile or qht_top), DEF, LEFS (space-separated), MAX_LAYER, PENDING (signoff/pending),
-# and STAGE (placed, the default, or routed).
+# SPARE_CLUSTERS and SPARE_FLOPS (spare clusters expected, 0 where none is placed yet, and flops in each), and
+# STAGE (placed, the default, or routed).
 # Each item prints PASS, OPEN (listed in PENDING under floorplan/LEVEL/ITEM, or floorplan/LEVEL/routed/ITEM
 # for a routed DEF) or FAIL, and any FAIL exits 1.
 
@@ -58,11 +59,17 @@ set die_h [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # cells and macros
+# Spares are cells like any other here, so they count in the utilization. Taps
+# do not, and are only shown beside it.
 set cell_area 0.0
 set cell_extents {}
 set macros {}
 set flops 0
 set scan_flops 0
+set spares {}
+set spare_area 0.0
+set spare_extents {}
+set tap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -71,11 +78,20 @@ foreach inst [$block getInsts] {
         set core_area [expr {$core_area - $area}]
         continue
     }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    }
     if {[$master getType] ne "CORE" && [$master getType] ne "CORE_TIEHIGH" && [$master getType] ne "CORE_TIELOW"} {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
     lappend cell_extents [list [[$inst getBBox] xMax] $area]
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+        set spare_area [expr {$spare_area + $area}]
+        lappend spare_extents [list [[$inst getBBox] xMax] $area]
+        continue
+    }
     set name [$master getName]
     if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} $name]} {
         incr flops
@@ -147,8 +163,12 @@ if {$level eq "qht_tile"} {
 
     # The tile is sized to route at 68%, so the routed figure is held close below it.
     set lowest [expr {$stage eq "placed" ? 0.45 : 0.64}]
+    set spare_share [expr {100 * $spare_area / $core_area}]
+    set with_taps [expr {100 * ($cell_area + $tap_area) / $core_area}]
     item utilization [expr {$utilization <= 0.68 && $utilization >= $lowest}] \
-        [format "%.1f%% of the core is cells (%s), from %.0f%% to 68%% allowed" [expr {100 * $utilization}] $stage [expr {100 * $lowest}]]
+        [format "%.1f%% of the core is cells (%s), from %.0f%% to 68%% allowed, spares included (%.1f um2,\
+            %.2f%% of the core), %.1f%% with the taps" [expr {100 * $utilization}] $stage [expr {100 * $lowest}] \
+            $spare_area $spare_share $with_taps]
     side_item pins/west_inputs  {*_in*} {west}
     side_item pins/east_outputs {*_out*} {east}
     foreach pattern {clk rst scan_en tile_id*} {
@@ -184,15 +204,22 @@ if {$level eq "qht_tile"} {
             set region_rows [expr {$region_rows + [um [expr {$east - [$box xMin]}]] * [um [$box dy]]}]
         }
     }
-    set region_cells 0.0
-    foreach extent $cell_extents {
-        lassign $extent east area
-        if {$east <= $region_east} {
-            set region_cells [expr {$region_cells + $area}]
+    proc region_area {extents east_limit} {
+        set total 0.0
+        foreach extent $extents {
+            lassign $extent east area
+            if {$east <= $east_limit} {
+                set total [expr {$total + $area}]
+            }
         }
+        return $total
     }
+    set region_cells [region_area $cell_extents $region_east]
+    set region_spares [region_area $spare_extents $region_east]
     set utilization [expr {$region_cells / $region_rows}]
-    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] [format "%.1f%% of the top region's rows is cells (%s)" [expr {100 * $utilization}] $stage]
+    item utilization [expr {$utilization <= 0.68 && $utilization >= 0.30}] \
+        [format "%.1f%% of the top region's rows is cells (%s), spares included (%.1f um2 there, %.1f um2 in all)" \
+            [expr {100 * $utilization}] $stage $region_spares $spare_area]
 
     # tiles in one row, west to east, with narrow channels
     set order {}
@@ -273,7 +300,86 @@ if {$level eq "qht_tile"} {
     side_item pins/west_inputs {stub*} {west south north}
 }
 
-# scan: every flop a scan flop (synchronizer first stages and the TAP are kept out)
+# spare clusters: contents and ties
+proc examples {names} {
+    if {[llength $names] == 0} {
+        return ""
+    }
+    return " ([join [lrange $names 0 3] {, }][expr {[llength $names] > 4 ? ", ..." : ""}])"
+}
+
+set spare_cells {TIELOx1 1 TIEHIx1 1 INVx1 1 INVx3 1 BUFx4 1 NAND2x2 2 NOR2x2 2 AOI22x1 2 OAI22x1 1 XOR2x2 2}
+set expected_clusters [expr {[info exists ::env(SPARE_CLUSTERS)] ? $::env(SPARE_CLUSTERS) : ""}]
+set expected_flops [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : ""}]
+if {![string is digit -strict $expected_clusters] || ![string is digit -strict $expected_flops]} {
+    item spares/clusters 0 "SPARE_CLUSTERS ($expected_clusters) and SPARE_FLOPS ($expected_flops) must both be counts"
+    item spares/ties 0 "not judged"
+} else {
+    lappend spare_cells SDFHx2 $expected_flops
+    set cluster_size 0
+    dict for {cell count} $spare_cells {
+        incr cluster_size $count
+    }
+
+    # A spare is expected when its cluster, cell, index and master fit the
+    # contents. Names are judged one by one, never listed from the expected count,
+    # so a wrong count can't run the check out of memory.
+    set found_clusters {}
+    set wrong {}
+    set inputs 0
+    set untied {}
+    foreach inst $spares {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^spare_(\d+)_([A-Za-z0-9]+)_(\d+)$} $name -> cluster cell index]
+            || $cluster >= $expected_clusters || ![dict exists $spare_cells $cell]
+            || $index >= [dict get $spare_cells $cell] || $master ne "${cell}_ASAP7_75t_SL"} {
+            lappend wrong "$name:$master"
+            continue
+        }
+        dict incr found_clusters $cluster
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr inputs
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_tie_low"} {
+                lappend untied "$name/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set missing [expr {$expected_clusters * $cluster_size - ([llength $spares] - [llength $wrong])}]
+
+    # Each tie net has one driver, its own cluster's TIELO.
+    set bad_ties {}
+    foreach cluster [dict keys $found_clusters] {
+        set net [$block findNet "spare_${cluster}_tie_low"]
+        if {$net eq "NULL"} {
+            lappend bad_ties "spare_${cluster}_tie_low:missing"
+            continue
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {$drivers ne [list "spare_${cluster}_TIELOx1_0/L"]} {
+            lappend bad_ties "[$net getName] driven by [expr {[llength $drivers] ? [join $drivers +] : "nothing"}]"
+        }
+    }
+    set complete [expr {[dict size $found_clusters] == $expected_clusters && $missing == 0 && [llength $wrong] == 0}]
+    item spares/clusters $complete \
+        "[dict size $found_clusters] of $expected_clusters clusters, [llength $spares] spare cells, $missing missing,\
+        [llength $wrong] not expected or of another master[examples $wrong]"
+    set tied [expr {($inputs > 0 || $expected_clusters == 0) && [llength $untied] == 0 && [llength $bad_ties] == 0}]
+    item spares/ties $tied \
+        "$inputs spare inputs, [llength $untied] off their tie net[examples $untied],\
+        [llength $bad_ties] tie nets not driven by their TIELO alone[examples $bad_ties]"
+}
+
+# scan: every flop a scan flop (synchronizer first stages and the TAP are kept out), spares apart
 item scan/flops [expr {$flops > 0 && $scan_flops >= 0.95 * $flops}] "$scan_flops of $flops flops are scan flops"
 lassign [pins_on {scan_in*} {west south north}] scan_in_count -
 lassign [pins_on {scan_out*} {east south north}] scan_out_count -

@@ -16,6 +16,8 @@ PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL", "FEEDTHRU"}
 PHYSICAL_NAMES = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 LOGIC_CLASSES = {"", "TIEHIGH", "TIELOW"}
 HOLD_NAME = re.compile(r"(^|[/.])hold\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
+SCAN_FLOP = re.compile(r"^SDF")
 
 
 class Unreadable(Exception):
@@ -89,7 +91,8 @@ def read_components(path):
 
 
 def count_level(components, masters, path):
-    level = {"cells": 0, "slvt": 0, "area": 0.0, "hold": 0, "hold_area": 0.0, "macros": {}, "hold_masters": {}}
+    level = {"cells": 0, "slvt": 0, "area": 0.0, "hold": 0, "hold_area": 0.0, "scan_flops": 0,
+             "spares": 0, "spare_slvt": 0, "spare_area": 0.0, "spare_flops": 0, "macros": {}, "hold_masters": {}}
     for name, master in components:
         if master not in masters:
             raise Unreadable(f"DEF {path}: master {master} of {name} is in no LEF given")
@@ -106,6 +109,17 @@ def count_level(components, masters, path):
         level["area"] += area
         if master.endswith(SLVT_SUFFIX):
             level["slvt"] += 1
+
+        # Spares count among the cells and in the SLVT share, and never as hold
+        # buffers or scan flops, whatever their names or masters.
+        if SPARE_NAME.match(name):
+            level["spares"] += 1
+            level["spare_area"] += area
+            level["spare_slvt"] += int(master.endswith(SLVT_SUFFIX))
+            level["spare_flops"] += int(bool(SCAN_FLOP.match(master)))
+            continue
+        if SCAN_FLOP.match(master):
+            level["scan_flops"] += 1
         if HOLD_NAME.search(name):
             level["hold"] += 1
             level["hold_area"] += area
@@ -119,7 +133,8 @@ def judge_cells(verdicts, name, level):
     slvt = level["slvt"] / level["cells"]
     hold = level["hold_area"] / level["area"]
     verdicts.item(f"targets/{name}/slvt", slvt <= SLVT_MAX,
-                  f"{100 * slvt:.1f}% SLVT, {level['slvt']:,} of {level['cells']:,} cells (at most {100 * SLVT_MAX:.0f}%)")
+                  f"{100 * slvt:.1f}% SLVT, {level['slvt']:,} of {level['cells']:,} cells with {level['spare_slvt']:,} "
+                  f"SLVT spares among them (at most {100 * SLVT_MAX:.0f}%)")
     verdicts.item(f"targets/{name}/hold_area", hold < HOLD_AREA_MAX,
                   f"{100 * hold:.2f}% of cell area is hold buffers, {level['hold_area']:.1f} of {level['area']:.1f} um2 "
                   f"in {level['hold']:,} cells (under {100 * HOLD_AREA_MAX:.0f}%)")
@@ -133,6 +148,9 @@ def cells(arguments, verdicts):
         levels[design] = count_level(components, masters, path)
         level = levels[design]
         print(f"{design}: {level['cells']:,} cells, {level['area']:.1f} um2, from {path}")
+        print(f"{design}: {level['spares']:,} spare cells ({level['spare_area']:.1f} um2, "
+              f"{level['spare_slvt']:,} SLVT, {level['spare_flops']:,} flops) among them, apart from "
+              f"{level['hold']:,} hold buffers and {level['scan_flops']:,} scan flops")
         for master, count in sorted(level["macros"].items()):
             print(f"{design}: {count} x {master}, left out as macros")
         for master, count in sorted(level["hold_masters"].items(), key=lambda entry: -entry[1]):
@@ -144,13 +162,16 @@ def cells(arguments, verdicts):
     # whole block: each level once, and each hardened level as often as it is placed
     parents = [design for design, level in levels.items() if set(level["macros"]) & set(levels)]
     if len(parents) == 1:
-        block = {"cells": 0, "slvt": 0, "area": 0.0, "hold": 0, "hold_area": 0.0}
+        block = {"cells": 0, "slvt": 0, "area": 0.0, "hold": 0, "hold_area": 0.0, "scan_flops": 0,
+                 "spares": 0, "spare_slvt": 0, "spare_area": 0.0, "spare_flops": 0}
         parent = levels[parents[0]]
         for design, level in levels.items():
             copies = 1 if design == parents[0] else parent["macros"].get(design, 0)
             print(f"block: {copies} x {design}")
             for key in block:
                 block[key] += copies * level[key]
+        print(f"block: {block['spares']:,} spare cells ({block['spare_area']:.1f} um2), "
+              f"{block['hold']:,} hold buffers, {block['scan_flops']:,} scan flops")
         judge_cells(verdicts, "block", block)
     elif len(levels) > 1:
         raise Unreadable("the DEF files given do not form one hierarchy with a single top")

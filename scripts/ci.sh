@@ -44,6 +44,8 @@ flow_group() {
     step tile_slack  "" python3 scripts/check_slack.py qht_tile routed build/flow/qht_tile/final_timing.txt signoff/pending
     step tile_route  "" python3 scripts/check_route.py qht_tile build/flow/qht_tile/results/5_2_route.odb.drc.rpt signoff/pending
     step tile_equiv  "" make equiv-tile
+    step tile_spares "" make spare-report-tile
+    step spares_fail "" make spare-report-fail
     step top_flow    "" make final-top
     step top_early   "" make early-top
     step top_check   "" make check-top
@@ -51,6 +53,7 @@ flow_group() {
     step top_slack   "" python3 scripts/check_slack.py qht_top routed build/flow_top/qht_top/final_timing.txt signoff/pending
     step top_route   "" python3 scripts/check_route.py qht_top build/flow_top/qht_top/results/5_2_route.odb.drc.rpt signoff/pending
     step tile_id     "" python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
+    step top_spares  "" make spare-report-top
     step top_equiv   equiv/qht_top make equiv-top
 }
 

@@ -24,16 +24,12 @@ def write_png(path, width, height, pixels):
         out.write(chunk(b"IEND", b""))
 
 
-def main():
-    def_path, cells_path, out_path, x_max, scale = sys.argv[1:6]
-    x_max = float(x_max)
-    scale = float(scale)
-    masters = read_lefs(sys.argv[6:])
-    new = {line.strip() for line in open(cells_path) if line.strip()}
-    layout = read_def(def_path)
+def draw(layout, masters, marked_name, x_max, scale):
+    """The layout up to x_max as (width, height, pixels, marked count); cells
+    for which marked_name(name) is true are drawn in red over the rest."""
     units = float(layout["dbu"])
     die = [value / units for value in layout["die"]]
-    width = int(x_max / scale)
+    width = int(min(x_max, die[2]) / scale)
     height = int((die[3] - die[1]) / scale)
     pixels = bytearray([255, 255, 255] * width * height)
 
@@ -61,14 +57,23 @@ def main():
         name = name.replace("\\", "")
         if master.startswith(("qht_tile", "fakeregfile")):
             paint(x0, y0, x0 + w, y0 + h, (150, 180, 230))
-        elif name in new:
+        elif marked_name(name):
             marked.append((x0, y0, x0 + w, y0 + h))
         else:
             paint(x0, y0, x0 + w, y0 + h, (200, 200, 200))
     for box in marked:
         paint(*box, (220, 30, 30), grow=1)
+    return width, height, pixels, len(marked)
+
+
+def main():
+    def_path, cells_path, out_path, x_max, scale = sys.argv[1:6]
+    masters = read_lefs(sys.argv[6:])
+    new = {line.strip() for line in open(cells_path) if line.strip()}
+    width, height, pixels, count = draw(read_def(def_path), masters, lambda name: name in new, float(x_max), float(scale))
     write_png(out_path, width, height, pixels)
-    print("%d new cells marked of %d listed" % (len(marked), len(new)))
+    print("%d new cells marked of %d listed" % (count, len(new)))
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -22,6 +22,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 SYNC_FIRST = re.compile(r"\.sync_first(\[|\$|$)")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class Error(Exception):
@@ -51,6 +52,8 @@ def read_lefs(paths):
                     continue
                 elif words[0] == "SIZE" and pin is None:
                     macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None:
+                    macro["class"] = [word for word in words[1:] if word != ";"]
                 elif words[0] == "PIN":
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None:
@@ -75,7 +78,8 @@ def read_lefs(paths):
 
 # DEF: components, ports, net connections and routed length
 def read_def(path, keep=None):
-    design = {"components": {}, "pins": {}, "nets": {}, "routed": False, "dbu": 1000, "wires": {}}
+    design = {"components": {}, "pins": {}, "nets": {}, "routed": False, "dbu": 1000, "wires": {},
+              "declared": {}, "ended": set()}
     section = None
     net = None
     entry = None
@@ -91,12 +95,14 @@ def read_def(path, keep=None):
                     design["dbu"] = int(words[3])
                 elif head in ("COMPONENTS", "PINS", "NETS"):
                     section = head
+                    design["declared"][head] = int(words[1])
                 elif head == "DESIGN":
                     design["name"] = words[1]
                 elif head == "DIEAREA":
                     design["die"] = [int(word) for word in words if word.lstrip("-").isdigit()]
                 continue
             if head == "END" and len(words) > 1 and words[1] == section:
+                design["ended"].add(section)
                 section = None
                 continue
 
@@ -416,12 +422,16 @@ def check_flops(level, segments, checks):
             if enable != ("port", "scan_en"):
                 enable_faults.append(f"{plain(name)}: SE from {enable}")
     synchronizers = sorted(plain(name) for name in chained if SYNC_FIRST.search(plain(name)))
+    chained_spares = sorted(plain(name) for name in chained if SPARE.match(plain(name)))
     left_out = []
     other_clocks = 0
+    spares = 0
     for name in level.scan_flops():
         if name in chained:
             continue
-        if level.source(level.net_of.get((name, "CLK"))) in roots:
+        if SPARE.match(plain(name)):
+            spares += 1
+        elif level.source(level.net_of.get((name, "CLK"))) in roots:
             left_out.append(plain(name))
         else:
             other_clocks += 1
@@ -436,11 +446,13 @@ def check_flops(level, segments, checks):
         "ok": not enable_faults and bool(chained),
         "figure": f"{len(enable_faults)} chained flops without scan_en on SE {enable_faults[:3]}",
     })
+    # Spare flops are tied off for a later metal fix, so they stay off the chains.
     checks.append({
         "name": f"{name}/flops_chained",
-        "ok": not left_out and bool(chained),
+        "ok": not left_out and not chained_spares and bool(chained),
         "figure": f"{len(chained)} scan flops chained, {len(left_out)} on the chains' clock tree "
-                  f"left out {left_out[:3]}, {other_clocks} on other clocks",
+                  f"left out {left_out[:3]}, {other_clocks} on other clocks, {spares} spare flops off the chains "
+                  f"and {len(chained_spares)} on them {chained_spares[:3]}",
     })
     # The first stage of a synchronizer samples an unrelated clock, so it stays off the chains.
     checks.append({
@@ -448,7 +460,7 @@ def check_flops(level, segments, checks):
         "ok": not synchronizers,
         "figure": f"{len(synchronizers)} synchronizer first stages on the chains {synchronizers[:3]}",
     })
-    return {"chained": len(chained), "left_out": left_out, "other_clocks": other_clocks,
+    return {"chained": len(chained), "left_out": left_out, "other_clocks": other_clocks, "spares": spares,
             "plain_flops": dict(sorted(plain_flops.items())),
             "clock_roots": sorted(" ".join(root) for root in roots)}
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, applies the ECO to the top, signs off the tile and
-# the ECO top one after the other, and runs the project's own checks of what
-# sign-off does not measure. Every step runs, and the
-# summary lists each with its verdict; the exit status is that of the worst.
+# Rebuilds both levels to GDS, signs off the tile and then the top under the
+# release bars, and runs the project's own checks of what sign-off does not
+# measure. Every step runs, and the summary lists each with its verdict; the exit
+# status is that of the worst.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 logs=build/signoff_logs
@@ -22,37 +22,45 @@ step() {
     fi
 }
 
-# Layouts and sign-off: the tile first, since the top's run needs its verdict, then
-# release 1.2's top, the ECO on it, and the ECO top, which is release 1.3's.
-# Release 1.2's own top sign-off stays as make signoff-top-1.2.
+# Layouts and sign-off. The tile's sign-off runs beside the top's layout, which
+# needs only the tile's final layout, and the top's sign-off waits for the
+# tile's verdict. A release run applies every check of a plain run and the
+# release bars on top.
 step tile_flow      make final-tile
-step tile_signoff   signoff run signoff/qht_tile.toml -j 6 --record
+step tile_signoff   signoff run signoff/qht_tile.toml -j 6 --release --record &
+tile_signoff=$!
 step top_flow       make final-top
-step eco1_flow      make eco1-final
 step power_sources  make power-sources
-step scan_order     make eco1-check-scan-order
-step eco1_signoff   signoff run signoff/qht_top_eco1.toml -j 6 --record
+step scan_order     make scan-order
+wait $tile_signoff
+step top_signoff    signoff run signoff/qht_top.toml -j 6 --release --record &
+top_signoff=$!
 
-# the project's own checks, of the tile here and of the ECO top in its patched copy
+# the project's own checks, beside the top's sign-off
+step spares_tile    make spare-report-tile
+step spares_top     make spare-report-top
+step spares_fail    make spare-report-fail
 step scan_tile      make scan-check-tile
-step scan_top       make eco1-check-scan-check-top
+step scan_top       make scan-check-top
+step scan_doc       make scan-doc
 step shift_tile     make scan-shift-tile
-step shift_top      make eco1-check-scan-shift-top
+step shift_top      make scan-shift-top
 step targets_tile   make targets-tile
-step targets_top    make eco1-check-targets-top
-step xcheck_top     make eco1-check-xcheck-top
-step bist_gate_top  make eco1-check-bist-gate-top
-step bist_fault_top make eco1-check-bist-fault-gate-top
-step workload_gate  make eco1-check-workload-gate-top
-step tap_rtl        make eco1-check-tap-rtl
-step tap_gate_top   make eco1-check-tap-gate-top
-step flat_timing    make eco1-check-flat-timing
-step sram_corners   make eco1-check-sram-corners
-step clock_skew     make eco1-check-clock-skew
-step tile_id        python3 scripts/check_tile_id.py build/eco1/flow/results/6_final.v
+step targets_top    make targets-top
+step xcheck_top     make xcheck-top
+step bist_gate_top  make bist-gate-top
+step bist_fault_top make bist-fault-gate-top
+step workload_gate  make workload-gate-top
+step tap_rtl        make tap-rtl
+step tap_gate_top   make tap-gate-top
+step flat_timing    make flat-timing
+step sram_corners   make sram-corners
+step clock_skew     make clock-skew
+step tile_id        python3 scripts/check_tile_id.py build/flow_top/qht_top/results/6_final.v
 step equiv_tile     make equiv-tile
-step equiv_top      make eco1-check-equiv-top
-step views          make eco1-check-views
+step equiv_top      make equiv-top
+step views          make views
+wait $top_signoff
 
 cat "$results"
 passed=$(grep -c '^PASS' "$results")

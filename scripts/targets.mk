@@ -4,7 +4,7 @@
 include tools/sim.mk
 
 .PHONY: targets-tile targets-top xcheck-top bist-gate-top bist-fault-gate-top workload-gate-top tap-rtl tap-gate-top \
-        sram-corners
+        sram-corners spare-report-tile spare-report-top spare-report-fail
 
 # The including Makefile keeps its own default goal, restored at the end.
 targets_default_goal := $(.DEFAULT_GOAL)
@@ -22,6 +22,16 @@ TARGETS_TILE_REPORT ?= $(PROJECT)/build/signoff/qht_tile/report.json
 TARGETS_TOP_REPORT ?= $(PROJECT)/build/signoff/qht_top/report.json
 
 TARGETS_TILE_LEFS = $$($(TILE_FLOW) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')
+
+# Spare clusters as the flow inserts them, and the IDCODE version of the top's
+# tie cells. The top's grid of 10 x 9 loses the 8 points that stand on its SRAMs
+# with no row within reach, so 82 remain, and the strip under the tiles adds 11.
+SPARE_TILE_CLUSTERS ?= 16
+SPARE_TILE_FLOPS ?= 1
+SPARE_TOP_CLUSTERS ?= 93
+SPARE_TOP_FLOPS ?= 2
+SPARE_VERSION ?= 2
+SPARE_DIR := $(PROJECT)/build/spares
 
 # Each step runs even when an earlier one failed, and the target fails if any did.
 # A report goes to $(TARGETS_DIR)/NAME.txt and its verdict lines to the console.
@@ -42,6 +52,7 @@ targets-tile:
 	@: > $(TARGETS_DIR)/tile.txt
 	$(call targets_step,tile,cells,$(TARGETS_CHECK) cells --def $(TARGETS_TILE_DEF) $(TARGETS_TILE_LEFS))
 	$(call targets_step,tile,floorplan,STAGE=routed LEVEL=qht_tile DEF=$(TARGETS_TILE_DEF) MAX_LAYER=M6 PENDING=$(TARGETS_PENDING) \
+	    SPARE_CLUSTERS=$(SPARE_TILE_CLUSTERS) SPARE_FLOPS=$(SPARE_TILE_FLOPS) \
 	    LEFS="$(TARGETS_TILE_LEFS)" openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl)
 	$(call targets_report,tile)
 
@@ -52,9 +63,33 @@ targets-top:
 	@: > $(TARGETS_DIR)/top.txt
 	$(call targets_step,top,cells,$(TARGETS_CHECK) cells --def $(TARGETS_TILE_DEF) --def $(TARGETS_TOP_DEF) $(TOP_LEFS))
 	$(call targets_step,top,floorplan,STAGE=routed LEVEL=qht_top DEF=$(TARGETS_TOP_DEF) MAX_LAYER=M7 PENDING=$(TARGETS_PENDING) \
+	    SPARE_CLUSTERS=$(SPARE_TOP_CLUSTERS) SPARE_FLOPS=$(SPARE_TOP_FLOPS) \
 	    LEFS="$(TOP_LEFS)" openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl)
 	$(call targets_step,top,ir,$(TARGETS_CHECK) ir --tile $(TARGETS_TILE_REPORT) --top $(TARGETS_TOP_REPORT))
 	$(call targets_report,top)
+
+# Spare cells of each final layout: types, area, reach, ties and (the top) the
+# version field. The report goes to $(SPARE_DIR)/LEVEL/report.txt, its figures
+# to figures.json beside it.
+SPARE_TILE_DEF ?= $(TARGETS_TILE_DEF)
+SPARE_TOP_DEF ?= $(TARGETS_TOP_DEF)
+
+spare-report-tile:
+	@mkdir -p $(SPARE_DIR)/qht_tile
+	python3 scripts/spare_report.py --def $(SPARE_TILE_DEF) --clusters $(SPARE_TILE_CLUSTERS) --flops $(SPARE_TILE_FLOPS) \
+	    --report $(SPARE_DIR)/qht_tile/report.txt --json $(SPARE_DIR)/qht_tile/figures.json --lef $(TARGETS_TILE_LEFS)
+
+spare-report-top:
+	@mkdir -p $(SPARE_DIR)/qht_top
+	python3 scripts/spare_report.py --def $(SPARE_TOP_DEF) --clusters $(SPARE_TOP_CLUSTERS) --flops $(SPARE_TOP_FLOPS) \
+	    --version $(SPARE_VERSION) --report $(SPARE_DIR)/qht_top/report.txt --json $(SPARE_DIR)/qht_top/figures.json \
+	    --lef $(TOP_LEFS)
+
+# The report must pass on the tile's DEF and fail on copies with a spare input
+# left open, a cluster lost or the file cut short.
+spare-report-fail:
+	bash scripts/spare_report_fail.sh $(SPARE_DIR)/fail $(SPARE_TILE_CLUSTERS) $(SPARE_TILE_FLOPS) $(SPARE_TILE_DEF) \
+	    $(TARGETS_TILE_LEFS)
 
 # Gate-level runs of the top's final netlist with the tile's, in four states.
 # The platform ships cell models of the RVT flavor alone. The other flavors have

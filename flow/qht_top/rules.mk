@@ -124,6 +124,7 @@ early-top: $(TOP_DIR)/placed.def
 
 check-top: $(TOP_DIR)/placed.def
 	LEVEL=qht_top DEF=$< MAX_LAYER=M7 PENDING=signoff/pending LEFS="$(TOP_LEFS)" \
+	SPARE_CLUSTERS=$(SPARE_TOP_CLUSTERS) SPARE_FLOPS=$(SPARE_TOP_FLOPS) \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
 picture-top: $(TOP_DIR)/placed.def
@@ -196,3 +197,9 @@ picture-top-routed: $(TOP_DIR)/final.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_OUT=$(PROJECT)/doc/figures/qht_top_routed.png \
 	PICTURE_REGION_OUT=$(PROJECT)/doc/figures/qht_top_region_routed.png \
 	PICTURE_LEFS="$(TOP_LEFS)" openroad -no_splash -exit flow/qht_top/picture.tcl
+
+# the spare clusters of both levels, red on the routed cells
+.PHONY: picture-spares
+picture-spares: $(TOP_DIR)/final.done $(TILE_DIR)/final.done
+	python3 scripts/spare_picture.py $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def \
+	    $(PROJECT)/doc/figures/qht_spares.png $(TOP_LEFS)
