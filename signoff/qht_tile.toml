@@ -14,9 +14,10 @@ keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = ["spare_*_SDFHx2_*"]
 reason = "The spare clusters go into fill alone. Their flops count as added to the clock tree, but each has its clock pin on its cluster's tie net and is on no clock net. Fill is not counted by the placement item; the fill taken out where the spares went and put back stands in the tile's spare report."
 
-# Goals on the frozen figures from the spare insertion's first run: 16 clusters of
-# 15 cells, no start cell moved or removed, and the 16 tie nets routed with the
-# few neighbours that the router touched (17).
+# Goals on the frozen figures: 16 clusters of 15 cells, no start cell moved or
+# removed, and the 16 tie nets routed with the few neighbours that the router
+# touches. The first runs counted 224 cells added (the flops under except are not
+# counted) and 33 nets rerouted.
 [[goal]]
 figure = "cells_added"
 max = 240
