@@ -30,12 +30,17 @@ scan-check-tile: $(TILE_DIR)/final.done
 scan-check-top: $(SCAN_TOP_DEF) $(TILE_DIR)/final.done
 	$(call scan_trace,$(SCAN_DIR)/qht_top,--def $(SCAN_TOP_DEF) --tile-def $(SCAN_TILE_DEF),$(TOP_LEFS))
 
-# The tester's chain order of release 1.2 is committed, and sign-off's rebuilt
-# check holds it equal to the one that scan-order writes from the final layouts.
-# The committed page is release 1.3's (make scan-doc-eco1), so release 1.2's page
-# is written into the build folder.
+# The tester's chain order is committed, and sign-off's rebuilt check holds it
+# equal to the one that scan-order writes from the final layouts. The tester's
+# page compares the chains with release 1.3's, whose order file stands in git at
+# the commit below.
+SCAN_PREVIOUS_COMMIT := 095bd77
+SCAN_PREVIOUS_ORDER := eco/eco1/scan_chains.csv
+
 scan-doc: scan-check-top
-	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out $(SCAN_DIR)/qht_top/scan.rst --order doc/scan_chains.csv
+	git show $(SCAN_PREVIOUS_COMMIT):$(SCAN_PREVIOUS_ORDER) > $(SCAN_DIR)/qht_top/previous_order.csv
+	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out doc/scan.rst --order-name doc/scan_chains.csv \
+	    --previous-order $(SCAN_DIR)/qht_top/previous_order.csv --release 2.0,1.3
 
 scan-order: scan-check-top
 	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --order $(SCAN_DIR)/qht_top/scan_chains.csv

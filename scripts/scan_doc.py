@@ -123,13 +123,16 @@ def main():
     parser.add_argument("--out", help="page to write")
     parser.add_argument("--order", help="chain order file to write")
     parser.add_argument("--previous", help="trace of the previous release, whose chains the page compares")
+    parser.add_argument("--previous-order", help="the previous release's chain order file, in place of its trace")
     parser.add_argument("--release", help="names of this release and the previous one, as 'NEW,OLD'")
     parser.add_argument("--order-name", help="chain order file that the page names, where it is not --order")
     args = parser.parse_args()
     if not args.out and not args.order:
         parser.error("give --out, --order or both")
-    if args.previous and not args.release:
-        parser.error("--previous needs --release")
+    if (args.previous or args.previous_order) and not args.release:
+        parser.error("--previous and --previous-order need --release")
+    if args.previous and args.previous_order:
+        parser.error("give --previous or --previous-order, not both")
 
     with open(args.json) as handle:
         trace = json.load(handle)
@@ -154,29 +157,73 @@ def main():
             with open(args.previous) as handle:
                 previous = json.load(handle)
             text += changes(trace, previous, args.release.split(","))
+        elif args.previous_order:
+            try:
+                previous, previous_order = read_order(args.previous_order)
+            except (OSError, ValueError) as error:
+                print(f"{args.previous_order}: {error}; nothing is written", file=sys.stderr)
+                return 1
+            current = {record["chain"]: [entry[0] for entry in chain_order(record, top)] for record in chains}
+            text += changes(trace, previous, args.release.split(","), current, previous_order)
         with open(args.out, "w") as handle:
             handle.write(text)
     return 0
 
 
-def changes(trace, previous, releases):
+def read_order(path):
+    """Chain lengths and parities, and each chain's flops in order, from an order file."""
+    records = {}
+    order = {}
+    with open(path) as handle:
+        rows = csv.reader(line for line in handle if not line.startswith("#"))
+        if next(rows, None) != ["chain", "position", "instance", "load_inversion", "unload_inversion"]:
+            raise ValueError("no chain order header")
+        for row in rows:
+            chain, position, instance, load, unload = row
+            chain = int(chain)
+            order.setdefault(chain, []).append(instance)
+            if int(position) != len(order[chain]):
+                raise ValueError(f"chain {chain}: position {position} out of turn")
+            parity = int(load) ^ int(unload)
+            record = records.setdefault(chain, {"chain": chain, "flops": 0, "parity": parity})
+            if record["parity"] != parity:
+                raise ValueError(f"chain {chain}: position {position} has another parity")
+            record["flops"] += 1
+    if not records:
+        raise ValueError("no chain in the file")
+    return {"chains": [records[chain] for chain in sorted(records)]}, order
+
+
+def changes(trace, previous, releases, current_order=None, previous_order=None):
     """The chains of this trace against the previous release's, chain by chain."""
     new, old = releases
     before = {record["chain"]: record for record in previous["chains"]}
     rows = []
+    reordered = 0
     for record in trace["chains"]:
         old_record = before[record["chain"]]
+        if previous_order is not None and current_order[record["chain"]] != previous_order.get(record["chain"]):
+            reordered += 1
         if record["flops"] != old_record["flops"] or record["parity"] != old_record["parity"]:
             rows.append([record["chain"], old_record["flops"], record["flops"],
                          old_record["parity"], record["parity"]])
     added = sum(record["flops"] for record in trace["chains"]) - sum(record["flops"] for record in previous["chains"])
     heading = f"Changes from release {old}"
     text = ["", heading, "-" * len(heading), ""]
-    text += [fill(
-        f"Release {new} has {added} top flops more than release {old}, on {len(rows)} of the "
-        f"{len(trace['chains'])} chains; the tile segments are unchanged. A tester program of "
-        f"release {old} must take the chain lengths, parities and order of this page and its "
-        f"order file, and the IDCODE of this release. The chains that changed:"), ""]
+    if previous_order is None:
+        text += [fill(
+            f"Release {new} has {added} top flops more than release {old}, on {len(rows)} of the "
+            f"{len(trace['chains'])} chains; the tile segments are unchanged. A tester program of "
+            f"release {old} must take the chain lengths, parities and order of this page and its "
+            f"order file, and the IDCODE of this release. The chains that changed:"), ""]
+    else:
+        text += [fill(
+            f"Release {new} has {added} flops more than release {old}, and its chains were stitched "
+            f"again in its own layouts, so the order of {reordered} of the {len(trace['chains'])} "
+            f"chains differs from release {old}'s and {len(rows)} changed in length or parity. A "
+            f"tester program of release {old} must take the chain lengths, parities and order of "
+            f"this page and its order file, and the IDCODE of this release. The chains that "
+            f"changed in length or parity:"), ""]
     text += [table(["chain", f"flops {old}", f"flops {new}", f"parity {old}", f"parity {new}"], rows), ""]
     return "\n".join(text)
 
