@@ -25,15 +25,16 @@ step() {
 # Layouts and sign-off. The tile's sign-off runs beside the top's layout, which
 # needs only the tile's final layout, and the top's sign-off waits for the
 # tile's verdict. A release run applies every check of a plain run and the
-# release bars on top.
+# release bars on top, among them the record: the figures must lie within 2% of
+# runs/signoff.csv, which is written beforehand by runs with --record.
 step tile_flow      make final-tile
-step tile_signoff   signoff run signoff/qht_tile.toml -j 6 --release --record &
+step tile_signoff   signoff run signoff/qht_tile.toml -j 6 --release &
 tile_signoff=$!
 step top_flow       make final-top
 step power_sources  make power-sources
 step scan_order     make scan-order
 wait $tile_signoff
-step top_signoff    signoff run signoff/qht_top.toml -j 6 --release --record &
+step top_signoff    signoff run signoff/qht_top.toml -j 6 --release &
 top_signoff=$!
 
 # the project's own checks, beside the top's sign-off
