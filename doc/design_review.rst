@@ -309,3 +309,105 @@ and the code's form.
      - low
      - Both give each release's IDCODE.
      - doc/integration.rst, "Test"
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (ECO 1 in the RTL, spare cells and the IDCODE's version
+field) was read against the requirements, the signed-off design and sign-off's
+notes on spare cells and on the ``[frozen]`` table. Each of the six findings is
+folded into the plan ("Spare cells", "TAP" and "RTL freeze"). Where the run that
+covers a row has not been made yet, the row names that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - failing case
+     - severity
+     - what the design now does
+     - covered by
+   * - F1
+     - A fix of ECO 1's shape built from x1 spares and LVT flops misses setup.
+       ECO 1's x1 gates drove six loads and missed by 27.7 ps until they were
+       sized for their fanout, and 12 of its 17 readout flops are ``SDFHx2`` in
+       SLVT. At SS an ``SDFHx1`` in LVT launches 23 to 38 ps later than an
+       ``SDFHx2`` in SLVT into 6 to 12 fF, a ``NAND2x1`` into 11.5 fF is 25 ps
+       slower than a ``NAND2x2``, and a cluster 30 um away adds about 5 fF to a
+       net. A metal-only ECO keeps the base layers, so it can't resize, and the
+       top had about 7 ps of setup to spend.
+     - high
+     - Clusters of x2 and x3 gates, a ``BUFx4`` and ``SDFHx2`` flops, all SLVT.
+       The plan of each metal-only ECO gives the setup slack of its paths, and a
+       change on paths with less than about 50 ps of setup slack at SS is made as
+       a base-layer ECO.
+     - the spare report's table of types and drive (``make spare-report-tile``,
+       ``make spare-report-top``), and the plan of the first metal-only ECO
+   * - F2
+     - The top's cluster count and pitch disagree, and the gates run out first.
+       The top region is about 130 x 96 um less 1,124 um2 of SRAMs, so a 12 um
+       pitch gives about 80 clusters and not 40, and 40 clusters stand 17 um
+       apart. ECO 1's readout part alone has 8 ``XNOR2`` and 24 ``AO22`` or
+       ``AO221`` gates. With one ``XOR2`` and one ``AOI22`` a cluster they need 12
+       clusters, which at a 17 um pitch reach 41 um away.
+     - medium
+     - About 80 clusters at 12.0 x 10.6 um, each with two ``AOI22`` and two
+       ``XOR2``. The spare report gives the capacity by type within 30 um of the
+       readout banks.
+     - the spare report on the top's final DEF (``make spare-report-top``)
+   * - F3
+     - The top's bench already has twelve runs, the most that sign-off allows.
+       Moving the five MAXCAND runs into it makes seventeen, and sign-off's design
+       check fails. Left as extra runs, they never reach the final netlists in the
+       gate-level check.
+     - medium
+     - MAXCAND is exercised inside one of the twelve runs, the configuration run
+       (``test=config``). The five directed cases stay as extra runs.
+     - sign-off's ``gatesim`` on the final netlists with that run, and sign-off's
+       design check
+   * - F4
+     - The tile's RTL does not change, but a new layout with spares inserted
+       after global placement redoes legalization, the clock tree and repair
+       against margins of +0.85 ps setup and +0.39 ps hold. One earlier tile read
+       +1.20 ps in the flow and -1.4 ps at sign-off.
+     - medium
+     - The tile is laid out again with its spares in the flow. If it does not
+       close within a few runs, each fixing a cause it found, the spares go into
+       release 1.2's signed-off tile by a scripted ECO into the fill with every
+       start cell locked, and the release record gives the reason. The 68%
+       ceiling is judged as the floorplan check judges it now.
+     - the tile's sign-off run on its new layout, and the tile's floorplan check
+       (``make check-tile`` placed, ``make targets-tile`` routed)
+   * - F5
+     - The top is placed by timing-driven global placement, which removes
+       buffers that are not dont_touch, and a keep in synthesis does not reach
+       the layout database. The version field's buffers would be gone before the
+       spares are inserted.
+     - low
+     - The four buffers and their tie cells are dont_touch from the floorplan
+       on, and the spare report checks that the buffers exist on tie nets.
+     - the spare report on the top's final DEF (``make spare-report-top``)
+   * - F6
+     - Names of the form ``spare_<cluster>_<cell>`` give one name to two cells.
+       Each cluster has two ``NAND2``, ``NOR2``, ``AOI22`` and ``XOR2`` cells (and
+       two flops in the top), and the database refuses a second instance of one
+       name.
+     - low
+     - Spare cells are named ``spare_<cluster>_<cell>_<index>``.
+     - the spare insertion itself, and the floorplan check's count of spare
+       cells by name
+
+The same reading checked these and found them sound:
+
+* the clusters' area against the tile's free area, and the tile's farthest point
+  from a cluster
+* the chain stitcher, which skips a flop whose clock pin is tied and removes only
+  the tie cells that it left unloaded itself
+* the chain tracer, which counts spare flops apart, and the chain lengths, lockup
+  latches and scan wiring, which do not change
+* the count of hold buffers, which are matched by name, so no spare is counted
+  among them
+* the IR drop, which gains leakage only
+* sign-off, which needs no entry for tied spares, and the equivalence check and
+  the gate-level runs, which ignore unloaded cells

@@ -295,15 +295,16 @@ flops and then a segment of each tile, with a lockup latch at the end of every
 segment. They shift at 200 MHz on ``scan_clk``, so one load takes 13.1 us. The
 page "Scan chains and test protocol" gives the protocol, the tester's timing, the
 chains' parities and the chains that changed from release 1.2.
-``eco/eco1/scan_chains.csv`` lists every chain of release 1.3 flop by flop, and
-``doc/scan_chains.csv`` those of release 1.2. All are written from the final
-layouts.
+``doc/scan_chains.csv`` lists the chains of release 1.2 flop by flop. Release
+1.3's order file, ``eco/eco1/scan_chains.csv``, has left the tree with ECO 1's
+other files and is kept in the history at commit ``095bd77``. All are written
+from the final layouts.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001,
 BIST 1000, STATUS 1001, BYPASS 1111 and every other code). Its IDCODE is
-``0x0514_8001`` in release 1.2 and ``0x1514_8001`` in release 1.3, with the
-manufacturer field left 0. The block has no
-boundary-scan register. During a scan session ``trst_n`` holds the TAP in
+``0x2514_8001`` in release 2.0, ``0x1514_8001`` in release 1.3 and
+``0x0514_8001`` in release 1.2, with the manufacturer field left 0. The block has
+no boundary-scan register. During a scan session ``trst_n`` holds the TAP in
 Test-Logic-Reset.
 
 The memory BIST runs March C- on all four SRAMs at ``clk`` speed. The BIST
@@ -314,29 +315,86 @@ the next core reset. The interface specification gives the registers bit by bit.
 The BIST passes on the final netlists in simulation, with the project's own model
 of the register file in place of the SRAMs.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 is release 1.2's top with ECO 1 (runs/eco1.rst), and the tile is the
-same. For the chip:
+Release 2.0 is a full-layer revision of both levels. Its function is release
+1.3's, with MAXCAND and each bank's copy of it now in the RTL, and both levels are
+laid out again from that RTL with spare cells. For the chip:
 
-* The configuration stream gains the top register MAXCAND at address 0x02 (1 to
-  16, reset 16). Firmware that never writes it sees release 1.2's behaviour. A
-  write of 0 or above 16 is rejected and counted in PERR0 or PERR1, and an event
-  is judged by the value in force at its release (doc/interface.rst, "Readout
-  chain").
-* The IDCODE is ``0x1514_8001``.
-* Ports, pin shapes and places, outline and the M8 and M9 grid are those of
-  release 1.2: sign-off's frozen check of the ECO layout holds them to release
-  1.2's DEF. The LEF abstract is therefore the same, and the power figures and
-  bumps below still apply.
-* The timing views are written again from the ECO layout (``make
-  eco1-check-views``). The ECO adds no cell on a port's path, so the port
-  budgets above stand.
-* For the tester, the chains hold 19 flops more (2,618 to 2,628 flops), seven
-  chains change in length or parity, and the order file is
-  eco/eco1/scan_chains.csv ("Scan chains and test protocol", "Changes from
-  release 1.2").
+* The configuration stream has the top register MAXCAND at address 0x02 (1 to 16,
+  reset 16), as in release 1.3. Firmware that never writes it sees release 1.2's
+  behaviour. A write of 0 or above 16 is rejected and counted in PERR0 or PERR1,
+  and an event is judged by the value in force at its release (the interface
+  specification, "Readout chain").
+* The IDCODE is ``0x2514_8001``. Its version field (bits 31:28) comes from tie
+  cells, so that a metal-only revision can change it.
+* Ports, pin shapes and places and the outline are unchanged from release 1.2, so
+  the tables above stand. The power grid and the bump plan are unchanged as well.
+* Both levels carry clusters of spare cells for later fixes in metal (below).
+  Their inputs are tied and their outputs open, so they are invisible at the
+  ports and add only leakage.
+* Every cell of both levels is placed and routed again, so the timing views, the
+  netlists and the SPEF are written again from the new layouts (``make views``).
+  The port budgets are unchanged. The clock arrivals, power and drop figures above
+  are release 1.2's until release 2.0's sign-off gives its own.
+* For the tester, the chains are stitched again in the new layouts. They hold the
+  flops of MAXCAND and the banks' room, as release 1.3's did, and no spare flop.
+  Their lengths and order come from the chain trace of the new layouts ("Scan
+  chains and test protocol").
+
+Spare cells
+~~~~~~~~~~~
+
+Every cluster holds the same cells, all SLVT (``_ASAP7_75t_SL``), so an ECO can be
+planned from one table. The plan ("Spare cells") gives the reasons for the mix and
+the rules for a metal-only fix.
+
+===========  =====  ===================  ===================================================
+cell         drive  in a cluster         connection as built
+===========  =====  ===================  ===================================================
+``TIELOx1``  x1     1                    drives the cluster's tie net
+``TIEHIx1``  x1     1                    output open, for a fix that needs a constant 1
+``INVx1``    x1     1                    input tied low, output open
+``INVx3``    x3     1                    input tied low, output open
+``BUFx4``    x4     1                    input tied low, output open
+``NAND2x2``  x2     2                    inputs tied low, output open
+``NOR2x2``   x2     2                    inputs tied low, output open
+``AOI22x1``  x1     2                    inputs tied low, output open
+``OAI22x1``  x1     1                    inputs tied low, output open
+``XOR2x2``   x2     2                    inputs tied low, output open
+``SDFHx2``   x2     1 in the tile, 2 in  D, SI, SE and CLK tied low, outputs open, on no
+                    the top              clock net and no chain
+===========  =====  ===================  ===================================================
+
+A cluster is 7.5 um of row, or 8.9 um with the top's second flop. The clusters
+stand on a grid over each region. At the top each cluster stands at the free
+stretch of row nearest to its grid point. The tile's clusters went into the fill
+of its routed layout, so each of their cells stands in the fill nearest to the
+grid point, up to about 10 um from the others:
+
+=====================  ========================  =================  =========  ===========================
+region                 grid                      pitch              clusters   numbers
+=====================  ========================  =================  =========  ===========================
+tile core              4 x 4                     about 31 x 21 um   16         0 to 15
+top region             10 x 9, less the points   12.0 x 10.6 um     82         0 to 81
+                       on an SRAM
+strip under the tiles  11 x 1                    about 101 um       11         82 to 92
+=====================  ========================  =================  =========  ===========================
+
+Clusters are numbered from 0, row by row from the south-west corner of each
+region. Every cell is named ``spare_<cluster>_<cell>_<index>``, with the cell
+named without its flavor suffix and the index counted from 0
+(``spare_12_NAND2x2_1`` is the second NAND2 of cluster 12), and the cluster's tie
+net is ``spare_<cluster>_tie_low``. The clusters as built, the numbers of the top's
+clusters and the spare capacity near the readout banks are measured on the final
+layouts (see the spare report in runs/release_2_0.rst). A tile's spares are part
+of the tile's own layout, so a fix that uses them changes all eight tiles.
+
+The four bits of the IDCODE's version field are ``u_tap.u_version_28`` to
+``u_tap.u_version_31``. Each is a ``BUFx2`` (``u_buffer``) whose input sits on one
+of the bit's own two tie cells (``u_tie_low``, ``u_tie_high``), and a bit is
+changed by moving that input to the other tie net.
 
 Open items at hand-off
 ----------------------

@@ -5,7 +5,8 @@ This page gives what is seen at the ports of ``qht_top`` and ``qht_tile``, the
 word formats, the configuration and TAP registers, and the outcome wherever two
 requests meet on one resource. The testbench and the reference model are written
 from it. Cycle numbers count rising edges of ``clk``. A word "in cycle c" is the
-value that the register concerned holds between edge c and edge c+1.
+value that the register concerned holds between edge c and edge c+1. The page
+describes release 2.0.
 
 Top ports
 ---------
@@ -99,16 +100,14 @@ address  name     bits      reset value  meaning
 0x00     Q0       data 7:0  -96          signed curvature of column 0's lower edge
 0x01     DQ       data 5:0  8            unsigned curvature width of one column
 0x02     MAXCAND  data 4:0  16           candidates kept of an event, 1 to 16
-                                         (release 1.3 only)
 =======  =======  ========  ===========  ===========================================
 
-Any other address is rejected, and so is address 0x02 in release 1.2. A write
-to MAXCAND is judged on all of data bits 15:0 at decode, because the hold FIFO
-keeps bits 7:0 only: a value of 0 or above 16 is rejected like any other word
-out of range. MAXCAND takes bits 4:0 of an accepted write. A block that never
-writes it keeps 16 candidates of an event, as release 1.2 does. Every bend window resets to bend_lo = -16 and
-bend_hi = 15, which accepts every bend. A window with bend_lo above bend_hi
-accepts nothing.
+Any other address is rejected. A write to MAXCAND is judged on all of data bits
+15:0 at decode, because the hold FIFO keeps bits 7:0 only, and a value of 0 or
+above 16 is rejected like any other word out of range. MAXCAND takes bits 4:0 of
+an accepted write. A block that never writes it keeps 16 candidates of an event.
+Every bend window resets to bend_lo = -16 and bend_hi = 15, which accepts every
+bend. A window with bend_lo above bend_hi accepts nothing.
 
 Events and frames
 -----------------
@@ -170,7 +169,7 @@ stub, not open, ``expect`` set and not = tag    rejected
 EOE                                             accepted     not ``open``, ``expect`` = EOE tag + 1
 configuration, fields in range                  accepted     not ``open``, ``expect`` none
 configuration, a field out of range             rejected
-MAXCAND, data 0 or above 16 (release 1.3)       rejected
+MAXCAND, data 0 or above 16                     rejected
 any word while the hold FIFO holds 6 words      rejected
 ==============================================  ===========  ===========================================
 
@@ -368,10 +367,10 @@ fewer than 16 candidates since it was assigned; otherwise it is dropped and
 counted as lost. So the first 16
 candidates of an event to reach the top are kept.
 
-In release 1.3 each bank also takes a copy of MAXCAND when it is assigned, so an
-event is judged by the value in force at its release. The copy matters because
-an event's candidates return up to 63 cycles after its release, by which time a
-write in the next configuration frame can have landed. A bank keeps at most its
+Each bank also takes a copy of MAXCAND when it is assigned, so an event is
+judged by the value in force at its release. The copy matters because an event's
+candidates return up to 63 cycles after its release, by which time a write in
+the next configuration frame can have landed. A bank keeps at most its
 copy's number of candidates. The copy is counted down one cycle after each
 candidate that the bank keeps, and the bank is full when the copy equals the
 count of last cycle's take, so a later candidate of the event is dropped and
@@ -491,13 +490,22 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 ===========  ====  ====================  ==================================================
 instruction  code  data register         use
 ===========  ====  ====================  ==================================================
-IDCODE       0001  32 bits               0x0514_8001 in release 1.2, 0x1514_8001 in
-                                         release 1.3 (version field bits 31:28 raised
-                                         to 1, manufacturer field left 0)
+IDCODE       0001  32 bits               0x2514_8001 (see below)
 BIST         1000  8 bits                start and read the memory BIST
 STATUS       1001  192 bits              snapshot of the twelve status counters
 BYPASS       1111  1 bit                 every other code also selects BYPASS
 ===========  ====  ====================  ==================================================
+
+The IDCODE's fields:
+
+=======  ================  ==========
+bits     field             value
+=======  ================  ==========
+31:28    version           2
+27:12    part number       0x5148
+11:1     manufacturer      0
+0        fixed             1
+=======  ================  ==========
 
 Data registers shift least significant bit first. BIST register: Capture-DR
 loads bit 0 done, bit 1 pass, bits 5:2 fail (stub store 0, stub store 1, output
@@ -581,7 +589,7 @@ chain: west word and a local queue entry        the west word goes; the entry wa
 chain: several local queues                     oldest event, then lowest column
 more than four candidates in a column           the four lowest phi indexes are taken
 more than 16 candidates of an event             the first 16 to reach the top are kept
-more than MAXCAND candidates (release 1.3)      the first to reach the top, up to MAXCAND
+more than MAXCAND candidates                    the first to reach the top, up to MAXCAND
                                                 as it stood at the event's release, are kept
 a candidate returns as its bank is reassigned   judged against the bank as the release
                                                 leaves it
@@ -592,3 +600,17 @@ configuration against traffic                   configuration only between event
                                                 stream's FIFO holds configuration
 BIST against functional access                  BIST wins; functional use needs a core reset
 ==============================================  ===============================================
+
+Earlier releases
+----------------
+
+Releases 1.2 and 1.3 differ from release 2.0 in MAXCAND and the IDCODE alone:
+
+=======  ==============================================  ===============  ================================
+release  MAXCAND                                         IDCODE           built as
+=======  ==============================================  ===============  ================================
+1.2      none, address 0x02 is rejected as an unknown    ``0x0514_8001``  full layout
+         register, and 16 candidates of an event are
+         kept
+1.3      as in release 2.0                               ``0x1514_8001``  ECO on release 1.2's layout
+=======  ==============================================  ===============  ================================

@@ -13,6 +13,12 @@ tile ``qht_tile`` holds three columns and is placed eight times in one row. The 
 output streams, the test logic and all four SRAMs. Together they come to about
 330,000 cells.
 
+This plan describes release 2.0. Besides the track finding, it has the top
+register MAXCAND, which caps the candidates that each readout bank keeps of an
+event, and the IDCODE ``0x2514_8001``, whose version field can be changed in
+metal. Both levels carry spare cells, so that later fixes can be made in the
+metal layers alone.
+
 Everything seen at the ports (word formats, barrier rules, chain, fetch, resets,
 TAP registers and the outcome wherever two requests meet) is fixed in the
 interface specification. Cycle numbers here follow the convention of the
@@ -87,25 +93,27 @@ unit                   level  function                                          
 ``qht_tile``           tile   three columns, chain register and tag counts, duplication-bus    38,000
                               register, reset register
 ``qht_link_rx``        top    input and decode registers, word checks, hold FIFOs, barrier     4,500
-``qht_config``         top    top registers Q0 and DQ, window writes into the lanes            400
+``qht_config``         top    top registers Q0, DQ and MAXCAND, window writes into the lanes   400
 ``qht_lane_prep``      top    phi at column 0, step, injection register, two lanes             3,500
 ``qht_stub_store``     top    two SRAM wrappers, write gating, the tag written into each half  600
-``qht_readout``        top    five return registers, two 16-entry banks                        6,000
+``qht_readout``        top    five return registers, two 16-entry banks, each with its room    6,000
 ``qht_fetch``          top    two engines, read cap counters, staleness check, header words    3,000
 ``qht_out_stream``     top    output FIFO on an SRAM, credit counter, output registers         800 each
-``qht_tap``            top    IEEE 1149.1 controller, IR, BYPASS, IDCODE, BIST and STATUS       1,200
+``qht_tap``            top    IEEE 1149.1 controller, IR, BYPASS, IDCODE, BIST and STATUS,     1,200
+                              version field
 ``qht_mbist``          top    March C- on the four SRAMs, result flags                         1,700
 ``qht_status``         top    twelve 16-bit saturating counters and their snapshot             2,400
 ``qht_top``            top    units above, eight tiles, clock mux, reset synchronizer, reset   26,000 own
                               pipeline, chain return
 =====================  =====  ===============================================================  ================
 
-The top also uses four small wrappers. ``qht_clock_mux`` selects ``scan_clk`` at
+The top also uses five small wrappers. ``qht_clock_mux`` selects ``scan_clk`` at
 the root of the core clock tree, and ``qht_reset_sync`` is the two-register
 synchronizer of ``rst_n``. ``qht_sram_128x64`` wraps the macro with its BIST muxes,
-and ``qht_clock_gate`` wraps the integrated clock-gating cell. The handshakes
-between ``tck`` and ``clk`` go through ``qht_sync``. None of the wrappers is larger
-than a few hundred cells.
+and ``qht_clock_gate`` wraps the integrated clock-gating cell. ``qht_version_bit``
+is one bit of the IDCODE's version field, a buffer and two tie cells (see "TAP"
+below). The handshakes between ``tck`` and ``clk`` go through ``qht_sync``. None
+of the wrappers is larger than a few hundred cells.
 
 Memories
 --------
@@ -245,6 +253,29 @@ E+26 on. The chain moves one word a cycle from tile to tile and gives the west w
 priority, and each tile drops its own entries of a tag once 16 words of that tag
 have passed its chain register. A word in tile 7's chain register in cycle c is in
 the five return registers in c+1 to c+5 and in its bank from c+6.
+
+Candidate cap
+~~~~~~~~~~~~~
+
+The top register MAXCAND (1 to 16, reset 16) sets how many candidates of an event
+a bank keeps. Each bank loads a copy of it when the barrier assigns the bank to
+an event, and this copy is the bank's room. An event is therefore judged by the
+value in force at its release, even when a write in the next configuration frame
+lands while its candidates are still coming back (they return up to 63 cycles
+after the release).
+
+The room is counted down one cycle late. A register holds last cycle's take and
+its bank, the room drops by one a cycle after each kept candidate, and the bank
+closes when its room equals that take. Only registers then decide whether a bank
+is open. The judgement of a returning candidate is the readout's critical path,
+and the versions of ECO 1 that gated the returning valid bit with the compare
+missed setup by 203 to 504 ps (the record "ECO 1 on release 1.2's top", "What
+failed on the way").
+
+A MAXCAND write is judged on all of data bits 15:0, because the hold FIFO keeps
+bits 7:0 only. Decode has no time left for a 16-bit compare, so the range is
+judged from the input register and the verdict registered beside the decode
+register. The deadline cases below take MAXCAND at its reset value.
 
 Fetch engines
 ~~~~~~~~~~~~~
@@ -460,6 +491,147 @@ column east of tile 7 for the 320 port buffers there, the die is 1,237.7 x 97.7
 um. The duplication bus's 288 input buffers stand in a column at the region's
 west edge, beside their pins, and drive the 120 um to tile 0 from there.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later fix can be made in the
+metal layers alone. A cluster is a short run of unused gates and flops with their
+own tie cells. A metal-only ECO takes the cells it needs from the nearest clusters
+and wires them in, and leaves every cell of the base layers where it is.
+
+Cell mix
+~~~~~~~~
+
+Every cluster holds the same cells, so an ECO can be planned from one table. The
+mix follows what ECO 1 needed. Its new gates at x1 drove up to six loads and
+missed setup by 27.7 ps until they were sized for their fanout, and a metal-only
+change can't resize a spare. The two-input gates are therefore x2, ``INVx3`` and
+``BUFx4`` are there as stronger drivers, and the ``AOI22`` and ``OAI22`` are x1,
+the strongest of the library. Of ECO 1's 17 readout flops, 12
+came out as ``SDFHx2`` in SLVT. At SS an ``SDFHx1`` in LVT launches 23 to 38 ps
+later into 6 to 12 fF, so the spare flop is an ``SDFHx2``, and every spare gate
+and flop is SLVT, the flavor that ECO 1's cells needed.
+
+=========================  ============  ============  ==========================================
+cell                       in the tile   in the top    use in a fix
+=========================  ============  ============  ==========================================
+``INVx1``, ``INVx3``       1 each        1 each        polarity, a small delay, a stronger driver
+``BUFx4``                  1             1             repeater on a long wire
+``NAND2x2``, ``NOR2x2``    2 each        2 each        any function of two inputs
+``AOI22x1``                2             2             a select or an enable term
+``OAI22x1``                1             1             the same in the other polarity
+``XOR2x2``                 2             2             count and compare bits
+``SDFHx2`` (scan flop)     1             2             a state bit
+``TIELOx1``, ``TIEHIx1``   1 each        1 each        the cluster's own tie-offs
+=========================  ============  ============  ==========================================
+
+A cluster is 7.5 um of row (about 2.0 um2), or 8.9 um (2.4 um2) with the top's
+second flop. Every gate input is tied to the cluster's ``TIELOx1``. A spare flop
+has D, SI, SE and CLK on the same net, so it never toggles and stands on no clock
+net and no chain. Outputs are left open, the ``TIEHIx1``'s included.
+
+Cells are named ``spare_<cluster>_<cell>_<index>``, with the cluster numbered from
+0, the cell named without its flavor suffix and the index counted from 0, and the
+cluster's tie net is ``spare_<cluster>_tie_low``. For example,
+``spare_12_NAND2x2_1`` is the second NAND2 of cluster 12. The index is needed
+because a cluster holds two of several cells and an instance name must be
+unique. The measurement scripts and a later ECO find the spares by these names.
+
+At the top, the clusters are inserted after global placement and the scan
+stitching, and before the clock tree. Each goes to the stretch of free row nearest to its grid
+point that holds it whole, and a grid point with no such row within half a pitch
+(one on an SRAM) is left out. The detailed placer then legalizes the clusters with
+the rest. Every spare cell and tie net is dont_touch, so repair keeps them,
+flops included. The tree builder stops on a dont_touch flop, so the clock tree's
+hooks free the spare flops while it runs and hold them again before the repair
+that follows. The tile's clusters go into its fill after routing (see "Effect on
+the other targets").
+
+Clusters at each level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check judges the tile's ceiling of 68% on the standard cells' share
+of the core and reports the taps beside it, and the spares are judged the same
+way. Release 1.2's routed tile stands at 67.4% of its 10,304 um2 core, which
+leaves about 60 um2, and the spares take about half of that. Sixteen clusters on
+a 4 x 4 grid, about 31 x 21 um apart, come to about 33 um2 (0.5% of the tile's
+cell area) and bring the tile to about 67.7%.
+No point of the core is more than half a pitch from a cluster in either direction,
+so every tile cell stands within about 26 um (Manhattan) of one.
+
+The top region is about 130 x 96 um less 1,124 um2 of SRAMs, and its rows are at
+36.7%. Its clusters stand on a 10 x 9 grid at 12.0 x 10.6 um, less the points on
+an SRAM, which leaves about 80 clusters and about 190 um2 and moves the region to
+about 38.5%. The pitch is set by a change of ECO 1's size, 19 flops and 135 gates
+at the readout banks. With two flops, two ``AOI22`` and two ``XOR2`` a cluster,
+such a change finds its flops in the nearest 10 clusters and its AOI and XOR gates
+in the nearest 12 to 16, all within about 30 um. The strip under the tiles gets a
+cluster about every 100 um.
+
+=====================  =======================  ==============  ==========  ===============
+region                 grid                     pitch           clusters    spare area
+=====================  =======================  ==============  ==========  ===============
+tile core              4 x 4                    31 x 21 um      16          about 33 um2
+top region             10 x 9, less the points  12.0 x 10.6 um  about 80    about 190 um2
+                       on an SRAM
+strip under the tiles  11 x 1                   about 100 um    11          about 26 um2
+=====================  =======================  ==============  ==========  ===============
+
+The spare report (``scripts/spare_report.py``, run by ``make spare-report-tile``
+and ``make spare-report-top``) reads each level's final DEF. It gives the spare
+cells by type, their area as a share of the level's cell area, the largest
+distance from a logic cell to the nearest cluster and, at the top, the spare
+capacity by type within 30 um of the readout banks (see the spare report in
+runs/release_2_0.rst). It fails unless every spare input is tied, no spare output
+drives a load, no spare flop is on a clock net or a chain, and the four buffers of
+the version field stand on tie nets. ``make spare-report-fail`` shows it failing on
+a copy of the tile's DEF with one spare input left open. Its figures are the
+targets of the spare rows in the results table of the Quamash-HT overview
+("Targets and results").
+
+A spare 25 um away adds about 5 fF of wire to each net it joins, so metal-only
+changes suit paths with room. The plan of every metal-only ECO gives the setup
+slack of its paths at the flow's timing before the change. A change on paths with
+less than about 50 ps of setup slack at SS is made as a base-layer ECO, as ECO 1
+was.
+
+Effect on the other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares count in the tile's utilization, in the SLVT share (about 6.5% of the
+tile's cells and 22.6% of the top's, against 6.0% and 20.1% in release 1.3) and in
+the cell counts. The targets check reports them apart from the hold buffers and
+the scan flops. They are on no chain, so the chain lengths, the lockup latches and
+the shift simulation are unchanged in kind. Their outputs drive nothing, so the
+equivalence check and the gate-level runs see no difference. They never toggle
+and add leakage only.
+
+The tile's RTL does not change, and its margins are small (+0.85 ps setup and
++0.39 ps hold at sign-off). It was laid out again with the spares in its flow,
+like the top, and that layout missed hold by 4.98 ps at FF on the duplication
+bus, between ``thru_in`` and its ``thru_out`` register. Those paths must arrive
+within a window of about 9 ps between the input budget's setup at SS and its
+hold at FF, and the smallest buffer that the hold repair may use adds about 11
+ps at FF and 25 ps at SS, so the repair can't place a path inside it. The spares
+therefore go into release 1.2's tile instead, by a scripted ECO into the fill
+(``flow/common/spare_eco.tcl``, ``make spares-tile``). Every start cell keeps its
+place and every wire stays but for the tie nets and a few that the router moves
+aside, and sign-off's frozen check holds the tile to release 1.2's layout. Each
+spare cell takes the nearest fill that holds it, so a tile cluster spreads over
+up to about 10 um of neighbouring rows. The record of release 2.0 gives the
+figures (runs/release_2_0.rst).
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO on release 2.0 changes wires and vias only. Its sign-off
+configuration's ``[frozen]`` table holds ``base_layers`` (the same cells in the
+same places, fill included), the ports, the pins and the outline, and its goals
+for cells_added, cells_removed and cells_moved are all zero. The ECO script finds
+the spares it uses by name, takes their inputs off the tie net and wires them in.
+A bit of the IDCODE's version field is changed the same way (see "TAP"). The first
+such ECO is the job after release 2.0.
+
 Power grid
 ----------
 
@@ -594,17 +766,19 @@ segments differ by at most one flop. A lockup latch (``DLLx1``) ends every segme
 of the top and of every tile, which covers each crossing between the tiles' and the
 top's clock trees. The TAP's own flops stay out of the chains.
 
-As built, each tile segment holds 307 or 308 flops and each top segment 163 or
-164. A segment runs west to east in its band and, in the top, returns from the far
-east of the strip toward tile 0, so that its first and last flops stand next to
-the port or latch that they meet (the scan flops' SI checks are timed in every
-mode, and a port or latch has only part of a period). The chains hold 2,618 to
-2,627 flops (0.34% apart), one load takes 13.1 us at 200 MHz, and the chain wiring
-is 4.68% of the tile's routed wire length. The synchronizers' first stages stay
-out of the chains. In the RTL the tile's ``scan_out`` is driven low, and the scan
-stitching of the layout connects the chains. The chain order and the tester's
-protocol are in the page "Scan chains and test protocol", which the chain trace
-writes from the final layouts.
+As built in release 1.2, each tile segment holds 307 or 308 flops and each top
+segment 163 or 164. A segment runs west to east in its band and, in the top,
+returns from the far east of the strip toward tile 0, so that its first and last
+flops stand next to the port or latch that they meet (the scan flops' SI checks
+are timed in every mode, and a port or latch has only part of a period). The
+chains hold 2,618 to 2,627 flops (0.34% apart), one load takes 13.1 us at 200 MHz,
+and the chain wiring is 4.68% of the tile's routed wire length. The synchronizers'
+first stages stay out of the chains. In the RTL the tile's ``scan_out`` is driven
+low, and the scan stitching of the layout connects the chains. The chain order and
+the tester's protocol are in the page "Scan chains and test protocol", which the
+chain trace writes from the final layouts. Release 2.0 stitches its chains again
+in its own layouts, with the flops of MAXCAND and of the banks' room among them.
+The spare flops stay off every chain.
 
 TAP
 ~~~
@@ -613,6 +787,19 @@ TAP
 IDCODE, BIST, STATUS and BYPASS data registers that the interface specification
 lists in its TAP section. It runs on ``tck`` in every mode. ``tdo`` changes on the
 falling edge.
+
+The IDCODE is ``0x2514_8001``. Its version field (bits 31:28, 2 in release 2.0)
+comes from four instances of ``qht_version_bit``, ``u_tap.u_version_28`` to
+``u_tap.u_version_31``. Each is a ``BUFx2`` (``u_buffer``) whose input sits on one
+of the bit's own two tie cells (``u_tie_low``, ``u_tie_high``). A metal-only
+revision changes a bit by moving the buffer's input to the other tie net, so all
+three cells must come through synthesis and layout as they are. Synthesis keeps
+them by a dont_touch attribute in the RTL. That attribute does not reach the
+layout database, where timing-driven placement removes buffers on tie nets,
+dead-logic removal takes the unused tie cell and tie repair replaces the other.
+The layout therefore marks the twelve cells and their nets dont_touch from the
+floorplan on. The spare report checks that the four buffers exist, each with its
+input on a tie net, and that they read version 2.
 
 BIST
 ~~~~
@@ -661,12 +848,36 @@ boxes and does not change with NPHI.
 
 Lane prep scales each stub's phi by NPHI / 32, so the sector's 16,384 phi units
 always span exactly NPHI cells of 512 units and every cell of a column can be hit.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a70ed78``, the last one to touch ``rtl/``. Both
-levels have gone from it through scan, clock trees, routing and GDS and through a
-whole sign-off run, and none of those runs called for an RTL change. From here an
-RTL change needs a reason from a report, a review or a failing test, named in its
-commit message. The tile's outline (126.468 x 85.05 um) and its pins are fixed
-with it, since the top is built around the tile's abstract.
+The RTL of release 1.2 was frozen at commit ``a70ed78``. Both levels had gone from
+it through scan, clock trees, routing and GDS and through a whole sign-off run,
+and none of those runs called for an RTL change. An RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. The tile's
+outline (126.468 x 85.05 um) and its pins are fixed with it, since the top is
+built around the tile's abstract.
+
+Release 2.0 reopens the frozen RTL because, as a full-layer revision, it takes in
+ECO 1 and the IDCODE's version field. ECO 1 (release 1.3) was a set of patches
+applied to a copy of the sources and a script on release 1.2's layout. Its RTL
+patches (MAXCAND in ``qht_config``, the range flag in ``qht_link_rx``, each bank's
+room in ``qht_readout`` and their wiring in ``qht_top``) are now part of the RTL,
+and its patches to the reference model, the bench and the cases went into those
+in the same way. The version field comes from tie cells and reads 2. Nothing else
+in the RTL changes, so release 2.0 has release 1.3's function, and the tile's RTL
+is release 1.2's. Both levels are laid out again from this RTL, now with spare
+cells, and both are signed off at the same locked limits.
+
+ECO 1's own files have left the tree. They stay in the history up to commit
+``095bd77``, and ECO 1's record stays in runs/. Release 1.2 (commit ``b8b7cd8``)
+and release 1.3 (commit ``feae51d``) can still be built from their own commits,
+and their records stay in runs/ as well.
+
+The design's own bench keeps at most twelve runs, the most that sign-off allows,
+and sign-off's gate-level check repeats every one of them on every final netlist.
+MAXCAND is therefore exercised inside one of the twelve, the configuration run
+(``test=config``), so that the final netlists run it too. The five directed
+MAXCAND cases (``test=maxcand_one``, ``maxcand_mid``, ``maxcand_full``,
+``maxcand_switch`` and ``maxcand_reject``) stay as extra runs.
