@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from qht_model import (Model, candidate_line, eoe_word, register_word, stub_word,
+from qht_model import (BANK_SIZE, Model, candidate_line, eoe_word, register_word, stub_word,
                        window_word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -237,7 +237,33 @@ def case_config(nphi):
     checks.append((4, alone(4, words0, words1, nphi, [(full, [])])))
 
     link.frame(packed(track(5, 2, 5, 0.5, -112, 10)[:3]), packed(track(5, 2, 5, 0.5, -112, 10)[3:]), number=5)
-    return stimulus, {"whole": checks}
+
+    # MAXCAND 3 from stream 1 in the cycle of stream 0's DQ write, with Q0 and
+    # DQ back at reset, then events at once that make more candidates
+    setup = [(full, [])]
+    frame = ([(0, register_word(0, -96 & 0xFF)), (1, register_word(1, 8))], [(1, maxcand_word(3))])
+    link.config(*frame)
+    setup.append(frame)
+    number, caps = capped_frames(rng, link, nphi, 6, [3, 3], setup=setup)
+
+    # MAXCAND 12 from stream 0 beside a window write on stream 1, then 16 again
+    frame = ([(0, maxcand_word(12))], [(0, window_word(9, 0, -16, 15))])
+    link.config(*frame)
+    setup.append(frame)
+    number, more = capped_frames(rng, link, nphi, number, [12], tracks=6, setup=setup)
+    caps += more
+    frame = ([], [(0, maxcand_word(16))])
+    link.config(*frame)
+    setup.append(frame)
+
+    # an event that 12 would cut keeps every candidate under 16
+    while True:
+        words0, words1 = tracks_event(rng, number & 7, 5, number)
+        if 12 < made(number, words0, words1, nphi, setup)[1] <= BANK_SIZE:
+            break
+    link.frame(packed(words0), packed(words1), number=number)
+    checks.append((number, alone(number, words0, words1, nphi, setup)))
+    return stimulus, {"whole": checks, "caps": caps}
 
 
 def case_lanes(nphi):
@@ -503,8 +529,42 @@ def case_reset_core(nphi):
     stream0, stream1 = light(5, 3)
     link.frame(stream0, stream1, number=5)
     link.frame(*light(6), number=6)
-    checks = [(number, None) for number in (0, 2, 3, 5, 6)]
-    return stimulus, {"whole": checks, "expect_events": (0, 2, 3, 5, 6)}
+
+    # A reset cuts an event whose cells hold four layers (cells 0 to 19) or
+    # five (cells 20 to 39) in every column, and the event after the reset sets
+    # the remaining layers of the same cells, which alone make no candidate.
+    # Every stub has a step of 0 and hits one cell in all 24 columns. The event
+    # after the reset takes the same store halves, so that a candidate made of
+    # the cut event's layers would be fetched and sent rather than dropped as
+    # stale.
+    number = 7
+    held = []
+    for cells, layers in ((range(nphi // 2), range(4)), (range(nphi // 2, nphi), range(5))):
+        words = [level_stub(rng, number & 7, layer, cell, number << 8 | i)
+                 for i, (cell, layer) in enumerate((c, l) for c in cells for l in layers)]
+        start = link.frame_start
+        half = len(words) // 2
+        link.frame(packed(words[:half]), packed(words[half:]), eoe=("none", "none"), number=number)
+        stimulus.reset(start + 96, 4)
+        held.append((cells, len(layers)))
+        number += 2
+        words = [level_stub(rng, number & 7, layer, cell, number << 8 | i)
+                 for i, (cell, layer) in enumerate((c, l) for c in cells for l in range(layers[-1] + 1, 6))]
+        half = len(words) // 2
+        link.frame(packed(words[:half]), packed(words[half:]), number=number)
+        number += 1
+
+    checks = [(number, None) for number in (0, 2, 3, 5, 6, 9, 12)]
+    return stimulus, {"whole": checks, "expect_events": (0, 2, 3, 5, 6, 9, 12), "held_at_reset": held}
+
+
+def level_stub(rng, tag, layer, cell, user, q0=-96, dq=8):
+    """A stub with r under 8, whose step of 0 puts it in one cell of every column."""
+    while True:
+        r = rng.randrange(1, 8)
+        phi = phi_for(512 * cell + rng.randrange(64, 448) + (r * q0) // 64)
+        if phi is not None and all(hits == {cell} for hits in stub_hits(phi, r, q0, dq)):
+            return stub_word(tag, layer, phi, r, rng.randrange(-16, 16), user)
 
 
 def case_reset_tap(nphi):
@@ -808,7 +868,7 @@ def case_corners(nphi):
     # rejected configuration words on both streams, then Q0 and DQ with low
     # bits set and tracks on cell edges
     rejected = [[window_word(24, 0, -16, 15), window_word(31, 5, 0, 0), window_word(5, 6, 0, 0),
-                 register_word(2, 1), register_word(0x40, 1)],
+                 register_word(2, 17), register_word(0x40, 1)],
                 [window_word(27, 2, -3, 3), window_word(8, 7, 0, 0), window_word(23, 6, 1, 1),
                  register_word(0x81, 5), register_word(3, 0)]]
     for q0, dq in ((-93, 13), (-75, 7), (37, 5), (-1, 63)):
@@ -1016,6 +1076,157 @@ def case_reassign(nphi):
     return stimulus, {"whole": checks, "kept_under": kept_under, "dropped_at": dropped_at}
 
 
+# MAXCAND cases. Each event's tracks are random, and the event sent alone
+# under the reset MAXCAND must make more candidates than the cap it meets.
+
+def maxcand_word(value):
+    return register_word(2, value)
+
+
+def tracks_event(rng, tag, tracks, user):
+    words = []
+    for _ in range(tracks):
+        words += random_track(rng, tag, user=user)
+    return split(rng, words, len(words) // 2)
+
+
+class Extraction(Model):
+    def __init__(self, nphi):
+        super().__init__(nphi)
+        self.extracted = 0
+
+    def column_cycle(self, column, lanes):
+        out = super().column_cycle(column, lanes)
+        self.extracted += len(out)
+        return out
+
+
+def made(number, words0, words1, nphi, setup=()):
+    """Candidates of one event sent on its own after a reset and the
+    configuration frames in setup: those that the columns extract, and those
+    of them that reach the banks. A tile passes at most 16 of an event, so no
+    more than 16 reach the banks."""
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    for stream0, stream1 in setup:
+        link.config(stream0, stream1)
+    link.frame(packed(words0), packed(words1), number=number)
+    model = Extraction(nphi)
+    counters = model.run(stimulus.rows())["counters"]
+    return model.extracted, counters[7] + counters[8]
+
+
+def capped_frames(rng, link, nphi, number, caps, tracks=4, setup=()):
+    """One event a frame for each cap in caps, each with more candidates than
+    its cap, and more reaching the banks where the cap is under 16."""
+    checks = []
+    for cap in caps:
+        words0, words1 = tracks_event(rng, number & 7, tracks, number)
+        extracted, reached = made(number, words0, words1, nphi, setup)
+        assert extracted > cap and (reached > cap or reached == cap == BANK_SIZE), (number, cap, extracted, reached)
+        link.frame(packed(words0), packed(words1), number=number)
+        checks.append((number, cap))
+        number += 1
+    return number, checks
+
+
+def case_maxcand_one(nphi):
+    rng = random.Random(1515)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    link.config([(0, maxcand_word(1))])
+    number, caps = capped_frames(rng, link, nphi, 0, [1] * 4)
+
+    # one track a stream, and the smallest event that still overflows
+    number, more = capped_frames(rng, link, nphi, number, [1, 1], tracks=1)
+    return stimulus, {"whole": [], "caps": caps + more}
+
+
+def case_maxcand_mid(nphi):
+    rng = random.Random(1616)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+
+    # both streams in one cycle, stream 0's value stays
+    link.config([(0, maxcand_word(7))], [(0, maxcand_word(3))])
+    number, caps = capped_frames(rng, link, nphi, 0, [7] * 4)
+
+    # events under the cap keep every candidate
+    checks = []
+    for _ in range(2):
+        while True:
+            words0, words1 = tracks_event(rng, number & 7, 1, number)
+            whole = alone(number, words0, words1, nphi)
+            if len(whole) <= 7:
+                break
+        link.frame(packed(words0), packed(words1), number=number)
+        checks.append((number, whole))
+        number += 1
+
+    # stream 1 alone
+    link.config([], [(5, maxcand_word(10))])
+    number, more = capped_frames(rng, link, nphi, number, [10] * 2)
+    return stimulus, {"whole": checks, "caps": caps + more}
+
+
+def case_maxcand_full(nphi):
+    rng = random.Random(1717)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    link.config([(0, maxcand_word(5))])
+    number, caps = capped_frames(rng, link, nphi, 0, [5] * 2)
+
+    # 16 is the largest value and also the bank's own size
+    link.config([], [(0, maxcand_word(16))])
+    number, more = capped_frames(rng, link, nphi, number, [16] * 3, tracks=6)
+    return stimulus, {"whole": [], "caps": caps + more}
+
+
+def case_maxcand_switch(nphi):
+    rng = random.Random(1818)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    checks = []
+    writes = []
+
+    # Each write comes in the first cycle of the frame after an EOE in the
+    # last cycle of its own, while every candidate of that event still has to
+    # return, and the event keeps the value in force at its release.
+    number = 0
+    for old, new in ((16, 2), (2, 16), (16, 9), (9, 1)):
+        words0, words1 = tracks_event(rng, number & 7, 3, number)
+        assert made(number, words0, words1, nphi)[1] > min(max(old, new), BANK_SIZE - 1)
+        link.frame(packed(words0), packed(words1), eoe=(127, 127), number=number)
+        checks.append((number, old))
+        writes.append((number, new))
+        link.config([(0, maxcand_word(new))])
+        number += 1
+    words0, words1 = tracks_event(rng, number & 7, 3, number)
+    link.frame(packed(words0), packed(words1), number=number)
+    checks.append((number, 1))
+    return stimulus, {"whole": [], "caps": checks, "writes_during": writes}
+
+
+def case_maxcand_reject(nphi):
+    rng = random.Random(1919)
+    stimulus = Stimulus()
+    link = Link(stimulus, stimulus.reset(0, 4) + 2)
+    link.config([(0, maxcand_word(5))])
+    number, caps = capped_frames(rng, link, nphi, 0, [5])
+
+    # 0, 17 and 0xFFFF are out of range, 0x0103 too although its low byte is
+    # not, and address 3 is still no register
+    link.config([(0, maxcand_word(0)), (2, maxcand_word(0x0103)), (4, maxcand_word(0xFFFF))],
+                [(0, maxcand_word(17)), (2, register_word(3, 4))])
+    number, more = capped_frames(rng, link, nphi, number, [5] * 2)
+    caps += more
+
+    # a rejected word of stream 0 does not win against stream 1's
+    link.config([(0, maxcand_word(0))], [(0, maxcand_word(9))])
+    number, more = capped_frames(rng, link, nphi, number, [9] * 2)
+    return stimulus, {"whole": [], "caps": caps + more}
+
+
 CASES = [
     ("workload", case_workload),
     ("config", case_config),
@@ -1032,12 +1243,33 @@ CASES = [
     ("bist_traffic", case_bist_traffic),
     ("worst_case", case_worst_case),
     ("reassign", case_reassign),
+    ("maxcand_one", case_maxcand_one),
+    ("maxcand_mid", case_maxcand_mid),
+    ("maxcand_full", case_maxcand_full),
+    ("maxcand_switch", case_maxcand_switch),
+    ("maxcand_reject", case_maxcand_reject),
 ]
+
+
+class ResetRecord(Model):
+    """The model, keeping the layers that each cell of each column holds as
+    the tiles enter a reset."""
+
+    def __init__(self, nphi):
+        self.held = []
+        super().__init__(nphi)
+
+    def reset_tiles(self):
+        held = {(column.index, cell): sum(1 for entry in layers if entry is not None)
+                for column in self.columns for cell, layers in enumerate(column.cells)}
+        if any(held.values()):
+            self.held.append(held)
+        super().reset_tiles()
 
 
 def build(name, function, nphi):
     stimulus, options = function(nphi)
-    model = Model(nphi)
+    model = (ResetRecord if "held_at_reset" in options else Model)(nphi)
     model.run(stimulus.rows())
     result = model.finish(options.get("engines", 2))
 
@@ -1091,6 +1323,27 @@ def build(name, function, nphi):
         number, cycle = options["dropped_at"]
         assert released[number]["release"] == cycle, "%s: event %d not released in cycle %d" % (name, number, cycle)
         assert not released[number - 2]["kept"], "%s: event %d keeps a candidate" % (name, number - 2)
+    for number, cap in options.get("caps", []):
+        event = released[number]
+        assert event["cap"] == cap and len(event["kept"]) == cap, \
+            "%s: event %d keeps %d candidates under MAXCAND %d, expected %d" % (
+                name, number, len(event["kept"]), event["cap"], cap)
+    for number, value in options.get("writes_during", []):
+        event = released[number]
+        landed = [cycle for cycle, address, data in model.register_writes
+                  if address == 2 and data == value and cycle > event["release"]]
+        assert landed and landed[0] < event["kept"][0][0], \
+            "%s: MAXCAND %d does not land while event %d returns" % (name, value, number)
+    if "caps" in options:
+        assert all(result["checked"][i] for i in (2, 3, 7, 8)), (name, "PERR or candidate counters unchecked")
+    # the last resets, each with the cells it must find holding that many layers in every column
+    if "held_at_reset" in options:
+        planned = options["held_at_reset"]
+        assert len(model.held) >= len(planned), (name, "fewer resets of held cells than planned")
+        for held, (cells, layers) in zip(model.held[-len(planned):], planned):
+            wrong = [(column, cell, held.get((column, cell), 0)) for column in range(24) for cell in cells
+                     if held.get((column, cell), 0) != layers]
+            assert not wrong, "%s: cells without %d layers at the reset: %s" % (name, layers, wrong[:4])
     if options.get("clean"):
         counters = result["counters"]
         assert counters[2] == counters[3] == counters[5] == counters[6] == 0, (name, counters)

@@ -2,6 +2,7 @@
 
 READ_CAP = 72
 BANK_SIZE = 16
+MAXCAND_RESET = 16
 FIFO_DEPTH = 6
 QUEUE_DEPTH = 8
 TILE_CAP = 16
@@ -116,6 +117,7 @@ class Model:
         self.rst_history = []
         self.counters = [0] * 12
         self.count_race = False
+        self.register_writes = []
         self.reset_top()
         self.reset_tiles()
 
@@ -133,6 +135,7 @@ class Model:
         self.gap = 0
         self.q0 = -96
         self.dq = 8
+        self.maxcand = MAXCAND_RESET
         self.prep = [(None, None), (None, None)]
         self.injection = (None, None)
         self.return_stages = [None] * RETURN_STAGES
@@ -293,7 +296,11 @@ class Model:
     def config_in_range(value):
         if (value >> 61) & 1:
             return ((value >> 56) & 31) < COLUMNS and ((value >> 53) & 7) < 6
-        return ((value >> 48) & 0xFF) in (0, 1)
+        address = (value >> 48) & 0xFF
+        if address == 2:
+            # all 16 data bits, since the hold FIFO keeps only bits 7:0
+            return 1 <= value & 0xFFFF <= BANK_SIZE
+        return address in (0, 1)
 
     # EOE barrier
 
@@ -413,10 +420,14 @@ class Model:
         # A stub never leaves in the cycle of a configuration word, so the
         # register can change at once.
         data = value & 0xFFFF
-        if (value >> 48) & 0xFF == 0:
+        address = (value >> 48) & 0xFF
+        self.register_writes.append((self.cycle, address, data))
+        if address == 0:
             self.q0 = signed(data, 8)
-        else:
+        elif address == 1:
             self.dq = data & 0x3F
+        else:
+            self.maxcand = data & 0x1F
         return None
 
     def stub_item(self, word):
@@ -439,14 +450,17 @@ class Model:
         if old is not None:
             waiting = old["event"]
             waiting["next_release"] = self.cycle
+        # each bank keeps the MAXCAND in force at its release
         event = {"number": number, "tag": number & 7, "release": self.cycle,
-                 "kept": [], "next_release": None, "cut": None, "bank_count": 0}
+                 "kept": [], "next_release": None, "cut": None, "bank_count": 0,
+                 "cap": self.maxcand}
         self.events.append(event)
         self.banks[parity] = {"event": event}
 
     def bank_write(self, candidate):
         bank = self.banks[candidate.tag & 1]
-        if bank is None or bank["event"]["tag"] != candidate.tag or bank["event"]["bank_count"] >= BANK_SIZE:
+        if (bank is None or bank["event"]["tag"] != candidate.tag
+                or bank["event"]["bank_count"] >= min(bank["event"]["cap"], BANK_SIZE)):
             self.count_up(8)
             return
         event = bank["event"]

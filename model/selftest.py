@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
 from gen_cases import ROOT, Link, Stimulus, packed, track
-from qht_model import Model, stub_word
+from qht_model import Model, register_word, stub_word
 
 # The hand-worked figures below are for 32 cells, where lane prep's scaling is one.
 gen_cases.NPHI = 32
@@ -77,6 +77,19 @@ result = run([(packed(filler), [], (None, None))])
 counters = result["counters"]
 check("65th stub: STUBS0 PERR0", (counters[0], counters[2]), (64, 1))
 check("65th stub: EOE released", (counters[4], counters[6]), (1, 0))
+
+# MAXCAND 2 written, 0 and 17 rejected. The column-edge track's six candidates
+# reach the banks from the west, columns 2 and 3 first (column 3 waits a cycle
+# behind column 2's word on the chain).
+stimulus = Stimulus()
+link = Link(stimulus, stimulus.reset(0, 4) + 2)
+link.config([(0, register_word(2, 2)), (1, register_word(2, 0))], [(0, register_word(2, 17))])
+link.frame(packed(words[:3]), packed(words[3:]))
+result = Model(32).run(stimulus.rows())
+counters = result["counters"]
+check("MAXCAND 2: kept", cells(result["events"][0]), [(2, 10, 0x3F), (3, 10, 0x3F)])
+check("MAXCAND 2: CAND_IN CAND_LOST", (counters[7], counters[8]), (2, 4))
+check("MAXCAND 0 and 17: PERR0 PERR1", (counters[2], counters[3]), (1, 1))
 
 # generated cases must match the committed ones
 with tempfile.TemporaryDirectory() as folder:

@@ -20,7 +20,15 @@ to_ns = "traffic_end_ns"
 top = "qht_tb"
 files = ["tb/qht_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=bist_traffic", "+test=workload_late"]
+plusargs = ["+test=workload_late"]
+
+# The BIST start under traffic watches the register files' write ports, which the
+# design's own bench may not do, so it runs under a top of its own.
+[[extra_bench]]
+top = "qht_bist_watch_tb"
+files = ["tb/qht_tb.sv", "tb/bist_watch_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist_traffic"]
 
 # The reassign case reads the readout's release and return stage by name, which
 # the design's own bench may not do, so it runs under a top of its own.
@@ -29,3 +37,10 @@ top = "qht_reassign_tb"
 files = ["tb/qht_tb.sv", "tb/reassign_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=reassign"]
+
+# MAXCAND of release 1.3, which release 1.2 rejects as an unknown register
+[[extra_bench]]
+top = "qht_tb"
+files = ["tb/qht_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=maxcand_one", "+test=maxcand_mid", "+test=maxcand_full", "+test=maxcand_switch", "+test=maxcand_reject"]

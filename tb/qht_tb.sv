@@ -14,7 +14,7 @@ module qht_tb;
   localparam int RESERVE_WORDS = 10;
   localparam real TCK_PERIOD = 40.0;
   localparam real TCK_OFFSET = 7.3;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0514_8001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2514_8001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST = 4'b1000;
   localparam logic [3:0] IR_STATUS = 4'b1001;
@@ -25,80 +25,7 @@ module qht_tb;
   string counter_name [COUNTERS] = '{"STUBS0", "STUBS1", "PERR0", "PERR1", "EVENTS", "ABORTS",
                                      "DISCARDS", "CAND_IN", "CAND_LOST", "CAP_DROP", "STALE", "CAND_OUT"};
 
-  // ports
-  logic clk = 1'b0;
-  // The stimulus reaches the ports 100 ps after the clock edge, as a tester drives it.
-  // Two-state runs in Verilator treat the non-blocking assignments of initial blocks
-  // as blocking ones (INITIALDLY), so a change at the edge itself would race the
-  // registers that sample it in a gate-level netlist.
-  logic rst_n_drive = 1'b0;
-  wire rst_n;
-  assign #0.1 rst_n = rst_n_drive;
-  logic scan_clk = 1'b0;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [31:0] scan_in = '0;
-  wire [31:0] scan_out;
-  logic stub0_valid_drive = 1'b0;
-  wire stub0_valid;
-  assign #0.1 stub0_valid = stub0_valid_drive;
-  logic [63:0] stub0_data_drive = '0;
-  wire [63:0] stub0_data;
-  assign #0.1 stub0_data = stub0_data_drive;
-  logic stub1_valid_drive = 1'b0;
-  wire stub1_valid;
-  assign #0.1 stub1_valid = stub1_valid_drive;
-  logic [63:0] stub1_data_drive = '0;
-  wire [63:0] stub1_data;
-  assign #0.1 stub1_data = stub1_data_drive;
-  wire stub_ready;
-  wire cand0_valid;
-  wire [63:0] cand0_data;
-  logic cand0_credit = 1'b0;
-  wire cand0_ready;
-  wire cand1_valid;
-  wire [63:0] cand1_data;
-  logic cand1_credit = 1'b0;
-  wire cand1_ready;
-  logic [287:0] thru_in = '0;
-  wire [287:0] thru_out;
-  logic tck = 1'b0;
-  logic tms = 1'b1;
-  logic tdi = 1'b0;
-  logic trst_n_drive = 1'b0;
-  wire trst_n;
-  assign #0.1 trst_n = trst_n_drive;
-  wire tdo;
-
-  qht_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_clk     (scan_clk),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .stub0_valid  (stub0_valid),
-    .stub0_data   (stub0_data),
-    .stub1_valid  (stub1_valid),
-    .stub1_data   (stub1_data),
-    .stub_ready   (stub_ready),
-    .cand0_valid  (cand0_valid),
-    .cand0_data   (cand0_data),
-    .cand0_credit (cand0_credit),
-    .cand0_ready  (cand0_ready),
-    .cand1_valid  (cand1_valid),
-    .cand1_data   (cand1_data),
-    .cand1_credit (cand1_credit),
-    .cand1_ready  (cand1_ready),
-    .thru_in      (thru_in),
-    .thru_out     (thru_out),
-    .tck          (tck),
-    .tms          (tms),
-    .tdi          (tdi),
-    .trst_n       (trst_n),
-    .tdo          (tdo)
-  );
+  `include "qht_dut.svh"
 
   // run settings
   string test_name = "";
@@ -1470,6 +1397,38 @@ module qht_tb;
       fail($sformatf("bist_traffic: BIST register %b before the start, expected done, pass and fail clear", result));
   endtask
 
+  // Register file writes while the BIST holds the memories, judged by the
+  // watchers of tb/bist_watch_tb.sv. The ready outputs fall one cycle after
+  // the BIST takes the memories, so its writes start in the cycle before the
+  // first low ready output, and from there on every memory must take the whole
+  // March C- sequence and nothing else.
+  localparam int SRAMS = 4;
+
+  bit sram_watch_on = 1'b0;
+  bit sram_judge = 1'b0;
+  int bist_took_cycle = -1;
+  int sram_watchers = 0;
+  int sram_complete = 0;
+  int sram_other_writes = 0;
+  string sram_first_other = "";
+
+  task automatic check_sram_writes();
+    sram_watch_on = 1'b0;
+    sram_judge = 1'b1;
+    repeat (2) @(posedge clk);
+    $display("INFO bist_traffic: %0d register files watched from cycle %0d, %0d took the whole March sequence, %0d other writes",
+             sram_watchers, bist_took_cycle, sram_complete, sram_other_writes);
+    if (sram_watchers != SRAMS)
+      fail($sformatf("bist_traffic: %0d register file write watchers answered, expected %0d (run under qht_bist_watch_tb)",
+                     sram_watchers, SRAMS));
+    if (sram_other_writes != 0)
+      fail($sformatf("bist_traffic: %0d writes into a register file under test were not the BIST's, first: %s",
+                     sram_other_writes, sram_first_other));
+    if (sram_complete != sram_watchers)
+      fail($sformatf("bist_traffic: %0d of %0d register files missed March writes", sram_watchers - sram_complete,
+                     sram_watchers));
+  endtask
+
   // The state in the last cycle before the ready outputs fall, which is the
   // cycle in which the BIST takes the memories.
   task automatic watch_bist_start();
@@ -1478,9 +1437,12 @@ module qht_tb;
     bit credit;
     int waited;
     @(bist_started);
+    sram_watch_on = 1'b1;
     waited = 0;
     while (stub_ready || cand0_ready || cand1_ready) begin
       @(negedge clk);
+      if (bist_took_cycle < 0 && !(stub_ready && cand0_ready && cand1_ready))
+        bist_took_cycle = cycle - 1;
       if (stub_ready) begin
         sending = stub0_valid || stub1_valid;
         fifo_words = words_left[0] > 0;
@@ -1519,6 +1481,7 @@ module qht_tb;
         if (!stim_playing)
           fail("bist_traffic: the link stopped before the STATUS snapshot");
         read_status(counter, 4);
+        check_sram_writes();
       end
       watch_bist_start();
     join

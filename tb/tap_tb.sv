@@ -18,70 +18,13 @@ module tap_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST = 4'b1000;
   localparam logic [3:0] IR_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0514_8001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2514_8001;
   localparam int IDCODE_LENGTH = 32;
   localparam int BIST_LENGTH = 8;
   localparam int STATUS_LENGTH = 192;
   localparam int BYPASS_LENGTH = 1;
 
-  // ports
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic scan_clk = 1'b0;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [31:0] scan_in = '0;
-  wire [31:0] scan_out;
-  logic stub0_valid = 1'b0;
-  logic [63:0] stub0_data = '0;
-  logic stub1_valid = 1'b0;
-  logic [63:0] stub1_data = '0;
-  wire stub_ready;
-  wire cand0_valid;
-  wire [63:0] cand0_data;
-  logic cand0_credit = 1'b0;
-  wire cand0_ready;
-  wire cand1_valid;
-  wire [63:0] cand1_data;
-  logic cand1_credit = 1'b0;
-  wire cand1_ready;
-  logic [287:0] thru_in = '0;
-  wire [287:0] thru_out;
-  logic tck = 1'b0;
-  logic tms = 1'b1;
-  logic tdi = 1'b0;
-  logic trst_n = 1'b1;
-  wire tdo;
-
-  qht_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_clk     (scan_clk),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .stub0_valid  (stub0_valid),
-    .stub0_data   (stub0_data),
-    .stub1_valid  (stub1_valid),
-    .stub1_data   (stub1_data),
-    .stub_ready   (stub_ready),
-    .cand0_valid  (cand0_valid),
-    .cand0_data   (cand0_data),
-    .cand0_credit (cand0_credit),
-    .cand0_ready  (cand0_ready),
-    .cand1_valid  (cand1_valid),
-    .cand1_data   (cand1_data),
-    .cand1_credit (cand1_credit),
-    .cand1_ready  (cand1_ready),
-    .thru_in      (thru_in),
-    .thru_out     (thru_out),
-    .tck          (tck),
-    .tms          (tms),
-    .tdi          (tdi),
-    .trst_n       (trst_n),
-    .tdo          (tdo)
-  );
+  `include "qht_dut.svh"
 
   // clocks
   // The TAP runs on tck alone, so clk runs only through the core reset and the
@@ -209,14 +152,14 @@ module tap_tb;
     logic [3:0] ir_captured;
 
     // Both resets at their minimum lengths, then the core clock stops.
-    trst_n = 1'b0;
-    rst_n = 1'b0;
+    trst_n_drive = 1'b0;
+    rst_n_drive = 1'b0;
     fork
-      #(TRST_PERIODS * TCK_PERIOD) trst_n = 1'b1;
+      #(TRST_PERIODS * TCK_PERIOD) trst_n_drive = 1'b1;
       begin
         repeat (RESET_CYCLES) @(posedge clk);
         @(negedge clk);
-        rst_n = 1'b1;
+        rst_n_drive = 1'b1;
         repeat (SETTLE_CYCLES) @(posedge clk);
       end
     join

@@ -14,7 +14,7 @@ module xcheck_tb;
   localparam int READY_DELAY = 2;
   localparam int CHECK_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0514_8001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2514_8001;
 
   // ports
   logic clk = 1'b0;
