@@ -170,9 +170,13 @@ run of its own, named in its row.
        next core reset. The output streams stop reading and sending in the cycle
        of the start, and the three ready outputs fall with it and stay low until
        that reset, so the link's words are ignored.
-     - ``test=bist_traffic``, in sign-off's coverage and mutant runs. A copy of
-       the RTL that lets functional writes reach the SRAMs during BIST still
-       passes it, so the test does not show that no stub is written then.
+     - ``test=bist_traffic`` under ``qht_bist_watch_tb``, an extra bench of
+       sign-off's bench, coverage and mutant runs. A watcher bound into each
+       register file lets only the BIST's 640 March C- writes through from the
+       cycle in which the BIST takes the memories to the STATUS read. Release
+       2.0: an RTL copy that lets functional writes reach the SRAMs whenever the
+       BIST is not writing, which passed the test before, now fails it (3 foreign
+       writes); the design passes.
 
 Found while deriving the plan
 -----------------------------
