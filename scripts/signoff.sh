@@ -47,7 +47,6 @@ step scan_doc       make scan-doc
 step shift_tile     make scan-shift-tile
 step shift_top      make scan-shift-top
 step targets_tile   make targets-tile
-step targets_top    make targets-top
 step xcheck_top     make xcheck-top
 step bist_gate_top  make bist-gate-top
 step bist_fault_top make bist-fault-gate-top
@@ -62,6 +61,9 @@ step equiv_tile     make equiv-tile
 step equiv_top      make equiv-top
 step views          make views
 wait $top_signoff
+
+# the drop at 1.25 times the power reads the top's sign-off report
+step targets_top    make targets-top
 
 cat "$results"
 passed=$(grep -c '^PASS' "$results")
