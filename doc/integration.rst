@@ -9,9 +9,10 @@ edge, and the 288-bit duplication bus and the 32 scan chains crossing from the
 west edge to the east edge. Power comes from above, through bumps on a 50 um grid.
 
 The outline and every pin position below are read from the top's final DEF
-(``build/flow_top/qht_top/results/6_final.def``) of release 1.2, whose DEF has
-the SHA-256 prefix ``591583ea513e``, and the clock arrivals from the flat timing
-of that build's netlists with the tile's. Constraint figures are those of
+(``build/flow_top/qht_top/results/6_final.def``) of release 2.0, whose DEF has
+the SHA-256 prefix ``8d0c31fb0f14``. Release 1.2's (``591583ea513e``) was made by
+the same floorplan and pin scripts on the same outline. The clock arrivals come
+from the flat timing of release 2.0's netlists with the tile's. Constraint figures are those of
 ``constraints/`` and layout settings those of ``flow/qht_top/``.
 Coordinates are in um from the die's lower left corner.
 
@@ -36,15 +37,15 @@ timed plus the worst slack of its pin group, in functional mode at 740.7 ps.
 =================================  ===========  ===========  ===============
 memory figure                      typical      SS           FF
 =================================  ===========  ===========  ===============
-clock to read data, at most        218 ps       393 ps       531 ps
-clock to read data, at least       218 ps       24 ps        20 ps
-setup, address, data and enables   50 ps        172 ps       429 ps
-hold, address, data and enables    50 ps        140 ps       69 ps
+clock to read data, at most        218 ps       402 ps       546 ps
+clock to read data, at least       218 ps       0 ps         0 ps
+setup, address, data and enables   50 ps        185 ps       448 ps
+hold, address, data and enables    50 ps        138 ps       68 ps
 =================================  ===========  ===========  ===============
 
-The binding paths are the BIST's compare of read data into ``u_mbist.fail`` at
-SS (45 ps of slack at a clock to read data of 349 ps) and the stub stores' write
-data from ``u_link_rx`` at FF (hold). A real memory whose views exceed these
+The figures are release 2.0's. The binding paths are the BIST's compare of read
+data into ``u_mbist.fail`` at SS (53.7 ps of slack at a clock to read data of
+349 ps) and output FIFO 1's write data from ``u_fetch`` at FF (hold). A real memory whose views exceed these
 figures needs the block's timing closed again. Every figure below that rests on
 the register file is an estimate.
 
@@ -129,12 +130,12 @@ the worst-case event, which is 2.4% at the workload's own power. The block spend
 all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
 0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
 left to the chip. The drop in the bumps, the chip's redistribution and the
-package comes on top and must be budgeted by the chip. In release 1.2, at the
-worst-case events' power, the tile drops 0.50% and the top 1.73% on VDD and 1.63%
+package comes on top and must be budgeted by the chip. In release 2.0, at the
+worst-case events' power, the tile drops 0.50% and the top 1.73% on VDD and 1.64%
 on VSS. Both added come to 2.79% at 1.25 times the power. The worst VDD point is
-the logic at stub store 0's pin edge (38.8, 77.5 um), 36 um from the nearest VDD
-bump. The block then draws 147.8 mW, 12.22 mW in each tile and about 50.0 mW in
-the top. The requirements count
+a clock buffer beside stub store 0's pin edge (38.3, 88.3 um). The block then
+draws 146.8 mW, 12.22 mW in each tile and about 49.0 mW in the top. The spare
+cells never toggle and add leakage alone. The requirements count
 3 mW for each SRAM, and any power figure that includes the SRAMs is an estimate.
 
 Clocks
@@ -159,10 +160,11 @@ feeds every tile's ``clk`` pin and every register of the top but the TAP's, whic
 run on ``tck``.
 
 In the flat timing of both final netlists with their parasitics (``make
-clock-skew``), ``clk`` reaches the block's 83,829 flops 505.6 ps after the pin on
-average at SS (490.9 to 523.1 ps), and 297.1 ps at FF (280.0 to 316.6 ps). The
-skew is 32.3 ps at SS and 36.5 ps at FF across the whole block, and at most
-12.4 ps within a tile. The chip must plan its own clock at ``clk`` with these
+clock-skew``), ``clk`` reaches the block's 83,848 clocked flops 493.4 ps after
+the pin on average at SS (466.0 to 511.8 ps), and 290.8 ps at FF (271.0 to 307.0
+ps), in release 2.0. The skew is 45.8 ps at SS and 36.0 ps at FF across the
+whole block, and at most 12.4 ps within a tile. The spare flops have their clock
+pins tied and are not counted. The chip must plan its own clock at ``clk`` with these
 delays, because the port budgets below count from the mean arrival at the
 registers.
 
