@@ -54,8 +54,10 @@ reset, so that event makes candidates, and the tile's mutants check catches all
 30 and all 20 control mutants. tb/tap_tb.sv shares the port list and DUT
 instance of qht_tb (tb/qht_dut.svh).
 
-At the top, coverage is 100% of lines and 99.6% of branches, and the mutants
-check catches 90% of all and 95% of control mutants, as in release 1.3. The
+At the top, coverage is 100% of lines and 99.6% of branches. In the bench's own
+run of coverage and mutants in the work tree, the mutants check caught 90% of all
+and 95% of control mutants, as in release 1.3; in the release run control mutant
+108 survived as well (see "The release run"). The
 survivors are 3, 11, 21 and 92, where release 1.3's draw left 3, 11, 20 and 92:
 mutant 20 of this draw is caught, and 21 is a cell clock-gate enable held at 1,
 the kind that 20 and 92 were, whose extra clocking reaches no output.
@@ -184,15 +186,21 @@ top region's routed utilization        not recorded           38.7%
 scan chains                            2,618 to 2,628 flops   2,619 to 2,628 flops
 coverage, top, lines / branches        100% / 99.6%           100% / 99.6%
 mutants, tile                          pass, 97 survived      30 of 30, 20 of 20
+mutants, top, all / control            90% / 95%              90% / 90% (release run)
+IR drop, both levels at 1.25 times     2.797%                 2.792%
+power, block (est.)                    147.9 mW               146.8 mW
 =====================================  =====================  =====================
 
 The flat setup margin fell from +7.4 to +2.5 ps, and the worst path is another
 one: the link's input from ``stub0_data[27]`` to its input register, which
 sign-off at the top's own level reads at +18.2 ps. It carries nine hold buffers,
-which the port's hold budget asks for, and the flat run counts the port's budget
-from the register nearest the whole block's mean clock arrival (a register of
-tile 5, at 527.8 ps at SS). This record does not show why this path lost more in
-the flat run than in the top's own. Skew across the hierarchy grew from 32.3 to
+which the port's hold budget asks for. The flat run counts the port's budget
+from the register nearest the mean clock arrival of all 83,848 flops (a register
+of tile 5, at 527.8 ps at SS), most of which are the tiles', and the top's own
+flops are clocked 14.2 ps earlier on average than the tiles' (480.1 against
+494.3 ps, the skew check's balance line). That accounts for most of the 15.7 ps
+between the flat reading and the top's own. Release 1.3's balance was not
+recorded, so the change against it is not shown. Skew across the hierarchy grew from 32.3 to
 45.8 ps at SS, within the 120 ps limit; the top's tree was built again, and its
 earliest flop (``u_readout.return_valid``) is clocked at 466.0 ps against about
 500 ps in the tiles. Hold, the register file's read path and the top's setup
@@ -201,6 +209,15 @@ The tile's utilization rose by the spares' 0.31% of its core, to 67.8% against
 the ceiling of 68%. The SLVT share rose with the spares, which are all SLVT:
 1,488 of the top's 30,334 placed cells and 240 of the tile's 41,214. The top's cell area grew by the spares' 224 um2 less what
 the new layout saved.
+
+The release run
+---------------
+
+``make signoff`` on a clean clone gave SIGNOFF PASS for both levels under the
+release bars (tile 28 passed, top 30 passed), and 28 of its 29 steps passed.
+The top's target check ran before the top's sign-off report existed and failed
+for want of it, and passed when run after it on the same clone. runs/signoff_runs.rst
+("Release run 2.0") has the report lines.
 
 What failed on the way
 ----------------------
@@ -213,3 +230,7 @@ What failed on the way
 * The floorplan check's first spare count was asked for on the tile's placed
   layout, which holds no spares now that they come after routing; the tile's
   placed check expects none, and its routed check expects 16.
+* In the release run the top's target check ran beside the top's sign-off and
+  failed for want of its report; ``make signoff`` now runs it after.
+* In the release run the top's control mutant 108 survived (above and in
+  runs/signoff_runs.rst).

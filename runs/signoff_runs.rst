@@ -136,6 +136,74 @@ equivalence, scan, gate-level runs and views passed with the same figures as
 above. runs/signoff.csv holds the tile's figures of the first run and the top's
 of the second. ``signoff run --release`` was not run on this release.
 
+Release run 2.0
+---------------
+
+``make signoff`` was run once as one command on a clean clone of commit
+``af0d969`` on 2026-12-25, in 96 minutes. While the tile's sign-off ran, the
+clone was fast-forwarded to ``0de1d07``, which adds the top's figures to
+runs/signoff.csv and changes no input of the build, so that the top's release
+run compared its record with them. Both levels were built from an empty build
+folder, and their DEFs are the same as the work tree's (tile ``8a339b83db6e``,
+top ``8d0c31fb0f14``). Both sign-off runs were release runs (``signoff run
+--release``), and both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qht_top: 30 passed; not applicable: lock, frozen, antenna, faults
+   pass setup/func/SS: 0.018162 ns (at least 0), stub0_data[27] to u_link_rx.in_word[0][27]$_DFF_P_/D
+   pass hold/func/FF: 0.009748 ns (at least 0), u_lane_prep.prep_edge_low[0][6]$_DFF_P_/QN to
+        u_lane_prep.prep_edge_high[0][0]$_DFF_P_/SI
+   pass drop/VDD: 1.7323 % (at most 1.8), 12.1 mV at clkbuf_leaf_187__09231_ (38.34, 88.29)
+   pass drop/VSS: 1.6399 % (at most 1.8), 11.5 mV at clkbuf_leaf_53__09231_ (38.502, 38.34)
+   pass total: 146.8 mW on the run +test=worst_case, mode func, corner TT
+   pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+   PASS  record       18 of 18 items passed
+
+The tile's run held it to release 1.2's layout (frozen: 224 cells added, none
+removed, resized or moved, 33 nets rerouted) and read +2.63 ps of setup and
++0.46 ps of hold. The clone lies outside the folder that holds the locked
+limits, so lock was not applicable there; ``signoff run --only lock`` passed at
+both levels in the work tree.
+
+28 of the 29 steps passed: the spare reports of both levels and their failing
+case, the scan traces (32 chains of 2,619 to 2,628 flops, 0.34% apart) and
+shift (0 wrong bits), the tester's page (written again byte for byte), the
+tile's targets, four-state X, BIST, planted fault, workload (128.00) and TAP runs
+of the final netlists (IDCODE 25148001), flat timing (+2.5 ps setup and +9.7 ps
+hold for the whole block), skew (45.8 ps SS and 36.0 ps FF across the
+hierarchy), the register file at SS and FF (+53.7 ps), tile_id, equivalence at
+both levels and the views (27 items). The top's target check failed, because
+it ran beside the top's sign-off and its drop item reads that run's report,
+which did not exist yet:
+
+.. code-block:: text
+
+   FAIL targets/ir: report .../build/signoff/qht_top/report.json: No such file or directory
+
+Commit ``d3ffbcc`` moves that step after the top's sign-off. Run after it on the
+same clone, ``make targets-top`` passed: SLVT 6.5% of the tile's cells, 24.8% of
+the top's and 8.1% of the block's, hold buffers 2.41%, 3.09% and 2.46% of the
+area, and the drop of both levels added at 1.25 times the power 2.792%.
+
+In the top's mutants check control mutant 108 survived, which the bench's own
+run of coverage and mutants in the work tree had seen caught by
+``test=bist_traffic``, so the release run read 90% of the control mutants where
+release 1.3 read 95%. Extra benches count for the mutants check but not at a
+release, and of the top's runs only ``test=bist_traffic``, an extra bench,
+catches it (``status counter CAND_LOST is 12, expected 0`` in the traffic after
+the core reset that follows the BIST; with it, ``workload`` and ``corners`` of
+the design bench pass, and so do the extra runs ``maxcand_full`` and
+``maxcand_one``). It stands as
+``bench/qht_top/mutant_108`` in signoff/pending.
+
+A clean clone of ``0de1d07`` ran ``.ci/run`` with an empty HOME beside the
+release run: 21 of 22 steps passed in 29 minutes. The lock step failed for the
+same reason as above, since that clone also lay outside the folder with the
+locked limits.
+
 Release run 1.3 (ECO 1)
 -----------------------
 
