@@ -196,8 +196,12 @@ release, and of the top's runs only ``test=bist_traffic``, an extra bench,
 catches it (``status counter CAND_LOST is 12, expected 0`` in the traffic after
 the core reset that follows the BIST; with it, ``workload`` and ``corners`` of
 the design bench pass, and so do the extra runs ``maxcand_full`` and
-``maxcand_one``). It stands as
-``bench/qht_top/mutant_108`` in signoff/pending.
+``maxcand_one``). The traffic alone is enough: the 30 dense events of
+``bist_traffic``'s case, sent back to back from reset as a run of their own on
+the design bench's mutant build, fail with the mutant (``status counter CAND_LOST
+is 12, expected 0``) and pass without it. No case of the design bench's twelve
+carries such traffic yet, so the survivor stands as ``bench/qht_top/mutant_108``
+in signoff/pending.
 
 A clean clone of ``0de1d07`` ran ``.ci/run`` with an empty HOME beside the
 release run: 21 of 22 steps passed in 29 minutes. The lock step failed for the
