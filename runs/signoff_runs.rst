@@ -201,7 +201,10 @@ the design bench pass, and so do the extra runs ``maxcand_full`` and
 the design bench's mutant build, fail with the mutant (``status counter CAND_LOST
 is 12, expected 0``) and pass without it. No case of the design bench's twelve
 carries such traffic yet, so the survivor stands as ``bench/qht_top/mutant_108``
-in signoff/pending.
+in signoff/pending. Run again on the same clone outside a release (``signoff run
+--only mutants``), where the extra benches count, the check caught 108 with
+``bist_traffic`` and read 90% of all and 95% of the control mutants, with
+survivors 3, 11, 21 and 92.
 
 A clean clone of ``0de1d07`` ran ``.ci/run`` with an empty HOME beside the
 release run: 21 of 22 steps passed in 29 minutes. The lock step failed for the
