@@ -107,7 +107,9 @@ Any other address is rejected. A write to MAXCAND is judged on all of data bits
 above 16 is rejected like any other word out of range. MAXCAND takes bits 4:0 of
 an accepted write. A block that never writes it keeps 16 candidates of an event.
 Every bend window resets to bend_lo = -16 and bend_hi = 15, which accepts every
-bend. A window with bend_lo above bend_hi accepts nothing.
+bend. A window with bend_lo above bend_hi accepts nothing. Bits outside the
+target's fields are ignored, and Q0 and DQ take data bits 7:0 and 5:0 without
+judging bits 15:8 and 15:6.
 
 Events and frames
 -----------------
@@ -116,7 +118,9 @@ The link sends events in frames of 128 cycles, in step on both streams. In
 the frame of event N each stream carries at most 64 stub words of event N and
 then one EOE word with number N, with any idle cycles between words, so the EOE
 can come in the frame's last cycle. Both streams together carry at most 120
-stubs. Configuration words are sent only in frames of their own, which carry no
+stubs. Event numbers rise by one from each event to the next, across
+configuration frames. Only after a core reset may the next event take any
+number. Configuration words are sent only in frames of their own, which carry no
 stub and no EOE on either stream. Such traffic is called legal below. The block
 never refuses a legal word while ``stub_ready`` is high, and injects every stub
 of a legal event into the array within 34 cycles of its input register.
@@ -234,10 +238,10 @@ or 3, and "older" means it is 4 to 7. In each cycle, in this order:
       writes take effect for every stub that leaves after them.
    c. A stub head may start an event only when the other stream's hold FIFO
       held no configuration word at the start of the cycle. If both heads are
-      stubs that may start and their tags differ, the older one (stream 0's if
-      they differ by 4) is discarded and its stream's ``drop[s]`` set to that
-      tag. The starting
-      stub leaves, and ``cur`` becomes its tag. An EOE on the other stream waits.
+      stubs of one tag that may start, both leave. If their tags differ, the
+      older one (stream 0's if they differ by 4) is discarded and its stream's
+      ``drop[s]`` set to that tag. The starting stub leaves, and ``cur`` becomes
+      its tag. An EOE on the other stream waits.
 
 Every discarded word adds one to the discard counter, and every ABORT to the
 abort counter. A released event adds one to the event counter, and its number
@@ -347,9 +351,9 @@ bits     field
 Each tile's chain register loads, every cycle, the west word when it is valid.
 Otherwise it loads the head of one of its three readout queues: the head of the
 oldest event (tag a is older than tag b when (b - a) mod 8 is 1 to 3), and of
-the lowest column among equals. Where three heads carry three tags that do not
-order, the choice is free; legal traffic never has more than two events in a
-tile's queues. The tile counts, for each tag, the words that its chain register
+the lowest column among equals. Where the heads' tags do not order (two tags
+four apart, or three tags), the choice is free; legal traffic never has more
+than two events in a tile's queues. The tile counts, for each tag, the words that its chain register
 loads. When an EOE or ABORT item of tag t is in its first column's lane-0
 register, the count of tag (t + 4) mod 8 is cleared, and a word of that tag
 loaded in the same cycle is not counted. The clear runs four events ahead
@@ -448,7 +452,8 @@ resets to zero. The fitter grants credits only while it sees ``candN_ready``
 high, and after each rise of ``candN_ready`` at most the free places of its
 buffer. Each word that leaves its buffer returns one credit. When
 ``candN_ready`` falls, the fitter discards a candidate that it holds only in
-part; a word that it receives while ``candN_ready`` is low is not valid.
+part; a word that it receives while ``candN_ready`` is low is not valid. At most
+255 credits may be outstanding.
 
 Resets and ready outputs
 ------------------------
@@ -510,12 +515,16 @@ bits     field             value
 Data registers shift least significant bit first. BIST register: Capture-DR
 loads bit 0 done, bit 1 pass, bits 5:2 fail (stub store 0, stub store 1, output
 FIFO 0, output FIFO 1), bits 7:6 zero. Update-DR with bit 0 set starts a BIST
-run, if the previous start has been acknowledged by the core.
+run, if the previous start has been acknowledged by the core. A start during a
+run is ignored. A start after done begins a new run, which clears done, pass
+and fail.
 
-The start crosses to ``clk`` as a level request through ``qht_sync``. The core
-starts BIST on a rising edge of the synchronized request and acknowledges by
-returning the synchronized level, and the TAP clears its request once it sees the
-acknowledgement. A start whose request rises while the core is in reset is lost,
+The start crosses to ``clk`` as a level request through ``qht_sync``. The
+request rises at the rising edge of ``tck`` that ends Update-DR. A ``trst_n``
+before that edge cancels the start, and one within two ``clk`` cycles after it
+may cancel it. The core starts BIST on a rising edge of the synchronized
+request and acknowledges by returning the synchronized level, and the TAP clears
+its request once it sees the acknowledgement. A start whose request rises while the core is in reset is lost,
 and done then stays low. A core reset during a run aborts it and clears done,
 pass and fail. Done, pass and fail cross back through ``qht_sync`` and are stable
 while done is high.
@@ -529,8 +538,10 @@ given before functional use.
 
 STATUS: Update-IR to STATUS requests a snapshot, which crosses and returns in the
 same way. Capture-DR loads the snapshot. At least four ``tck`` cycles must pass
-between Update-IR and Capture-DR. Counter i occupies bits 16i+15:16i. Every
-counter is 16 bits, saturates at 0xFFFF and resets with the core.
+between Update-IR and Capture-DR, that is, at least four controller states
+between them (for example Run-Test/Idle three times and Select-DR-Scan). Counter
+i occupies bits 16i+15:16i. Every counter is 16 bits, saturates at 0xFFFF and
+resets with the core.
 
 ====  ==========  ====================================================================
 i     name        counts
