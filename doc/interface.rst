@@ -214,11 +214,12 @@ or 3, and "older" means it is 4 to 7. In each cycle, in this order:
 3. With ``cur`` set:
 
    a. A stub or EOE head with an older tag is discarded.
-   b. If a head is a stub or EOE with a newer tag, or a configuration word, the
-      event ``cur`` is aborted: an ABORT item carrying tag ``cur`` leaves on both
-      lanes, both ``drop[s]`` become ``cur``, ``cur`` becomes none, the gap
-      counter is set to 4, and nothing else leaves. A discard by rule 3a on the
-      other stream can happen in the same cycle.
+   b. If a head is a stub or EOE with a newer tag, or a configuration word, or
+      an EOE of tag ``cur`` with another word behind it while the other hold
+      FIFO is empty, the event ``cur`` is aborted: an ABORT item carrying tag
+      ``cur`` leaves on both lanes, both ``drop[s]`` become ``cur``, ``cur``
+      becomes none, the gap counter is set to 4, and nothing else leaves. A
+      discard by rule 3a on the other stream can happen in the same cycle.
    c. Otherwise every stub head of tag ``cur`` leaves into its lane. If both
       heads are EOE words of tag ``cur`` they leave together: with equal
       numbers as an EOE item on both lanes (the event is released), with
@@ -237,18 +238,33 @@ or 3, and "older" means it is 4 to 7. In each cycle, in this order:
       both streams' configuration heads can leave in one cycle. Top register
       writes take effect for every stub that leaves after them.
    c. A stub head may start an event only when the other stream's hold FIFO
-      held no configuration word at the start of the cycle. If both heads are
-      stubs of one tag that may start, both leave. If their tags differ, the
-      older one (stream 0's if they differ by 4) is discarded and its stream's
-      ``drop[s]`` set to that tag. The starting stub leaves, and ``cur`` becomes
-      its tag. An EOE on the other stream waits.
+      held no configuration word ahead of its first stub at the start of the
+      cycle. If both heads are stubs of one tag that may start, both leave. If
+      their tags differ, the older one (stream 0's if they differ by 4) is
+      discarded and its stream's ``drop[s]`` set to that tag. The starting
+      stub leaves, and ``cur`` becomes its tag.
+   d. An EOE head that meets no EOE head on the other stream waits for its
+      partner only while it is the only word in its hold FIFO, or while a stub
+      of the other stream starts an event in the cycle. Otherwise it is
+      discarded.
 
 Every discarded word adds one to the discard counter, and every ABORT to the
 abort counter. A released event adds one to the event counter, and its number
 is recorded for the readout (see below). Legal traffic never causes a discard
-or an ABORT. Rule 4c keeps the last window writes of one stream from being
-overtaken by the next event's stubs on the other lane, so every event is judged
-with one set of windows.
+or an ABORT. Both EOE words of an event come within its frame, so in legal
+traffic an EOE's partner has entered the other hold FIFO before the next word
+of its own stream has entered its own. An EOE with a word behind it and no
+partner in sight has therefore lost its partner, to a core reset or a link
+error, and rules 3b and 4d end the wait for it. After an abort by rule 3b the
+EOE keeps its place in the hold FIFO through the gap, so a stream that sends in
+every cycle meanwhile can have two words refused. Rule 4c keeps the last window
+writes of one stream from being overtaken by the next event's stubs on the other
+lane, so every event is judged with one set of windows. A configuration word
+behind a stub was sent after that stub, so it does not hold back the other
+stream's stubs, and if it reaches the head while an event is open, it aborts
+that event by rule 3b. Outside the gap the barrier waits only for the link. In a cycle in
+which no word leaves or is discarded and no event is aborted, one hold FIFO is
+empty and the other is empty or holds a single EOE.
 
 Lane prep and lanes
 -------------------
@@ -527,7 +543,9 @@ request and acknowledges by returning the synchronized level, and the TAP clears
 its request once it sees the acknowledgement. A start whose request rises while the core is in reset is lost,
 and done then stays low. A core reset during a run aborts it and clears done,
 pass and fail. Done, pass and fail cross back through ``qht_sync`` and are stable
-while done is high.
+while done is high. Done rises two cycles after pass and fail have settled, and
+falls two cycles before they clear, so a capture never reads done high with the
+flags of another moment.
 
 A BIST run takes about 1,300 cycles of ``clk`` and tests all four SRAMs with
 March C- (write 0; up: read 0, write 1; up: read 1, write 0; down: read 0, write
@@ -537,11 +555,12 @@ takes the SRAMs from the functional logic and holds ``stub_ready``,
 given before functional use.
 
 STATUS: Update-IR to STATUS requests a snapshot, which crosses and returns in the
-same way. Capture-DR loads the snapshot. At least four ``tck`` cycles must pass
-between Update-IR and Capture-DR, that is, at least four controller states
-between them (for example Run-Test/Idle three times and Select-DR-Scan). Counter
-i occupies bits 16i+15:16i. Every counter is 16 bits, saturates at 0xFFFF and
-resets with the core.
+same way. Capture-DR loads the snapshot, which changes only on a request: a core
+reset leaves it as it was, and a snapshot requested during a core reset reads
+zeros. At least four ``tck`` cycles must pass between Update-IR and Capture-DR,
+that is, at least four controller states between them (for example
+Run-Test/Idle three times and Select-DR-Scan). Counter i occupies bits
+16i+15:16i. Every counter is 16 bits, saturates at 0xFFFF and resets with the core.
 
 ====  ==========  ====================================================================
 i     name        counts

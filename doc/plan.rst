@@ -177,9 +177,12 @@ after the tiles have left reset.
 
 The core reset clears every event, candidate, counter, credit, window, top
 register and the BIST engine, and it aborts a BIST run. The TAP keeps running and
-keeps its instruction. Its view of the core shows the cleared state. A STATUS
-snapshot taken during a core reset reads zeros, and the BIST register reads done,
-pass and fail low once the cleared flags have crossed, two ``tck`` cycles later.
+keeps its instruction. The snapshot changes only on a request, so a core reset
+leaves the last one for the TAP to read, and a snapshot taken during a core reset
+reads zeros. The BIST register reads done, pass and fail low once the cleared
+flags have crossed, two ``tck`` cycles later. Done falls two cycles before pass
+and fail clear, so a capture at any moment reads either the finished run's flags
+or done low.
 
 ``trst_n`` puts the controller into Test-Logic-Reset and sets the instruction to
 IDCODE.
@@ -812,8 +815,12 @@ pipeline, about 1,300.
 
 The start crosses from ``tck`` to ``clk`` as a level request through ``qht_sync``.
 The core starts on the rising edge of the synchronized level and returns that
-level as the acknowledgement, and done, pass and fail cross back the same way. The
-STATUS snapshot uses the same handshake. The ``clk``-side synchronizers and the
+level as the acknowledgement, and done, pass and fail cross back the same way,
+each bit through its own synchronizer. Their paths may differ by up to one
+``clk`` period, so no two of the flags change within two cycles of each other:
+pass is loaded two cycles before done rises, and a core reset or a new start
+clears done two cycles before pass and fail. The STATUS snapshot uses the same
+handshake. The ``clk``-side synchronizers and the
 edge detector keep running through a core reset, so a request that rises while the
 core is in reset is seen as already high afterwards, and that start is lost, as
 the interface specification requires.

@@ -311,7 +311,18 @@ class Model:
             return lanes
 
         heads = [self.fifo[s][0] if self.fifo[s] else None for s in (0, 1)]
-        had_config = [any(w.kind == 2 for w in self.fifo[s]) for s in (0, 1)]
+        # a configuration word ahead of the FIFO's first stub
+        config_ahead = [False, False]
+        for s in (0, 1):
+            for word in self.fifo[s]:
+                if word.kind == 0:
+                    break
+                if word.kind == 2:
+                    config_ahead[s] = True
+        # an EOE head with a word behind it
+        crowded = [len(self.fifo[s]) > 1 for s in (0, 1)]
+        was_eoe = [h is not None and h.kind == 1 for h in heads]
+        was_empty = [h is None for h in heads]
         done = [False, False]
 
         def discard(stream):
@@ -346,6 +357,9 @@ class Model:
                 if head is None:
                     continue
                 if head.kind == 2 or (head.kind in (0, 1) and (head.tag - self.cur) % 8 in (1, 2, 3)):
+                    abort = True
+                # an EOE of this event whose partner was lost
+                if head.kind == 1 and head.tag == self.cur and crowded[s] and was_empty[1 - s]:
                     abort = True
             if abort:
                 if any(done):
@@ -396,7 +410,7 @@ class Model:
                 config_left = True
 
         starters = [s for s in (0, 1)
-                    if heads[s] is not None and heads[s].kind == 0 and not had_config[1 - s]]
+                    if heads[s] is not None and heads[s].kind == 0 and not config_ahead[1 - s]]
         if len(starters) == 2 and heads[0].tag != heads[1].tag:
             difference = (heads[1].tag - heads[0].tag) % 8
             older = 0 if 1 <= difference <= 4 else 1
@@ -409,6 +423,14 @@ class Model:
             self.cur = heads[starters[0]].tag
             for s in starters:
                 lanes[s] = self.stub_item(leave(s))
+
+        # an EOE whose partner was lost: it meets no EOE, has a word behind it,
+        # and the other stream starts no event
+        for s in (0, 1):
+            head = heads[s]
+            if head is not None and head.kind == 1 and not was_eoe[1 - s] and crowded[s] \
+                    and (1 - s) not in starters:
+                discard(s)
         return lanes
 
     def config_leave(self, word):

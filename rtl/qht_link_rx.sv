@@ -226,10 +226,13 @@ module qht_link_rx (
     logic [1:0]  head_event_word;
     logic [2:0]  head_tag [2];
     logic [7:0]  head_number [2];
-    logic [1:0]  config_held;
+    logic [1:0]  config_ahead;
+    logic [1:0]  second_held;
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
+            logic stub_seen;
+
             head_present[s] = held[s][0];
             head_word[s] = {entry[s][0][50:14], 19'd0, entry[s][0][13:6]};
             head_index[s] = entry[s][0][5:0];
@@ -240,10 +243,17 @@ module qht_link_rx (
             head_number[s] = head_word[s][55:48];
             head_tag[s] = head_eoe[s] ? head_word[s][50:48] : head_word[s][61:59];
 
-            config_held[s] = 1'b0;
+            second_held[s] = held[s][1];
+
+            // a configuration word ahead of the FIFO's first stub
+            config_ahead[s] = 1'b0;
+            stub_seen = 1'b0;
             for (int i = 0; i < DEPTH; i++) begin
-                if (held[s][i] && entry[s][i][50:49] == TYPE_CONFIG) begin
-                    config_held[s] = 1'b1;
+                if (held[s][i] && entry[s][i][50:49] == TYPE_CONFIG && !stub_seen) begin
+                    config_ahead[s] = 1'b1;
+                end
+                if (held[s][i] && entry[s][i][50:49] == TYPE_STUB) begin
+                    stub_seen = 1'b1;
                 end
             end
         end
@@ -268,6 +278,7 @@ module qht_link_rx (
     logic [1:0] pass_stub;
     logic [1:0] pass_config;
     logic [1:0] may_start;
+    logic [1:0] partner_lost;
     logic       eoe_pair;
     logic       release_event;
     logic       abort_event;
@@ -284,6 +295,7 @@ module qht_link_rx (
         pass_stub = 2'b00;
         pass_config = 2'b00;
         may_start = 2'b00;
+        partner_lost = 2'b00;
         eoe_pair = 1'b0;
         release_event = 1'b0;
         abort_event = 1'b0;
@@ -327,8 +339,15 @@ module qht_link_rx (
                     end
                 end
 
-                if (|(judged & ((head_event_word & newer) | head_config))) begin
-                    // newer word or configuration aborts the event
+                // An EOE of the current event with a word behind it, while the
+                // other FIFO is empty, has lost its partner.
+                for (int s = 0; s < 2; s++) begin
+                    partner_lost[s] = judged[s] && head_eoe[s] && distance[s] == 3'd0
+                        && second_held[s] && !head_present[1 - s];
+                end
+
+                if (|(judged & ((head_event_word & newer) | head_config)) || |partner_lost) begin
+                    // newer word, configuration or a lost partner aborts the event
                     abort_event = 1'b1;
                     drop_valid_next = 2'b11;
                     drop_tag_next[0] = cur_tag;
@@ -364,8 +383,8 @@ module qht_link_rx (
                 pass_config = judged & head_config;
 
                 // a stub opens the next event
-                may_start[0] = judged[0] && head_stub[0] && !config_held[1];
-                may_start[1] = judged[1] && head_stub[1] && !config_held[0];
+                may_start[0] = judged[0] && head_stub[0] && !config_ahead[1];
+                may_start[1] = judged[1] && head_stub[1] && !config_ahead[0];
                 if (may_start == 2'b11 && tag_ahead != 3'd0) begin
                     // stream 0 gives way when the tags are four apart
                     if (!tag_ahead[2] || tag_ahead == 3'd4) begin
@@ -386,6 +405,16 @@ module qht_link_rx (
                     pass_stub = may_start;
                     cur_valid_next = 1'b1;
                     cur_tag_next = may_start[0] ? head_tag[0] : head_tag[1];
+                end
+
+                // An EOE that meets no EOE on the other stream waits for its
+                // partner only while it is alone in its FIFO or the other
+                // stream starts an event; otherwise its partner was lost.
+                for (int s = 0; s < 2; s++) begin
+                    if (judged[s] && head_eoe[s] && !head_eoe[1 - s] && second_held[s]
+                        && !may_start[1 - s]) begin
+                        discard[s] = 1'b1;
+                    end
                 end
             end
         end
@@ -519,5 +548,12 @@ module qht_link_rx (
 
     pop_only_from_a_head : assert property (@(posedge clk) disable iff (rst)
         (pop & ~head_present) == 2'b00);
+
+    // Out of the gap, the barrier only waits for the link: when nothing leaves,
+    // one FIFO holds a lone EOE and the other is empty, or both are empty.
+    barrier_never_stalls : assert property (@(posedge clk) disable iff (rst)
+        gap == 3'd0 && pop == 2'b00 && !abort_event |->
+        (held[0] == '0 && (held[1] == '0 || (held[1] == 6'b000001 && head_eoe[1])))
+        || (held[1] == '0 && held[0] == 6'b000001 && head_eoe[0]));
 
 endmodule

@@ -191,22 +191,38 @@ module qht_mbist (
     assign mismatch[2] = |(bist_rdata2 ^ {64{check_expect}});
     assign mismatch[3] = |(bist_rdata3 ^ {64{check_expect}});
 
-    // Pass is loaded one cycle ahead of done, so both are steady by the time
-    // the TAP sees done through its synchronizer.
+    // The TAP takes each flag through its own synchronizer, whose paths may
+    // differ by up to a clk period, so no two of them change within two cycles:
+    // done rises two cycles after pass is loaded, and on a core reset or a new
+    // start done falls two cycles before pass and fail clear.
+    logic finished;
+    logic [1:0] clear_results;
+
     always_ff @(posedge clk) begin
         if (rst || restart) begin
+            finished <= 1'b0;
+        end else begin
+            finished <= element == FINISH && drain == 2'd3;
+        end
+        clear_results <= {clear_results[0], rst || restart};
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || restart) begin
+            done <= 1'b0;
+        end else if (finished) begin
+            done <= 1'b1;
+        end
+
+        if (clear_results[1]) begin
             fail <= 4'd0;
             pass <= 1'b0;
-            done <= 1'b0;
         end else begin
             if (check) begin
                 fail <= fail | mismatch;
             end
             if (element == FINISH && drain == 2'd2) begin
                 pass <= (fail == 4'd0);
-            end
-            if (element == FINISH && drain == 2'd3) begin
-                done <= 1'b1;
             end
         end
     end

@@ -79,14 +79,14 @@ module qht_status (
         request_seen <= request_synced;
     end
 
-    // The TAP samples the snapshot in its own clock. It is written only on a
-    // request and is read at least four tck cycles later, so it is steady then.
+    // The TAP samples the snapshot in its own clock. It changes only at a rising
+    // edge of the synchronized request, which the TAP's timing rule places at
+    // least three tck cycles before the capture, so it is steady then. A core
+    // reset leaves it alone, and a snapshot taken during a core reset is zero.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            snapshot <= '0;
-        end else if (request_synced && !request_seen) begin
+        if (request_synced && !request_seen) begin
             for (int i = 0; i < COUNTERS; i++) begin
-                snapshot[16 * i +: 16] <= count[i];
+                snapshot[16 * i +: 16] <= rst ? 16'd0 : count[i];
             end
         end
     end

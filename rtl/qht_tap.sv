@@ -147,8 +147,9 @@ module qht_tap (
         .q(status_ack_synced)
     );
 
-    // Pass and fail settle in the core before done rises, so each bit can
-    // cross on its own.
+    // The core changes done, pass and fail at least two cycles apart, done
+    // last when it rises and first when it falls, so each bit can cross on its
+    // own and a capture reads them whole.
     qht_sync #(
         .WIDTH(6)
     ) u_bist_result_sync (

@@ -120,7 +120,7 @@ reason = "in test mode rst_n bypasses its synchronizer and acts directly, and th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.fail", "u_mbist.pass", "u_mbist.u_start_sync.sync_second", "u_status.u_request_sync.sync_second", "u_tap.bist_req", "u_tap.status_req"]
-reason = "the BIST start and result and the STATUS request and acknowledge cross between tck and clk through two-flop synchronizers, each a level held until the other side answers"
+reason = "the BIST start and the STATUS request cross to clk, and their acknowledges back, as levels held until the other side answers, each through a two-flop synchronizer; done, pass and fail cross one bit each, and the core changes them at least two clk cycles apart (done falls first on a core reset or start and rises last), so no capture reads done high with flags of another moment"
 
 [[crossing]]
 scheme = "reset"
@@ -132,7 +132,7 @@ reason = "the core reset pin enters through its synchronizer"
 scheme = "other"
 from = ["u_status.snapshot"]
 to = ["u_tap.dr_shift"]
-reason = "the snapshot is copied on clk after the synchronized request and then held; the TAP captures it only after the synchronized acknowledge, and the bench's STATUS reads check the values"
+reason = "the snapshot changes only at the clk edge that sees the synchronized request rise, a core reset included, and the interface requires four tck cycles from Update-IR to Capture-DR, so it is steady when captured; the bench's STATUS reads check the values"
 
 [[crossing]]
 scheme = "other"
