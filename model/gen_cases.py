@@ -405,6 +405,46 @@ def case_protocol(nphi):
     words0, words1 = light(156, 11, 20)
     link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=156)
     checks.append((156, alone(156, words0, words1, nphi)))
+
+    # Stream 1's EOE of event 157 is a reserved word, and stream 0 sends event
+    # 158 at once while stream 1 waits 40 cycles. Stream 0's EOE then has a
+    # stub behind it with stream 1's FIFO empty, which aborts event 157 before
+    # stream 0's FIFO fills up. Stream 0 sends on alternate cycles, because its
+    # EOE keeps a FIFO entry through the gap after the ABORT.
+    words0, words1 = light(157, 5, 8)
+    link.frame(packed(words0, 0, 2), packed(words1, 0, 2) + [(12, 3 << 62 | 0x157)], eoe=(12, "none"),
+               number=157)
+    words = []
+    for column, cell in ((2, 10), (14, 22), (23, 3)):
+        words += track(158 & 7, column, cell, 0.5, user=0x158)
+    words0, words1 = split(rng, words, 12)
+    link.frame(packed(words0, 0, 2), packed(words1, 40), number=158)
+    checks.append((158, alone(158, words0, words1, nphi)))
+
+    # Right after event 159 is released, each stream sends a stub of event 160
+    # and then a configuration word. The stubs start event 160 and the
+    # configuration words abort it. Event 160 comes late in the frame, since
+    # its stubs share a store half with event 158, whose reads must be over.
+    neutral_window = window_word(11, 3, -16, 15)
+    words0, words1 = light(159, 8, 15)
+    stream0 = packed(words0, 40, 2) + [(53, stub_word(160 & 7, 1, 9000, 300, 0, 0x160)), (54, keep_q0)]
+    stream1 = packed(words1, 40, 2) + [(53, stub_word(160 & 7, 4, 9100, 600, 0, 0x160)), (54, neutral_window)]
+    link.frame(stream0, stream1, eoe=(52, 52), number=159)
+    link.config()
+    for number in (161, 162):
+        words0, words1 = light(number, number % 24, number % 28)
+        link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=number)
+        checks.append((number, alone(number, words0, words1, nphi)))
+
+    # EOE 163 on stream 0 and 203 on stream 1 in one cycle with no event open.
+    # 163 is the older and goes at once, and 203 waits alone until the
+    # configuration word behind it shows that its partner is lost.
+    eoe_frame([(0, 163)], [(0, 203)])
+    link.config([(0, keep_q0)], [(0, neutral_window)])
+    for number in (204, 205):
+        words0, words1 = light(number, number % 24, number % 28)
+        link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=number)
+        checks.append((number, alone(number, words0, words1, nphi)))
     return stimulus, {"whole": checks, "allow_notes": ("rewritten by its own tag", "EOE numbers 128 apart")}
 
 
@@ -546,7 +586,7 @@ def case_reset_core(nphi):
         half = len(words) // 2
         link.frame(packed(words[:half]), packed(words[half:]), eoe=("none", "none"), number=number)
         stimulus.reset(start + 96, 4)
-        held.append((cells, len(layers)))
+        held.append((start + 96, cells, len(layers)))
         number += 2
         words = [level_stub(rng, number & 7, layer, cell, number << 8 | i)
                  for i, (cell, layer) in enumerate((c, l) for c in cells for l in range(layers[-1] + 1, 6))]
@@ -554,8 +594,28 @@ def case_reset_core(nphi):
         link.frame(packed(words[:half]), packed(words[half:]), number=number)
         number += 1
 
-    checks = [(number, None) for number in (0, 2, 3, 5, 6, 9, 12)]
-    return stimulus, {"whole": checks, "expect_events": (0, 2, 3, 5, 6, 9, 12), "held_at_reset": held}
+    # The reset falls where one stream sends its EOE, and the other stream's
+    # EOE comes alone after it with a configuration frame behind. That EOE
+    # must be discarded, or the configuration word behind it keeps the next
+    # events from starting. Stream 0 loses its EOE first, then stream 1.
+    released = [0, 2, 3, 5, 6, 9, 12]
+    for lost in (0, 1):
+        start = link.frame_start
+        link.frame(*light(number, 1), eoe=(40, 127) if lost == 0 else (127, 40), number=number,
+                   skip=range(36, 43))
+        stimulus.reset(start + 36, 4)
+        frame = ([(0, maxcand_word(16))], [(0, window_word(4, 2, -16, 15))])
+        link.config(*(frame if lost == 0 else frame[::-1]))
+        for after in (number + 1, number + 2):
+            link.frame(*light(after), number=after)
+            released.append(after)
+        number += 3
+
+        # the last event's candidates leave before the next reset
+        link.config()
+
+    checks = [(number, None) for number in released]
+    return stimulus, {"whole": checks, "expect_events": tuple(released), "held_at_reset": held}
 
 
 def level_stub(rng, tag, layer, cell, user, q0=-96, dq=8):
@@ -1253,17 +1313,17 @@ CASES = [
 
 class ResetRecord(Model):
     """The model, keeping the layers that each cell of each column holds as
-    the tiles enter a reset."""
+    the tiles enter a reset, by the cycle in which they enter it."""
 
     def __init__(self, nphi):
-        self.held = []
+        self.held = {}
         super().__init__(nphi)
 
     def reset_tiles(self):
         held = {(column.index, cell): sum(1 for entry in layers if entry is not None)
                 for column in self.columns for cell, layers in enumerate(column.cells)}
         if any(held.values()):
-            self.held.append(held)
+            self.held[self.cycle] = held
         super().reset_tiles()
 
 
@@ -1336,11 +1396,13 @@ def build(name, function, nphi):
             "%s: MAXCAND %d does not land while event %d returns" % (name, value, number)
     if "caps" in options:
         assert all(result["checked"][i] for i in (2, 3, 7, 8)), (name, "PERR or candidate counters unchecked")
-    # the last resets, each with the cells it must find holding that many layers in every column
+    # Resets by their first low line, each with the cells it must find holding
+    # that many layers in every column. The tiles enter reset five cycles after
+    # that line.
     if "held_at_reset" in options:
-        planned = options["held_at_reset"]
-        assert len(model.held) >= len(planned), (name, "fewer resets of held cells than planned")
-        for held, (cells, layers) in zip(model.held[-len(planned):], planned):
+        for line, cells, layers in options["held_at_reset"]:
+            held = model.held.get(line + 5)
+            assert held is not None, (name, "no reset of held cells from line %d" % line)
             wrong = [(column, cell, held.get((column, cell), 0)) for column in range(24) for cell in cells
                      if held.get((column, cell), 0) != layers]
             assert not wrong, "%s: cells without %d layers at the reset: %s" % (name, layers, wrong[:4])

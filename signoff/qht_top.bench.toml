@@ -44,3 +44,10 @@ top = "qht_tb"
 files = ["tb/qht_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=maxcand_one", "+test=maxcand_mid", "+test=maxcand_full", "+test=maxcand_switch", "+test=maxcand_reject"]
+
+# The STATUS snapshot and the BIST flags are watched inside the design, so the bist case runs again under a top of its own.
+[[extra_bench]]
+top = "qht_crossing_watch_tb"
+files = ["tb/qht_tb.sv", "tb/crossing_watch_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist"]

@@ -819,10 +819,13 @@ module qht_tb;
       counter[i] = value[16 * i +: 16];
   endtask
 
+  logic [15:0] last_status [COUNTERS];
+
   task automatic check_status(string pass);
     logic [15:0] counter [COUNTERS];
     string line;
     read_status(counter);
+    last_status = counter;
     line = "";
     for (int i = 0; i < COUNTERS; i++)
       line = {line, $sformatf(" %s=%0d", counter_name[i], counter[i])};
@@ -830,6 +833,54 @@ module qht_tb;
     for (int i = 0; i < COUNTERS; i++)
       if (status_line[i][16] && counter[i] != status_line[i][15:0])
         fail($sformatf("%s: status counter %s is %0d, expected %0d", pass, counter_name[i], counter[i], status_line[i][15:0]));
+  endtask
+
+  // A core reset leaves the snapshot as it was. The scan after the last
+  // STATUS read has no Update-IR of its own and captures while the core is in
+  // reset, so it must shift out the same counts. A new snapshot requested in
+  // a core reset must then read zeros, of which the counters up to EVENTS are
+  // shifted out to save time.
+  localparam int ZERO_SHOWN = 5;
+
+  task automatic status_across_core_reset(string when);
+    logic [255:0] value;
+    bit counted;
+    counted = 1'b0;
+    for (int i = 0; i < ZERO_SHOWN; i++)
+      counted |= last_status[i] != 16'd0;
+    if (!counted)
+      fail($sformatf("%s: the snapshot holds no count up to EVENTS, so the checks across the reset show nothing", when));
+
+    @(posedge clk);
+    rst_n_drive <= 1'b0;
+    repeat (2 * RESET_MIN) @(posedge clk);
+    fork
+      tap_dr(16 * COUNTERS, '0, value);
+      begin
+        // Capture-DR acts on the third rising edge of tck
+        repeat (4) @(posedge tck);
+        @(posedge clk);
+        rst_n_drive <= 1'b1;
+      end
+    join
+    for (int i = 0; i < COUNTERS; i++)
+      if (value[16 * i +: 16] != last_status[i])
+        fail($sformatf("%s: status counter %s captured as %0d in a core reset, the snapshot held %0d", when,
+                       counter_name[i], value[16 * i +: 16], last_status[i]));
+
+    @(posedge clk);
+    rst_n_drive <= 1'b0;
+    repeat (2 * RESET_MIN) @(posedge clk);
+    tap_ir(IR_STATUS);
+    tap_idle(2);
+    @(posedge clk);
+    rst_n_drive <= 1'b1;
+    tap_idle(4);
+    tap_dr(16 * ZERO_SHOWN, '0, value);
+    for (int i = 0; i < ZERO_SHOWN; i++)
+      if (value[16 * i +: 16] != 16'd0)
+        fail($sformatf("%s: status counter %s is %0d in a snapshot requested in a core reset, expected 0", when,
+                       counter_name[i], value[16 * i +: 16]));
   endtask
 
   task automatic check_status_zero(string when);
@@ -1206,6 +1257,30 @@ module qht_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Crossings to the TAP
+
+  // The watchers of tb/crossing_watch_tb.sv bind into the status block and the
+  // BIST engine. Each counts the core resets that it saw meet the state it
+  // guards, and the run must contain one for every watcher that answered. A
+  // flattened netlist has neither module, and then nothing is checked here.
+  int snapshot_watchers = 0;
+  int snapshot_resets = 0;
+  int flag_watchers = 0;
+  int flag_resets = 0;
+  int flag_rises = 0;
+
+  task automatic check_crossing_watch();
+    if (snapshot_watchers + flag_watchers == 0)
+      return;
+    $display("INFO crossing watch: %0d core resets met a held snapshot, %0d met a finished BIST run, done rose %0d times",
+             snapshot_resets, flag_resets, flag_rises);
+    if (snapshot_watchers > 0 && snapshot_resets == 0)
+      fail("crossing watch: no core reset came while the snapshot held counts");
+    if (flag_watchers > 0 && (flag_resets == 0 || flag_rises == 0))
+      fail("crossing watch: no BIST run finished and was cleared by a core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Tests
 
   task automatic traffic_pass(string pass);
@@ -1537,6 +1612,7 @@ module qht_tb;
     if (result != 8'h00)
       fail($sformatf("BIST register %b after the core reset, expected 0", result));
     check_status("bist traffic");
+    status_across_core_reset("bist traffic");
   endtask
 
   initial begin
@@ -1575,6 +1651,7 @@ module qht_tb;
       "bist_traffic": run_bist_traffic();
       default: run_traffic();
     endcase
+    check_crossing_watch();
     finish_bench();
   end
 
