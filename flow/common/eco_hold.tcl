@@ -31,6 +31,56 @@ proc extract_for_timing {} {
     read_spef -corner fast $::env(ECO_OUT).spef
 }
 
+# Setup misses left on the routed layout, within ECO_SWAP_MARGIN (ps, default
+# 0): the cells on each such path take the SLVT flavor, which has the same
+# footprint and pins, so no wire changes. Flops, hold buffers and cells kept as
+# they are stay, and a round that leaves a hold miss is taken back.
+proc slvt_flavor {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$inst isDoNotTouch] || [$master isSequential] || [string match hold* [$inst getName]]
+        || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${stem}SL]
+}
+
+proc swap_on_setup_misses {} {
+    set margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 0}]
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set hold_before [sta::worst_slack_cmd min]
+        set swapped {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$block findInst [get_full_name [$pin instance]]]
+                if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+                    continue
+                }
+                set flavor [slvt_flavor $inst]
+                if {$flavor ne "NULL"} {
+                    dict set swapped [$inst getName] [$inst getMaster]
+                    $inst swapMaster $flavor
+                }
+            }
+        }
+        if {[dict size $swapped] == 0} {
+            break
+        }
+        if {[sta::worst_slack_cmd min] < 0 && [sta::worst_slack_cmd min] < $hold_before} {
+            dict for {name master} $swapped {
+                [$block findInst $name] swapMaster $master
+            }
+            utl::info FLW 68 "round $round: [dict size $swapped] cells to SLVT would miss hold, taken back"
+            break
+        }
+        incr total [dict size $swapped]
+        utl::info FLW 67 "round $round: [dict size $swapped] cells on setup misses to SLVT, setup worst [sta::format_time [sta::worst_slack_cmd max] 2] ps, hold worst [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+    }
+    return $total
+}
+
 # the routed database on to fill as it is, with the router's own report
 proc pass_through {} {
     file copy -force $::env(ECO_ROUTE_DRC) $::env(ECO_OUT).drc.rpt
@@ -91,6 +141,7 @@ if {[llength $changed] == 0} {
         }
     }
     global_route -end_incremental
+    swap_on_setup_misses
     pass_through
 }
 
@@ -126,5 +177,6 @@ detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 0
 
 # the result, timed again on fresh parasitics
 extract_for_timing
+swap_on_setup_misses
 utl::info FLW 63 "hold violations after the repair: [sta::endpoint_violation_count min], worst [sta::format_time [sta::worst_slack_cmd min] 2] ps, setup worst [sta::format_time [sta::worst_slack_cmd max] 2] ps"
 write_db $::env(ECO_OUT)

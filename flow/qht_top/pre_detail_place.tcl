@@ -53,10 +53,26 @@ utl::info FLW 70 "[dict size $kept] SRAM write-mask ties kept, $removed removed"
 # duplication bus input buffers
 # Repair puts each thru_in port's buffer beside tile 0, so that the port's own
 # driver pulls the 120 um wire across the top region (46 ps at the port and 150 ps
-# of slew). The buffer goes to its port instead, sized to drive that wire, and
-# is kept as it is, so that repair leaves it there.
+# of slew). The buffer goes to its port instead, and is kept as it is, so that
+# repair leaves it there. The repeater that repair put before tile 0 came and
+# went with later repairs, and without it the wire reached the tile with edges
+# of 113 ps, which cost up to 28 ps in the tile's setup at its pin. It is now
+# kept too, beside the tile's pin, and both take the SLVT flavor.
+proc load_pins {net driver} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $driver} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
 set moved 0
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set repeated 0
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set tile_box [[$block findInst u_tile_0] getBBox]
 foreach bterm [$block getBTerms] {
     if {![string match {thru_in\[*\]} [$bterm getName]]} {
         continue
@@ -71,12 +87,43 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer swapMaster $buffer_master
-    $buffer setLocation [expr {[$pin_box xMax] + 200}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setLocation [expr {[$pin_box xMax] + 200}] $pin_y
     set_dont_touch [$buffer getName]
     incr moved
+
+    # the repeater: the one buffer that repair put before the tile, or a new one
+    set tile [$block findInst u_tile_0]
+    set wire [[$buffer findITerm Y] getNet]
+    set far [load_pins $wire $buffer]
+    if {[llength $far] != 1} {
+        continue
+    }
+    set next [[lindex $far 0] getInst]
+    if {$next eq $tile} {
+        set repeater [odb::dbInst_create $block $repeater_master "thru_repeater_[string range [$bterm getName] 8 end-1]"]
+        set inside [odb::dbNet_create $block "[$repeater getName]_net"]
+        [lindex $far 0] disconnect
+        [lindex $far 0] connect $inside
+        [$repeater findITerm A] connect $wire
+        [$repeater findITerm Y] connect $inside
+    } elseif {[string match BUF* [[$next getMaster] getName]]} {
+        set ahead [load_pins [[$next findITerm Y] getNet] $next]
+        if {[llength $ahead] != 1 || [[lindex $ahead 0] getInst] ne $tile} {
+            continue
+        }
+        set repeater $next
+        $repeater swapMaster $repeater_master
+    } else {
+        continue
+    }
+    $repeater setLocation [expr {[$tile_box xMin] - 2 * $dbu}] $pin_y
+    $repeater setPlacementStatus PLACED
+    set_dont_touch [$repeater getName]
+    incr repeated
 }
-utl::info FLW 28 "$moved duplication-bus input buffers moved to their ports"
+utl::info FLW 28 "$moved duplication-bus input buffers moved to their ports, $repeated repeaters beside tile 0"
 
 # ports that the port buffering passed by, so that the repairs after
 # legalization see their wires

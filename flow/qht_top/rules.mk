@@ -161,13 +161,16 @@ $(TOP_DIR)/grt.done: $(TOP_DIR)/grt.inputs
 
 grt-top: $(TOP_DIR)/grt.done ;
 
+# Setup paths within this many ps after the routed repair take SLVT cells.
+TOP_SWAP_MARGIN := 8
+
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.done FORCE
-	$(call record_inputs,tools/layout_settings.tcl $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl flow/common/extract.tcl,)
+	$(call record_inputs,tools/layout_settings.tcl $(TOP_RESULTS)/5_1_grt.odb $(TOP_SDC_FILES) flow/qht_top/route.mk flow/common/eco_hold.tcl flow/common/extract.tcl,swap margin $(TOP_SWAP_MARGIN))
 
 TOP_ECO = $(TOP_LAYOUT_TOOL_VARS) EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(TOOL_THREADS) EXTRACT_LEFS="$(TOP_LEFS)" ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
     DONT_USE_CELLS="$$(sed -n 's/^DONT_USE_CELLS: //p' $(TOP_DIR)/synth/flow_vars.txt)" \
     PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-    ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
+    ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=0 ECO_SWAP_MARGIN=$(TOP_SWAP_MARGIN) ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
     ECO_DB=$(TOP_RESULTS)/5_2_route_before_eco.odb ECO_OUT=$(TOP_RESULTS)/5_2_route.odb \
     ECO_ROUTE_DRC=$(TOP_DIR)/reports/5_route_drc.rpt \
     $(LAYOUT_RUN) flow/common/eco_hold.tcl
