@@ -57,7 +57,9 @@ utl::info FLW 70 "[dict size $kept] SRAM write-mask ties kept, $removed removed"
 # repair leaves it there. The repeater that repair put before tile 0 came and
 # went with later repairs, and without it the wire reached the tile with edges
 # of 113 ps, which cost up to 28 ps in the tile's setup at its pin. It is now
-# kept too, beside the tile's pin, and both take the SLVT flavor.
+# kept too, beside the tile's pin, and both take the SLVT flavor. The port
+# buffers stand in four columns 3 um apart: all 288 at the die's edge, where the
+# rails end, made a hot spot of 2.0% drop on VDD.
 proc load_pins {net driver} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -89,7 +91,7 @@ foreach bterm [$block getBTerms] {
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer swapMaster $buffer_master
-    $buffer setLocation [expr {[$pin_box xMax] + 200}] $pin_y
+    $buffer setLocation [expr {[$pin_box xMax] + 200 + ($moved % 4) * 3 * $dbu}] $pin_y
     set_dont_touch [$buffer getName]
     incr moved
 
