@@ -36,3 +36,9 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-25,qht_tile,route,3.03,0.00,1.20,,0,6982,67.8,release 2.0: release 1.2's routed tile with its 16 spare clusters put into the fill by ECO (240 cells; frozen: 224 added and none moved or removed; 33 nets rerouted); sign-off setup +2.63 ps and hold +0.46 ps; SIGNOFF PASS in the work tree
 2026-12-25,qht_top,route,16.75,0.00,9.53,,0,,,release 2.0 first top with 93 spare clusters: the repair after placement turned its 186 spare SDFHx2 SLVT flops into SDFHx1 RVT (spare report); spare flops then held dont_touch but for the tree builder
 2026-12-25,qht_top,route,12.69,0.00,9.75,,0,4523,,release 2.0: 93 spare clusters (82 in the top region and 11 under the tiles) and the version field held from the floorplan; sign-off setup +18.2 ps and hold +9.7 ps; IR 1.73% VDD and 1.64% VSS; flat +2.5 ps setup and +9.7 ps hold
+2026-12-26,qht_top,route,-3.62,-4.80,10.33,,0,,,release 2.1 run 1: new RTL (barrier and TAP crossings); thru_in[231] to tile 0 short; sign-off setup +1.5 ps; flat -4.6 ps
+2026-12-26,qht_top,route,-3.74,-6.36,3.65,,0,,,release 2.1 run 2: thru_in port buffers SLVT; no repeater before tile 0 on thru_in[233] (113 ps edge at the tile's pin)
+2026-12-26,qht_top,route,3.62,0.00,9.78,,0,,,release 2.1 run 4: the repeater before tile 0 kept beside its pin (211 of 288); flat -4.1 ps on thru_out[24] and -0.2 ps hold in shift; repair had moved the kept buffers by up to 34 um
+2026-12-26,qht_top,route,-2.69,-2.69,9.62,,0,,,release 2.1 run 5: duplication-bus buffers held FIRM; routed hold repair's 54 ps buffer on stub0_data[15] left setup short; flat +3.2 ps
+2026-12-26,qht_top,route,16.05,0.00,9.62,,0,,,release 2.1 run 6: routed ECO gives SLVT cells to setup paths within 8 ps (12 cells); sign-off setup +16.5 ps and hold +9.6 ps; flat +16.0 ps and +2.7 ps; IR 2.005% VDD fails at the west edge
+2026-12-26,qht_top,route,17.97,0.00,9.71,,0,,,release 2.1 run 7: port buffers in four columns 3 um apart; sign-off setup +23.2 ps and hold +9.7 ps; IR 1.785% VDD and 1.559% VSS; flat +17.6 ps and +9.7 ps
