@@ -9,10 +9,11 @@ edge, and the 288-bit duplication bus and the 32 scan chains crossing from the
 west edge to the east edge. Power comes from above, through bumps on a 50 um grid.
 
 The outline and every pin position below are read from the top's final DEF
-(``build/flow_top/qht_top/results/6_final.def``) of release 2.0, whose DEF has
-the SHA-256 prefix ``8d0c31fb0f14``. Release 1.2's (``591583ea513e``) was made by
-the same floorplan and pin scripts on the same outline. The clock arrivals come
-from the flat timing of release 2.0's netlists with the tile's. Constraint figures are those of
+(``build/flow_top/qht_top/results/6_final.def``) of release 2.1, whose DEF has
+the SHA-256 prefix ``9e410a38362e``. Releases 2.0 (``8d0c31fb0f14``) and 1.2
+(``591583ea513e``) were made by the same floorplan and pin scripts on the same
+outline. The clock arrivals come from the flat timing of release 2.1's netlists
+with the tile's. Constraint figures are those of
 ``constraints/`` and layout settings those of ``flow/qht_top/``.
 Coordinates are in um from the die's lower left corner.
 
@@ -37,15 +38,16 @@ timed plus the worst slack of its pin group, in functional mode at 740.7 ps.
 =================================  ===========  ===========  ===============
 memory figure                      typical      SS           FF
 =================================  ===========  ===========  ===============
-clock to read data, at most        218 ps       402 ps       546 ps
-clock to read data, at least       218 ps       0 ps         0 ps
-setup, address, data and enables   50 ps        185 ps       448 ps
-hold, address, data and enables    50 ps        138 ps       68 ps
+clock to read data, at most        218 ps       412 ps       532 ps
+clock to read data, at least       218 ps       2 ps         9 ps
+setup, address, data and enables   50 ps        180 ps       433 ps
+hold, address, data and enables    50 ps        139 ps       66 ps
 =================================  ===========  ===========  ===============
 
-The figures are release 2.0's. The binding paths are the BIST's compare of read
-data into ``u_mbist.fail`` at SS (53.7 ps of slack at a clock to read data of
-349 ps) and output FIFO 1's write data from ``u_fetch`` at FF (hold). A real memory whose views exceed these
+The figures are release 2.1's. The binding paths are the BIST's compare of read
+data into ``u_mbist.fail`` at SS (64.1 ps of slack at a clock to read data of
+349 ps) and stub store 0's write data from ``u_link_rx`` at FF (16.0 ps of
+hold). A real memory whose views exceed these
 figures needs the block's timing closed again. Every figure below that rests on
 the register file is an estimate.
 
@@ -130,11 +132,12 @@ the worst-case event, which is 2.4% at the workload's own power. The block spend
 all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
 0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
 left to the chip. The drop in the bumps, the chip's redistribution and the
-package comes on top and must be budgeted by the chip. In release 2.0, at the
-worst-case events' power, the tile drops 0.50% and the top 1.73% on VDD and 1.64%
-on VSS. Both added come to 2.79% at 1.25 times the power. The worst VDD point is
-a clock buffer beside stub store 0's pin edge (38.3, 88.3 um). The block then
-draws 146.8 mW, 12.22 mW in each tile and about 49.0 mW in the top. The spare
+package comes on top and must be budgeted by the chip. In release 2.1, at the
+worst-case events' power, the tile drops 0.50% and the top 1.79% on VDD and 1.56%
+on VSS. Both added come to 2.86% at 1.25 times the power. The worst VDD point is
+a clock buffer at the west edge beside the duplication bus's port buffers (2.8,
+82.4 um), where the rails end. The block then draws 146.9 mW, 12.22 mW in each
+tile and about 49.2 mW in the top. The spare
 cells never toggle and add leakage alone. The requirements count
 3 mW for each SRAM, and any power figure that includes the SRAMs is an estimate.
 
@@ -160,9 +163,9 @@ feeds every tile's ``clk`` pin and every register of the top but the TAP's, whic
 run on ``tck``.
 
 In the flat timing of both final netlists with their parasitics (``make
-clock-skew``), ``clk`` reaches the block's 83,848 clocked flops 493.4 ps after
-the pin on average at SS (466.0 to 511.8 ps), and 290.8 ps at FF (271.0 to 307.0
-ps), in release 2.0. The skew is 45.8 ps at SS and 36.0 ps at FF across the
+clock-skew``), ``clk`` reaches the block's 83,851 clocked flops 499.9 ps after
+the pin on average at SS (481.8 to 511.8 ps), and 295.8 ps at FF (282.3 to 311.2
+ps), in release 2.1. The skew is 30.0 ps at SS and 28.9 ps at FF across the
 whole block, and at most 12.4 ps within a tile. The spare flops have their clock
 pins tied and are not counted. The chip must plan its own clock at ``clk`` with these
 delays, because the port budgets below count from the mean arrival at the
@@ -297,14 +300,14 @@ flops and then a segment of each tile, with a lockup latch at the end of every
 segment. They shift at 200 MHz on ``scan_clk``, so one load takes 13.1 us. The
 page "Scan chains and test protocol" gives the protocol, the tester's timing, the
 chains' parities and the chains that changed from release 1.2.
-``doc/scan_chains.csv`` lists the chains of release 1.2 flop by flop. Release
+``doc/scan_chains.csv`` lists the chains of release 2.1 flop by flop. Release
 1.3's order file, ``eco/eco1/scan_chains.csv``, has left the tree with ECO 1's
 other files and is kept in the history at commit ``095bd77``. All are written
 from the final layouts.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001,
 BIST 1000, STATUS 1001, BYPASS 1111 and every other code). Its IDCODE is
-``0x2514_8001`` in release 2.0, ``0x1514_8001`` in release 1.3 and
+``0x2514_8001`` in releases 2.1 and 2.0, ``0x1514_8001`` in release 1.3 and
 ``0x0514_8001`` in release 1.2, with the manufacturer field left 0. The block has
 no boundary-scan register. During a scan session ``trst_n`` holds the TAP in
 Test-Logic-Reset.
@@ -316,6 +319,27 @@ register reads done, pass and one fail bit per SRAM. A run takes about 1,300
 the next core reset. The interface specification gives the registers bit by bit.
 The BIST passes on the final netlists in simulation, with the project's own model
 of the register file in place of the SRAMs.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the top's RTL in two places and lays the top out again. The
+tile is release 2.0's. For the chip:
+
+* The link recovers from an EOE whose partner was lost to a core reset or a link
+  error, so a reset of the core alone, in mid-traffic, no longer needs a second
+  one. The interface specification's rules 3b, 4c and 4d give the barrier's
+  behaviour. Legal traffic is handled as before.
+* A core reset leaves the STATUS snapshot as it was, and a snapshot requested
+  during a core reset reads zeros. Done, pass and fail of the BIST change two
+  cycles apart, so a TAP read never mixes moments.
+* The IDCODE is still ``0x2514_8001``, so the TAP can't tell release 2.1 from
+  release 2.0.
+* Ports, pins, outline, power grid and bump plan are unchanged. The top's
+  netlist, SPEF and timing views are written again (``make views``), and the
+  clock arrivals, power and drop figures above are release 2.1's.
+* For the tester, the top's chain segments are stitched again (three flops
+  more), and doc/scan.rst lists the changes from release 2.0.
 
 Release 2.0
 -----------

@@ -136,6 +136,56 @@ equivalence, scan, gate-level runs and views passed with the same figures as
 above. runs/signoff.csv holds the tile's figures of the first run and the top's
 of the second. ``signoff run --release`` was not run on this release.
 
+Release run 2.1
+---------------
+
+``make signoff`` was run once as one command on a clean clone of commit
+``ebacae4`` on 2026-12-26, in 107 minutes. While the tile's sign-off ran, the
+clone was fast-forwarded to ``99be11c``, which adds the top's figures to
+runs/signoff.csv and changes no input of the build. Both levels were built from
+an empty build folder: the tile's DEF is release 2.0's (``8a339b83db6e``) and the
+top's (``9e410a38362e``) is the one that a second clean clone built. Both
+sign-off runs were release runs. The tile passed, and the top passed every check
+but the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL qht_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+   fail wire_length_um: 4.151e+05, recorded as 4.364e+05 (within 8.73e+03)
+   pass setup/func/SS: 0.023238 ns (at least 0), u_fetch.pending[0][3]$_DFF_P_/QN to u_fetch.issue_place[0][1]$_DFFE_PP_/D
+   pass hold/func/FF: 0.009709 ns (at least 0), u_lane_prep.prep_edge_low[1][4]$_DFF_P_/QN to u_lane_prep.prep_edge_high[1][0]$_DFF_P_/SI
+   pass drop/VDD: 1.7863 % (at most 1.8), 12.5 mV at clkbuf_leaf_8__09234_ (2.754, 82.35)
+   pass drop/VSS: 1.5621 % (at most 1.8), 10.9 mV at u_stub_store.u_sram1.u_macro (56.344, 73.968)
+   pass total: 146.9 mW on the run +test=worst_case, mode func, corner TT
+   pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The record had been written by a whole run with ``--record`` on layout run 6,
+and run 7 moved the port buffers into four columns. Its setup and hold figures
+were taken from run 7, and its other figures were assumed to lie within 2% of
+run 6's. The wire length did not: run 7's routing is 4.9% shorter. 28 of the 29
+steps passed: the spare reports and their failing case, the scan traces (32
+chains of 2,619 to 2,628 flops, 0.34% apart) and shift (0 wrong bits), the
+tester's page (written again byte for byte), the targets of both levels (2.86%
+of drop at 1.25 times the power), four-state X, BIST, planted fault, workload and
+TAP runs of the final netlists, flat timing (+17.6 ps setup and +9.7 ps hold),
+skew (30.0 ps SS and 28.9 ps FF across the hierarchy), the register file at SS
+and FF (+64.1 ps), tile_id, equivalence at both levels and the views.
+
+The record was then renewed from the release layout itself (``signoff run
+--record --only routing,placement,power`` on the clone, commit ``bdeab6c``), and
+the top's release run was repeated on the same clone and build, with nothing
+else changed:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  record       18 of 18 items passed
+
+Lock passed at both levels, since the clone lies beside the work tree. The second
+run took 47 minutes.
+
 Release run 2.0
 ---------------
 
@@ -351,3 +401,7 @@ levels.
 
    SIGNOFF PASS qht_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS qht_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  record       18 of 18 items passed
+
+Lock passed at both levels, since the clone lies beside the work tree. The second
+run took 47 minutes.
