@@ -30,15 +30,16 @@ First review
      - A stream paced on alternate cycles with its EOE in the frame's last cycle
        has the next event's first words refused.
      - high
-     - A 5-entry hold FIFO per stream keeps words through the barrier and the gap.
-       A held stub is written in column 23 by cycle 33.
+     - A hold FIFO per stream (seven entries, see P3) keeps words through the
+       barrier and the gap. A held stub is written in column 23 by cycle 33.
      - ``test=paced``
    * - R3
      - With the EOE in the frame's last cycle, event N+2 overwrites N's stubs
        about 129 cycles later, before 96 serial reads of N are done.
      - high
      - Two 16-entry banks, older event first, at most 72 reads per store and event,
-       release after the staleness check. The deadline is derived from E.
+       release after the staleness check. Reads in the order of the store's
+       entries, judged per entry. The deadline is derived from E.
      - ``test=deadline``
    * - R4
      - With credits withheld, a candidate is cut in FIFO 0, and strict alternation
@@ -213,7 +214,8 @@ have not had a review of their own.
      - Behind an EOE release, a stream at full rate fills its hold FIFO, and its
        sixth word would be rejected if the FIFO were judged before its head left.
      - medium
-     - The hold FIFO has six entries, judged at the start of the cycle.
+     - The hold FIFO has seven entries, judged at the start of the cycle: six
+       cover a release, and the seventh an abort by rule 3b.
      - ``test=paced``
 
 ECO 1

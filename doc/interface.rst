@@ -174,7 +174,7 @@ EOE                                             accepted     not ``open``, ``exp
 configuration, fields in range                  accepted     not ``open``, ``expect`` none
 configuration, a field out of range             rejected
 MAXCAND, data 0 or above 16                     rejected
-any word while the hold FIFO holds 6 words      rejected
+any word while the hold FIFO holds 7 words      rejected
 ==============================================  ===========  ===========================================
 
 A rejected word is neither written to the stub store nor sent on, and adds one
@@ -190,11 +190,14 @@ at address ``{tag[0], index}``, where ``index`` is ``count`` before the update
 Hold FIFOs and the EOE barrier
 ------------------------------
 
-Each stream has a 6-entry hold FIFO. An accepted word enters it at the end of
+Each stream has a 7-entry hold FIFO. An accepted word enters it at the end of
 its decode cycle and can leave from the head from cycle c+2 on. Decode judges
 the FIFO's fill at the start of the cycle. After an EOE release and its gap, a
 stream sending in every cycle has five words waiting while the sixth is
-decoded, so the sixth entry is what keeps that legal word. Every cycle the
+decoded. An abort by rule 3b comes when the next event's first word reaches a
+head, which can be a cycle after the latest release, and then six words wait
+while the seventh is decoded, so the seventh entry is what keeps that legal
+word. Every cycle the
 barrier looks at both heads and decides what leaves, at most one word per
 stream. A word that leaves in cycle b is in the lane-prep stages in cycles b and
 b+1 and in the injection register in cycle b+2, so an unheld word is injected in
@@ -205,8 +208,8 @@ The barrier keeps ``cur`` (the tag of the event now in the array, or none),
 none) and a gap counter. For a tag t, "newer" means (t - ``cur``) mod 8 is 1, 2
 or 3, and "older" means it is 4 to 7. In each cycle, in this order:
 
-1. While the gap counter is above zero, it counts down and nothing else
-   happens, not even a discard.
+1. While the gap counter is above zero, it counts down, and rule 2 alone is
+   applied.
 2. For each stream with ``drop[s]`` set and a stub or EOE at its head: if the
    head's tag equals ``drop[s]`` the head is discarded and that stream does
    nothing else in the cycle, otherwise ``drop[s]`` is cleared and the head is
@@ -255,9 +258,9 @@ or an ABORT. Both EOE words of an event come within its frame, so in legal
 traffic an EOE's partner has entered the other hold FIFO before the next word
 of its own stream has entered its own. An EOE with a word behind it and no
 partner in sight has therefore lost its partner, to a core reset or a link
-error, and rules 3b and 4d end the wait for it. After an abort by rule 3b the
-EOE keeps its place in the hold FIFO through the gap, so a stream that sends in
-every cycle meanwhile can have two words refused. Rule 4c keeps the last window
+error, and rules 3b and 4d end the wait for it. Rule 2 works in the gap, so the
+EOE of an event aborted by rule 3b leaves its hold FIFO in the gap's first cycle
+and takes no entry that the next event's words need. Rule 4c keeps the last window
 writes of one stream from being overtaken by the next event's stubs on the other
 lane, so every event is judged with one set of windows. A configuration word
 behind a stub was sent after that stub, so it does not hold back the other
@@ -433,9 +436,14 @@ is free. The words of one candidate are always contiguous on one stream.
 A candidate needs one read for each set layer bit, on the stub store of that
 address's stream. Each store serves at most 72 reads for one event. A candidate
 whose reads would pass that on either store is dropped whole and counted at the
-read cap. Each store serves one read a cycle. A read is stale when the store's
-half for that parity has since been written by a stub of another tag (a write in
-the same cycle counts). The engine writes the header word and the stub words
+read cap. Each store serves one read a cycle, and an engine reads a
+candidate's stubs on one store in the order of their entries, lowest first. An
+event writes its half of a store from entry 0 up, so event N+2 takes over N's
+entries one at a time. A read is stale when its entry has been written by a
+stub of another tag since the candidate's own stub was written there (a write
+in the same cycle counts). The store knows, for each half, the tag of the newest
+event written there, how many entries that event has written, and the tag of the
+event before it, so a read of any older event is stale. The engine writes the header word and the stub words
 into its FIFO, and they become visible to the output stream only when every read
 of the candidate was fresh. A candidate with a stale read is dropped whole and
 counted as stale.

@@ -31,7 +31,7 @@ Data flow and pipeline
 Each stream has its own path through the top, and the array has two lanes, one
 for each stream, so a stub never waits for a stub of the other stream. A word is
 sampled into the stream's input register, judged and written to the stub store in
-the decode stage, and placed in a 6-entry hold FIFO. The EOE barrier takes words
+the decode stage, and placed in a 7-entry hold FIFO. The EOE barrier takes words
 from the two FIFO heads. For a stub, lane prep then computes the phi at column 0's
 lower curvature edge and the step to the next edge (a two-stage pipelined
 multiply), and the injection register drives lane 0 or lane 1 into tile 0.
@@ -73,10 +73,21 @@ one cycle inside the 34 cycles that the interface specification promises.
 
 Note that five words wait in the hold FIFO in this case. The stream's words
 sampled in E+1 to E+5 fill five entries by the start of E+7, and the word sampled
-in E+6 is decoded in E+7 while the head leaves. The FIFO therefore has a sixth
-entry, so the decode stage can judge it by its content at the start of the cycle
-and still keep that legal word, without waiting for the barrier's decision. The
-``test=paced`` run covers this case.
+in E+6 is decoded in E+7 while the head leaves. A sixth entry lets the decode
+stage judge that word by the FIFO's content at the start of the cycle and still
+keep it, without waiting for the barrier's decision. The ``test=paced`` run
+covers this case.
+
+A core reset can tear an event so that it opens on one stream only, and its EOE
+then waits for a partner that the reset lost. The barrier aborts that event
+when the next event's first word reaches a head (rule 3b), which is two cycles
+after that word's input register X, so the gap ends in X+6 and the word leaves
+in X+7, a cycle later than behind a release. Six words then wait while the
+seventh is decoded, so the FIFO has seven entries, and the aborted event's EOE
+is discarded in the gap's first cycle so that it takes none of them. The first
+stubs of that next event are held five cycles, and their last column is written
+in cycle 34, at the limit. The ``test=reset_core`` run covers the case with
+the next event at full rate on both streams and on one.
 
 Units
 -----
@@ -227,13 +238,24 @@ BIST the tiles run in func with idle lanes.
 Event timeline and fetch deadline
 ---------------------------------
 
-The readout has to fetch every kept candidate of event N before event N+2 starts
-to overwrite N's half of the stub stores. Take E as the cycle in which the later
-EOE of N is in the input register. E can be the last cycle of N's frame. Event
-N+1's frame then runs from E+1 to E+128, and N+2's first stub is sampled in E+129
-and written in its decode cycle E+130. A read in E+130 is already stale, so
-the last read of N must be issued in E+129 at the latest. An earlier EOE only moves
-E earlier and leaves the deadline where it is, so the late EOE is the worst case.
+The readout has to fetch every kept candidate of event N before event N+2
+overwrites the stub store entries that it reads. Take E as the cycle in which the
+later EOE of N is in the input register. E can be the last cycle of N's frame.
+Event N+1's frame then runs from E+1 to E+128, and N+2's first stub is sampled in
+E+129 and written to entry 0 of N's half in its decode cycle E+130. Event N+2
+writes at most one stub a cycle on each stream, from entry 0 up, so entry k is
+written in E+130+k at the earliest. A read that the fetch issues in cycle c reaches
+the store, and is judged, in c+1, so a read of entry k is fresh when it reaches
+the store in E+129+k or earlier. An earlier EOE only moves E earlier and leaves the
+deadline where it is, so the late EOE is the worst case.
+
+An engine reads a candidate's stubs on one store in the order of their entries,
+so its j-th read of that store (counting from 0) is of entry j or higher. A
+candidate whose reads of a store follow one another from cycle s is therefore
+fresh whenever s is E+129 or earlier, even when all its stubs lie in the lowest
+entries. We give each case below the cycle in which the store serves N's last
+read and the least margin of any read to its entry's deadline, taking the lowest
+entries that the candidates can have.
 
 Counted stage by stage for event N:
 
@@ -290,17 +312,25 @@ after its read. The FIFO has one write port, so a candidate with n stubs keeps i
 engine for n+1 cycles, and one engine alone can use at most six of every seven
 cycles of a store. Each store serves one read a cycle. When both engines want the
 same store, the older event's read goes first, and among equals the engine that
-took its candidate first.
+took its candidate first. The other engine then reads its candidate's other
+store if it has a stub there.
 
 An idle engine takes the oldest waiting candidate whose reads fall mostly on the
 store that the other engine is not reading, and otherwise the oldest waiting one.
+It waits, though, while all the offered candidate's reads fall on a store for
+which the other engine still has two or more reads to issue. It then takes the
+candidate in the cycle of the other engine's last read there and issues its first
+read in the next cycle, so the store stays busy, and meanwhile the waiting engine
+is free for a candidate of the other store. Two engines that share a store this
+way keep it busy in every cycle, one engine alone in six of seven.
+
 A candidate whose reads would take either store past 72 for its event is dropped
 when an engine comes to it. An engine does not take a candidate of the newer bank
-until 64 cycles after the barrier released the older event. By then every candidate that the older event can still
-place in its bank has arrived (the latest arrives 63 cycles after the release, in
-the combined case below), so the newer event can never hold an engine that the
-older one needs. The newer event loses nothing by waiting, because its own deadline
-lies a full frame later.
+until 64 cycles after the barrier released the older event. By then every
+candidate that the older event can still place in its bank has arrived (the latest
+arrives 63 cycles after the release, in the combined case below), so the newer
+event can never hold an engine that the older one needs. The newer event loses
+nothing by waiting, because its own deadline lies a full frame later.
 
 The case analysis below counts on the fitter taking words at the rate we send them,
 so that an engine always finds room in its FIFO. A fitter that withholds credit
@@ -322,14 +352,14 @@ E+27 to E+38    tile 6's 12 candidates in its chain register
 E+28 to E+39    the same 12 in tile 7's chain register
 E+40 to E+43    tile 7's own four, after which tile 7 drops the rest of N
 E+34 to E+49    the 16 candidates arrive in bank ``N[0]``
-E+34            engine 0 takes the first candidate, engine 1 the second in E+35
-E+35 to E+106   store 0 serves 72 reads back to back for 12 candidates
-E+106           last read of N
+E+34            engine 0 takes the first candidate
+E+40            engine 1 takes the second, in engine 0's last read
+E+36 to E+107   store 0 serves 72 reads back to back for 12 candidates
 ==============  ====================================================================
 
 Candidates 13 to 16 would take store 0 past its 72 reads and are dropped at the
-read cap. The two engines alternate on store 0 and keep it busy in every cycle.
-The last read comes 23 cycles before the deadline.
+read cap. The two engines take turns on store 0 and keep it busy in every cycle.
+The last read reaches the store 22 cycles before N+2's first write.
 
 Case B: stubs split between the stores, short N+1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,46 +380,75 @@ E+25 to E+40    the train passes tile 6, which must let it through
 E+41 to E+52    tile 6's 12 candidates of N in its chain register
 E+42 to E+57    N's 16 candidates in tile 7's chain register
 E+48 to E+63    N's candidates arrive in bank ``N[0]``
-E+48 to E+60    both engines serve store 0 candidates, sharing store 0
-E+61            engine 1 takes the first stream 1 candidate (waiting since E+56)
-E+61 to E+101   engine 1 serves store 1 and engine 0 the rest of store 0
-E+102 to E+114  both engines finish store 1, last read of N in E+114
+E+48 and E+54   engines 0 and 1 take the first two stream 0 candidates, and share
+                store 0 from E+50
+E+56            engine 0 takes the first stream 1 candidate on its arrival
+E+56 to E+111   engine 1 serves store 0 and engine 0 store 1, one candidate every
+                seven cycles each, last read of N at the store in E+111
 ==============  ====================================================================
 
-The train of N+1 costs N 14 cycles here. From E+61 each engine serves one store at
+The train of N+1 costs N 14 cycles here. From E+56 each engine serves one store at
 one candidate every seven cycles, so the fetch takes about the larger store's
-share. The last read comes 15 cycles before the deadline. If the candidates are
-interleaved by store, the last read comes in E+104 instead.
+share. If the candidates are interleaved by store, the last read reaches the store
+in E+105 instead.
+
+When the capped store's candidates reach the bank behind candidates of the other
+store, engine 0 starts on the other store and engine 1 waits for a candidate of
+the capped store rather than share the other one. The capped store is then read
+by one engine at six reads in seven cycles until the other store's candidates are
+done, and loses one cycle for each of them. With the four stream 1 candidates of
+N first in chain order and twelve of six stream 0 stubs behind them, store 0
+serves its last read in E+128, and the least margin of a read to its entry is 6
+cycles.
 
 Combined case
 ~~~~~~~~~~~~~
 
-Case A's event N with a short N+1 is the worst legal case we found. N+1 has six
+Case A's event N with a short N+1 is the worst legal timing we found. N+1 has six
 stubs on stream 0 in E+1 to E+6 and its later EOE in E+12, so the barrier releases
 it in E+14. Its 16 candidates leave tiles 0 and 1 and read store 0 too.
 
 The train then passes tile 6 just as N's candidates become ready, and N's 16
-candidates arrive in E+50 to E+65. Store 0 serves N's 72 reads in E+51 to E+122,
-seven cycles before the deadline.
+candidates arrive in E+50 to E+65. Store 0 serves N's 72 reads in E+52 to E+123.
+With the four stream 1 candidates first in chain order, the capped store's first
+candidate arrives in E+54, and its last read reaches the store in E+130, the
+cycle of N+2's first write to entry 0. That read is of its candidate's sixth stub,
+so its entry is 5 or higher and is written in E+135 at the earliest.
 
 Without the 64-cycle hold on the newer bank, the engines take N+1's candidates as
 they arrive from E+34 on. When N's first candidate arrives, both engines are busy
 on store 0 for N+1. The one that later stays on N+1 only gets the store cycles that
 N's single engine leaves free, and keeps that engine from N's candidates for most of
 the event. Store 0 then serves N at six reads in seven cycles, and the last read of
-N comes in E+130, one cycle after the deadline.
+N reaches the store in E+131.
 
-======================================  ================  ===========
-case                                    last read of N    margin
-======================================  ================  ===========
-A                                       E+106             23 cycles
-B, stream 0 candidates first            E+114             15 cycles
-B, interleaved                          E+104             25 cycles
-combined                                E+122             7 cycles
-combined, newer bank not held off       E+130             -1 cycle
-======================================  ================  ===========
+The script model/fetch_orders.py repeats this count for every order of stores in
+which 16 candidates with all their stubs on one stream can reach the bank, with
+five and with six stubs each, from E+48 (case B's timing) and from E+50 (the
+combined case's), and for 100,000 random orders of candidates with stubs on
+both stores and arrivals spread over 32 cycles. Its least margins are in the
+last rows of the table. Without the engines' wait for a shared store the worst
+orders lose two cycles more.
 
-The ``test=deadline`` run drives cases A and B and the combined case.
+======================================  ===================  ===========
+case                                    last read of N at    least margin
+                                        the store            per entry
+======================================  ===================  ===========
+A                                       E+107                27 cycles
+B, stream 0 candidates first            E+111                23 cycles
+B, interleaved                          E+105                29 cycles
+B, two stream 1 candidates first        E+126                8 cycles
+B, stream 1 candidates first            E+128                6 cycles
+combined                                E+123                11 cycles
+combined, stream 1 candidates first     E+130                4 cycles
+combined, newer bank not held off       E+131                not counted
+every order of single-store candidates  E+130                4 cycles
+random orders of mixed candidates       E+129                4 cycles
+======================================  ===================  ===========
+
+The ``test=deadline`` run drives cases A and B, the combined case, case B with
+the capped store's candidates behind the other store's, and the combined case
+with the stream 1 candidates first, with N+2 at full rate on both streams.
 
 Floorplan
 ---------

@@ -3,7 +3,7 @@
 READ_CAP = 72
 BANK_SIZE = 16
 MAXCAND_RESET = 16
-FIFO_DEPTH = 6
+FIFO_DEPTH = 7
 QUEUE_DEPTH = 8
 TILE_CAP = 16
 GAP = 4
@@ -223,8 +223,8 @@ class Model:
         self.injection = self.prep[1]
         self.prep = [None, self.prep[0]]
 
-        # Decode judges the FIFO's fill at the start of the cycle; the sixth
-        # entry keeps the word decoded while the head leaves after a gap.
+        # Decode judges the FIFO's fill at the start of the cycle; the seventh
+        # entry keeps the word decoded while the head leaves after an abort's gap.
         fill = [len(self.fifo[0]), len(self.fifo[1])]
         self.prep[0] = self.barrier()
 
@@ -306,10 +306,6 @@ class Model:
 
     def barrier(self):
         lanes = [None, None]
-        if self.gap > 0:
-            self.gap -= 1
-            return lanes
-
         heads = [self.fifo[s][0] if self.fifo[s] else None for s in (0, 1)]
         # a configuration word ahead of the FIFO's first stub
         config_ahead = [False, False]
@@ -337,7 +333,7 @@ class Model:
             done[stream] = True
             return word
 
-        # drop of a cut event
+        # drop of a cut event, in the gap too
         for s in (0, 1):
             head = heads[s]
             if self.drop[s] is not None and head is not None and head.kind in (0, 1):
@@ -345,6 +341,9 @@ class Model:
                     discard(s)
                 else:
                     self.drop[s] = None
+        if self.gap > 0:
+            self.gap -= 1
+            return lanes
 
         if self.cur is not None:
             for s in (0, 1):

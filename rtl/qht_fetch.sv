@@ -2,7 +2,8 @@
 // Engine e takes one offered candidate at a time into output FIFO e. We let the
 // take cycle carry the header and every later cycle one read, so a six-stub
 // candidate holds its engine for seven cycles and the next one follows at once.
-// The staleness flags of the reads decide, at the last word, whether the
+// Each engine reads a candidate's stubs in the order of their store entries, and
+// the staleness flags of the reads decide, at the last word, whether the
 // candidate is committed or discarded.
 
 module qht_fetch (
@@ -63,11 +64,12 @@ module qht_fetch (
 
   localparam logic [6:0] READ_CAP = 7'd72;
 
-  function automatic logic [2:0] lowest_layer(input logic [5:0] layers);
+  // the pending layer whose entry comes first, given which layer goes before which
+  function automatic logic [2:0] first_entry(input logic [5:0] layers, input logic [5:0] ahead [6]);
     logic [2:0] layer;
     layer = '0;
-    for (int position = 5; position >= 0; position--) begin
-      if (layers[position]) begin
+    for (int position = 0; position < 6; position++) begin
+      if (layers[position] && (layers & ahead[position]) == '0) begin
         layer = 3'(position);
       end
     end
@@ -104,6 +106,7 @@ module qht_fetch (
   logic [2:0]  engine_tag [2];
   logic [5:0]  engine_mask [2];
   logic [47:0] engine_address [2];
+  logic [5:0]  engine_before [2][6];
   logic [2:0]  engine_words [2];
   logic [63:0] engine_header [2];
   logic [1:0]  engine_major;
@@ -122,6 +125,7 @@ module qht_fetch (
   logic       cap_fits;
   logic [1:0] idle;
   logic [1:0] room;
+  logic [1:0] handoff_wait;
   logic [1:0] eligible;
   logic       cap_drop;
   logic       start_any;
@@ -134,7 +138,7 @@ module qht_fetch (
   assign idle[1] = pending[1] == '0 && !(issue_valid[1] && issue_header[1]);
   assign room[0] = fifo_free[0] >= 8'(offer_words);
   assign room[1] = fifo_free[1] >= 8'(offer_words);
-  assign eligible = idle & room;
+  assign eligible = idle & room & ~handoff_wait;
   assign cap_drop = offer_valid && !cap_fits;
   assign start_any = offer_valid && cap_fits && eligible != 2'b00;
   assign start_engine = (eligible == 2'b11) ? next_engine : eligible[1];
@@ -171,9 +175,24 @@ module qht_fetch (
     end
   end
 
+  // Layer a goes before layer b when its entry is lower, or the same entry of
+  // the other store and a is the lower layer.
+  logic [5:0] offer_before [6];
+
+  always_comb begin
+    for (int later = 0; later < 6; later++) begin
+      for (int layer = 0; layer < 6; layer++) begin
+        offer_before[later][layer] = layer != later
+          && (offer_address[8 * layer +: 6] < offer_address[8 * later +: 6]
+              || (offer_address[8 * layer +: 6] == offer_address[8 * later +: 6] && layer < later));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 2; engine++) begin
       if (start[engine]) begin
+        engine_before[engine] <= offer_before;
         engine_bank[engine] <= offer_bank;
         engine_tag[engine] <= offer_tag;
         engine_mask[engine] <= offer_mask;
@@ -210,8 +229,20 @@ module qht_fetch (
       end
       pending_on[engine][0] = pending[engine] & ~store_of[engine];
       pending_on[engine][1] = pending[engine] & store_of[engine];
-      first_layer[engine] = lowest_layer(pending[engine]);
+      first_layer[engine] = first_entry(pending[engine], engine_before[engine]);
       first_store[engine] = store_of[engine][first_layer[engine]];
+    end
+  end
+
+  // An offer whose reads all fall on the store that the other engine still has
+  // two or more reads for waits, so that it can take over that store in the
+  // cycle of the other's last read and the idle engine stays free meanwhile for
+  // a candidate of the other store.
+  always_comb begin
+    for (int engine = 0; engine < 2; engine++) begin
+      logic [5:0] busy_reads;
+      busy_reads = offer_reads1 == '0 ? pending_on[1 - engine][0] : pending_on[1 - engine][1];
+      handoff_wait[engine] = (offer_reads0 == '0 || offer_reads1 == '0) && (busy_reads & (busy_reads - 6'd1)) != '0;
     end
   end
 
@@ -241,7 +272,7 @@ module qht_fetch (
       end else if (pending_on[younger_engine][!first_store[younger_engine]] != '0) begin
         grant[younger_engine] = 1'b1;
         grant_store[younger_engine] = !first_store[younger_engine];
-        grant_layer[younger_engine] = lowest_layer(pending_on[younger_engine][!first_store[younger_engine]]);
+        grant_layer[younger_engine] = first_entry(pending_on[younger_engine][!first_store[younger_engine]], engine_before[younger_engine]);
       end
     end
 

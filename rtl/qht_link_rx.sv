@@ -1,6 +1,6 @@
 // Each stream's word passes an input register and a decode register, where it is
 // judged against the stream's open event. An accepted word is queued in the stream's
-// 6-entry hold FIFO (and a stub also written to the stub store), a rejected one is
+// 7-entry hold FIFO (and a stub also written to the stub store), a rejected one is
 // only counted. Every cycle the barrier then looks at both FIFO heads, lets the stubs
 // of the current event into their lanes, holds an EOE until its partner has arrived
 // on the other stream, drops or aborts what does not fit, and keeps both lanes idle
@@ -73,7 +73,9 @@ module qht_link_rx (
     localparam logic [1:0] KIND_EOE = 2'd1;
     localparam logic [1:0] KIND_ABORT = 2'd3;
 
-    localparam int DEPTH = 6;
+    // Six entries cover a release; the seventh keeps the word decoded while the
+    // head leaves after an abort, which comes a cycle later than a release can.
+    localparam int DEPTH = 7;
     localparam logic [2:0] GAP_CYCLES = 3'd4;
 
     // A held entry keeps word bits 63:27 and 7:0, which is all that the barrier,
@@ -313,23 +315,24 @@ module qht_link_rx (
         number_ahead = head_number[1] - head_number[0];
         tag_ahead = head_tag[1] - head_tag[0];
 
+        // Rest of a dropped event, in the gap too, so that an aborted event's EOE
+        // gives up its FIFO place before the next event's words fill the FIFO.
+        for (int s = 0; s < 2; s++) begin
+            if (drop_valid[s] && head_event_word[s]) begin
+                if (head_tag[s] == drop_tag[s]) begin
+                    discard[s] = 1'b1;
+                    judged[s] = 1'b0;
+                end else begin
+                    drop_valid_next[s] = 1'b0;
+                end
+            end
+        end
+
         if (gap != 3'd0) begin
             // extraction gap
             gap_next = gap - 3'd1;
             judged = 2'b00;
         end else begin
-            // rest of a dropped event
-            for (int s = 0; s < 2; s++) begin
-                if (drop_valid[s] && head_event_word[s]) begin
-                    if (head_tag[s] == drop_tag[s]) begin
-                        discard[s] = 1'b1;
-                        judged[s] = 1'b0;
-                    end else begin
-                        drop_valid_next[s] = 1'b0;
-                    end
-                end
-            end
-
             if (cur_valid) begin
                 // words older than the current event
                 for (int s = 0; s < 2; s++) begin
@@ -553,7 +556,7 @@ module qht_link_rx (
     // one FIFO holds a lone EOE and the other is empty, or both are empty.
     barrier_never_stalls : assert property (@(posedge clk) disable iff (rst)
         gap == 3'd0 && pop == 2'b00 && !abort_event |->
-        (held[0] == '0 && (held[1] == '0 || (held[1] == 6'b000001 && head_eoe[1])))
-        || (held[1] == '0 && held[0] == 6'b000001 && head_eoe[0]));
+        (held[0] == '0 && (held[1] == '0 || (held[1] == DEPTH'(1) && head_eoe[1])))
+        || (held[1] == '0 && held[0] == DEPTH'(1) && head_eoe[0]));
 
 endmodule

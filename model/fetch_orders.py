@@ -1,0 +1,142 @@
+"""Worst fetch timing of one event over the orders in which its candidates reach the bank.
+
+The fetch is modelled at the level of the plan's deadline tables: a candidate can be
+taken in the cycle it reaches the bank, an engine reads one stub a cycle from the
+cycle after its take, each store serves one read a cycle with the older take first,
+and the younger engine reads its other store when both want the same one. Cycles
+count from E, the input-register cycle of N's later EOE. Event N+2 writes entry k of
+a half in E+130+k at the earliest, so a read that reaches its store in cycle c is
+fresh when c is at most E+129+k. The model gives every candidate the lowest entries
+it can have (its j-th read of a store reads entry j), which is the worst case for
+the per-entry check.
+"""
+
+import argparse
+import random
+
+READ_CAP = 72
+CANDIDATES = 16
+FIRST_FOREIGN_WRITE = 130
+
+
+def fetch(candidates, arrivals, handoff=True):
+    """Return (last read's store cycle, least margin of a read to its entry's deadline)."""
+    waiting = []
+    used = [0, 0]
+    engines = [None, None]
+    age = 0
+    cycle = min(arrivals)
+    arrived = 0
+    last = 0
+    margin = None
+
+    def major(index):
+        reads0, reads1 = candidates[index]
+        return 0 if reads0 >= reads1 else 1
+
+    while arrived < len(candidates) or waiting or any(engines):
+        while arrived < len(candidates) and arrivals[arrived] <= cycle:
+            waiting.append(arrived)
+            arrived += 1
+
+        # offer: the oldest on the store that the last taker does not read, else the oldest
+        busy = [e for e in (0, 1) if engines[e] is not None]
+        offer = None
+        if waiting:
+            preferred = waiting
+            if busy:
+                taker = max(busy, key=lambda e: engines[e]["age"])
+                preferred = [i for i in waiting if major(i) != engines[taker]["major"]] or waiting
+            offer = preferred[0]
+
+        taken = [False, False]
+        idle = [e for e in (0, 1) if engines[e] is None]
+        if offer is not None and idle:
+            reads = candidates[offer]
+            if used[0] + reads[0] > READ_CAP or used[1] + reads[1] > READ_CAP:
+                waiting.remove(offer)
+            else:
+                hold = False
+                if handoff and busy:
+                    other = engines[busy[0]]
+                    for store in (0, 1):
+                        if reads[1 - store] == 0 and other["left"][store] >= 2:
+                            hold = True
+                if not hold:
+                    engine = idle[0]
+                    age += 1
+                    engines[engine] = {"left": list(reads), "done": [0, 0], "age": age, "major": major(offer)}
+                    taken[engine] = True
+                    used[0] += reads[0]
+                    used[1] += reads[1]
+                    waiting.remove(offer)
+
+        # reads, older take first
+        busy_stores = set()
+        for engine in sorted((e for e in (0, 1) if engines[e] is not None and not taken[e]),
+                             key=lambda e: engines[e]["age"]):
+            state = engines[engine]
+            for store in (0, 1):
+                if state["left"][store] and store not in busy_stores:
+                    busy_stores.add(store)
+                    entry = state["done"][store]
+                    state["done"][store] += 1
+                    state["left"][store] -= 1
+                    reaches = cycle + 1
+                    last = max(last, reaches)
+                    slack = FIRST_FOREIGN_WRITE - 1 + entry - reaches
+                    margin = slack if margin is None else min(margin, slack)
+                    break
+            if not any(state["left"]):
+                engines[engine] = None
+        cycle += 1
+    return last, margin
+
+
+def pure(order, reads):
+    return [(reads, 0) if store == 0 else (0, reads) for store in order]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--random", type=int, default=100000, help="random orders with mixed candidates")
+    parser.add_argument("--greedy", action="store_true", help="without the hand-off rule")
+    arguments = parser.parse_args()
+    handoff = not arguments.greedy
+
+    # case B and the combined case: the first candidate reaches the bank in E+48 or E+50
+    for first in (48, 50):
+        arrivals = [first + i for i in range(CANDIDATES)]
+        for reads in (6, 5):
+            worst_last = worst_margin = None
+            for bits in range(1 << CANDIDATES):
+                order = [(bits >> i) & 1 for i in range(CANDIDATES)]
+                last, margin = fetch(pure(order, reads), arrivals, handoff)
+                if worst_last is None or last > worst_last[0]:
+                    worst_last = (last, order)
+                if worst_margin is None or margin < worst_margin[0]:
+                    worst_margin = (margin, order)
+            print("first in E+%d, %d stubs each, stores in every order: last read E+%d (%s), least margin %d (%s)" % (
+                first, reads, worst_last[0], "".join(map(str, worst_last[1])),
+                worst_margin[0], "".join(map(str, worst_margin[1]))))
+
+        rng = random.Random(first)
+        worst = None
+        for _ in range(arguments.random):
+            candidates = []
+            for _ in range(CANDIDATES):
+                reads = rng.choice((5, 6))
+                on0 = rng.choice((0, 0, 0, reads, reads, reads, rng.randrange(reads + 1)))
+                candidates.append((on0, reads - on0))
+            spread = arrivals
+            if rng.random() < 0.5:
+                spread = sorted(rng.sample(range(first - CANDIDATES, first + CANDIDATES), CANDIDATES))
+            last, margin = fetch(candidates, spread, handoff)
+            if worst is None or margin < worst[0]:
+                worst = (margin, last, candidates)
+        print("first in E+%d or earlier, %d random orders of mixed candidates: least margin %d (last read E+%d)" % (
+            first, arguments.random, worst[0], worst[1]))
+
+
+if __name__ == "__main__":
+    main()
