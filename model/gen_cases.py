@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from qht_model import (BANK_SIZE, Model, candidate_line, eoe_word, register_word, stub_word,
+from qht_model import (BANK_SIZE, Model, candidate_line, cap_bounds, eoe_word, register_word, stub_word,
                        window_word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -512,7 +512,99 @@ def case_deadline(nphi):
     link.frame(packed(words[:5]), packed(words[5:]), eoe=(5, 5), number=4)
     words0, words1 = dense_event(rng, 5)
     link.frame(packed(words0), packed(words1), number=5)
-    return stimulus, {"whole": [], "compare": "bank"}
+
+    # Two events N with both EOE words in the frame's last cycle, each behind
+    # a short N+1 whose 16 candidates in tiles 0 and 1 pass first, and an N+2
+    # of 60 stubs a stream from the first cycle of its frame. No candidate of
+    # N may go stale with the fitter taking every word.
+    #
+    # Every stub of N has r under 4, so its step of 0 puts it in one cell of
+    # every column, and the windows of columns 18 to 23 pick the columns. The
+    # bend is coded in two orders, one for layers 0 to 2 and one for layers 3
+    # to 5, because no single order of six bends makes each column's set an
+    # interval. A column that takes only one half of a stub set sees three
+    # layers and makes no candidate.
+    q0, dq = -128, 19
+    first = "ABCDEF"
+    second = "BADFEC"
+    accepted = {18: "ADE", 19: "BDF", 20: "DEF", 21: "CEF"}
+    config = [register_word(0, q0 & 0xFF), register_word(1, dq), maxcand_word(16)]
+    for column in range(6, 24):
+        for layer in range(6):
+            order = first if layer < 3 else second
+            codes = [6 + order.index(name) for name in accepted.get(column, "")]
+            bounds = (min(codes), max(codes)) if codes else (15, -16)
+            config.append(window_word(column, layer, *bounds))
+    link.config(packed(config[:56]), packed(config[56:]))
+
+    def flat(tag, name, cell, user):
+        stubs = []
+        for layer in range(6):
+            order = first if layer < 3 else second
+            r = 1 + layer % 3
+            phi = next(phi for phi in (phi_for(512 * cell + offset - 2 * r) for offset in range(200, 320))
+                       if phi is not None)
+            stubs.append(stub_word(tag, layer, phi, r, 6 + order.index(name), user + layer))
+        return stubs
+
+    def west(tag, layers):
+        # stubs of bend -10 with one large step each, until tiles 0 and 1 hold 16 candidates
+        while True:
+            chosen = []
+            for count in layers:
+                r = rng.randrange(900, 1024)
+                phi = rng.randrange(16384)
+                chosen.append([stub_word(tag, layer, phi, r, -10, 0x400 + layer) for layer in range(count)])
+            hits = {}
+            for stubs in chosen:
+                for layer, word in enumerate(stubs):
+                    phi, r = (word >> 42) & 0x3FFF, (word >> 32) & 0x3FF
+                    for column, cells in enumerate(stub_hits(phi, r, q0, dq)[:6]):
+                        for cell in cells:
+                            hits.setdefault((column, cell), set()).add(layer)
+            if sum(min(4, sum(1 for (k, _), found in hits.items() if k == column and len(found) >= 5))
+                   for column in range(6)) >= 16:
+                return chosen
+
+    def full_event(tag):
+        words = []
+        for _ in range(20):
+            words += random_track(rng, tag, q0, dq, user=tag)
+        return split(rng, words, 60)
+
+    # event 6: stores 1100, 0001, 0000 and 0100 in columns 18 to 21, twelve
+    # candidates (72 reads) on store 0 and four on store 1
+    stream1 = [("A", 2), ("A", 4), ("B", 30), ("C", 12)]
+    stream0 = [("E", 10), ("F", 14), ("F", 18), ("D", 20)]
+    words = [[], []]
+    for stream, tracks in ((0, stream0), (1, stream1)):
+        for index, (name, cell) in enumerate(tracks):
+            words[stream] += flat(6, name, cell, 0x600 | stream << 6 | index << 3)
+    link.frame(packed(words[0]), packed(words[1]), eoe=(127, 127), number=6)
+    early = west(7, (5, 5))
+    link.frame(packed(early[0]), packed(early[1]), number=7)
+    link.frame(*map(packed, full_event(0)), number=8)
+    orders = [(6, "1100000100000100")]
+
+    # Event 9 puts its four store 1 candidates first, in column 18, and the
+    # store 0 ones in columns 19 to 21, where the later a candidate comes the
+    # lower its entries, because the per-entry staleness is tightest there.
+    # Event 10 sends six stubs on stream 0 and five on stream 1, and stream
+    # 0's EOE six cycles after its last stub, so event 9's candidates come
+    # two cycles later than event 6's.
+    link.config()
+    words = [[], []]
+    for index, cell in enumerate((34, 30, 26, 22)):
+        words[0] += flat(9 & 7, "F", cell, 0x900 | index << 3)
+    for index, cell in enumerate((2, 5, 8, 11)):
+        words[1] += flat(9 & 7, "A", cell, 0x940 | index << 3)
+    link.frame(packed(words[0]), packed(words[1]), eoe=(127, 127), number=9)
+    early = west(10 & 7, (6, 5))
+    link.frame(packed(early[0]), packed(early[1]), eoe=(11, None), number=10)
+    link.frame(*map(packed, full_event(11 & 7)), number=11)
+    orders.append((9, "1111000000000000"))
+    return stimulus, {"whole": [(number, None) for number, _ in orders], "compare": "bank",
+                      "deadline_met": True, "store_orders": orders}
 
 
 def case_credits(nphi):
@@ -615,7 +707,59 @@ def case_reset_core(nphi):
         link.config()
 
     checks = [(number, None) for number in released]
-    return stimulus, {"whole": checks, "expect_events": tuple(released), "held_at_reset": held}
+
+    # A reset takes the first stubs of event N on one stream and that stream's
+    # EOE, and the other stream then opens N alone. Its EOE waits for the lost
+    # partner until N+1's stubs arrive in every cycle and abort N, and no word
+    # of N+1 may be refused meanwhile. In the late runs the stream that lost
+    # its EOE sends N+1's stubs only near the end of the frame.
+    quiet = []
+    for late, lone, lone_eoe in ((False, 0, 46), (False, 1, 119), (True, 0, 119), (True, 1, 46)):
+        start = link.frame_start
+        cut = random_track(rng, number & 7, user=number << 8)
+        opening = random_track(rng, number & 7, user=number << 8 | 0x10)
+        words = [packed(cut[:3]), packed(cut[:3])]
+        words[lone] = packed(opening, 40)
+        eoe = [20, 20]
+        eoe[lone] = lone_eoe
+        link.frame(*words, eoe=tuple(eoe), number=number, skip=range(16, 23))
+        stimulus.reset(start + 16, 4)
+
+        # The words at risk come a few cycles into the frame, when the hold
+        # FIFO fills up behind the waiting EOE. Each stream therefore sends a
+        # whole track in places 2 to 7, and stubs of layer 0 around it, with
+        # every candidate of the event kept.
+        after = number + 1
+        counts = [60, 60]
+        if late:
+            counts[1 - lone] = 36
+        while True:
+            tracks = []
+            for stream in (0, 1):
+                fillers = [stub_word(after & 7, 0, rng.randrange(16384), rng.randrange(1, 1024), 0,
+                                     after << 8 | stream << 7 | i) for i in range(counts[stream] - 6)]
+                tracks.append(fillers[:2] + random_track(rng, after & 7, user=after << 8 | stream << 7 | 0x70)
+                              + fillers[2:])
+            extracted, reached = made(after, *tracks, nphi)
+            if extracted == reached <= BANK_SIZE:
+                break
+        words = [packed(tracks[0]), packed(tracks[1])]
+        eoe = [None, None]
+        if late:
+            words[1 - lone] = packed(tracks[1 - lone], 90)
+            eoe[1 - lone] = 127
+        link.frame(*words, eoe=tuple(eoe), number=after)
+        checks.append((after, alone(after, *tracks, nphi)))
+
+        words0, words1 = light(after + 1)
+        link.frame(words0, words1, number=after + 1)
+        checks.append((after + 1, alone(after + 1, [w for _, w in words0], [w for _, w in words1], nphi)))
+        released += [after, after + 1]
+        link.config()
+        quiet.append((start + 23, link.frame_start))
+        number += 3
+    return stimulus, {"whole": checks, "expect_events": tuple(released), "held_at_reset": held,
+                      "no_errors": quiet}
 
 
 def level_stub(rng, tag, layer, cell, user, q0=-96, dq=8):
@@ -1313,11 +1457,17 @@ CASES = [
 
 class ResetRecord(Model):
     """The model, keeping the layers that each cell of each column holds as
-    the tiles enter a reset, by the cycle in which they enter it."""
+    the tiles enter a reset, by the cycle in which they enter it, and the
+    protocol-error counts after every cycle."""
 
     def __init__(self, nphi):
         self.held = {}
+        self.errors = []
         super().__init__(nphi)
+
+    def step(self, line):
+        super().step(line)
+        self.errors.append((self.counters[2], self.counters[3]))
 
     def reset_tiles(self):
         held = {(column.index, cell): sum(1 for entry in layers if entry is not None)
@@ -1327,9 +1477,28 @@ class ResetRecord(Model):
         super().reset_tiles()
 
 
+class DeadlineMet(Model):
+    """The model with every event's kept candidates fetched before the next
+    event of their parity writes the stub store, as a prompt fitter allows."""
+
+    def fetch_event(self, event, state):
+        result = super().fetch_event(event, state)
+        if result["timing_loose"] and not result["cut_by_reset"]:
+            demand = [tuple(sum(1 for read in self.candidate_reads(candidate) if read[0] == store) for store in (0, 1))
+                      for _, candidate in event["kept"]]
+            result["least"], result["most"] = cap_bounds(demand)
+            result["timing_loose"] = False
+        return result
+
+
 def build(name, function, nphi):
     stimulus, options = function(nphi)
-    model = (ResetRecord if "held_at_reset" in options else Model)(nphi)
+    if options.get("deadline_met"):
+        model = DeadlineMet(nphi)
+    elif "held_at_reset" in options or "no_errors" in options:
+        model = ResetRecord(nphi)
+    else:
+        model = Model(nphi)
     model.run(stimulus.rows())
     result = model.finish(options.get("engines", 2))
 
@@ -1406,6 +1575,23 @@ def build(name, function, nphi):
             wrong = [(column, cell, held.get((column, cell), 0)) for column in range(24) for cell in cells
                      if held.get((column, cell), 0) != layers]
             assert not wrong, "%s: cells without %d layers at the reset: %s" % (name, layers, wrong[:4])
+    # Spans of lines, each after a reset, in which no word may be refused. The
+    # counts of line i are those after cycle i + 1, when decode has judged the
+    # word of line i - 1.
+    for first, last in options.get("no_errors", []):
+        assert model.errors[first] == model.errors[last + 1], \
+            "%s: words refused in lines %d to %d, PERR0 and PERR1 %s then %s" % (
+                name, first, last, model.errors[first], model.errors[last + 1])
+    # the stores of an event's kept candidates in the order they reach the bank
+    for number, order in options.get("store_orders", []):
+        stores = []
+        for _, candidate in released[number]["kept"]:
+            found = {entry[0] >> 7 for entry in candidate.entries if entry is not None}
+            stores.append(str(found.pop()) if len(found) == 1 and candidate.mask == 0x3F else "x")
+        assert "".join(stores) == order, "%s: event %d reaches the bank as %s, not %s" % (
+            name, number, "".join(stores), order)
+    if options.get("deadline_met"):
+        assert all(result["checked"][8:12]), (name, "fetch counters unchecked")
     if options.get("clean"):
         counters = result["counters"]
         assert counters[2] == counters[3] == counters[5] == counters[6] == 0, (name, counters)
