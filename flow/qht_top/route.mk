@@ -3,7 +3,7 @@
 # The tree is built with a skew bound and repaired afterwards, with the port
 # budgets read again against the built tree.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SETTINGS)/post_cts.tcl
 export LAYOUT_SDC = $(TOP_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
