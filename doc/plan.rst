@@ -426,9 +426,18 @@ The script model/fetch_orders.py repeats this count for every order of stores in
 which 16 candidates with all their stubs on one stream can reach the bank, with
 five and with six stubs each, from E+48 (case B's timing) and from E+50 (the
 combined case's), and for 100,000 random orders of candidates with stubs on
-both stores and arrivals spread over 32 cycles. Its least margins are in the
-last rows of the table. Without the engines' wait for a shared store the worst
-orders lose two cycles more.
+both stores and arrivals spread over 32 cycles. Without the engines' wait for
+a shared store the worst orders lose two cycles more. Its search (``--search``), which changes one
+candidate or one arrival at a time toward a smaller margin, finds worse orders
+among candidates with stubs on both stores. In the worst found, 16 candidates
+arrive in E+50 to E+65: two with three stubs on each store, two with three on
+stream 0 and two on stream 1, two with six on stream 1 and ten with six on
+stream 0, so that store 0 reaches its cap. The
+engines spend the first cycles on these and on stream 1 candidates while store
+0's candidates wait, and the last candidate, taken in E+127, reads store 0 from
+E+134, five cycles after its entry's deadline. Such an event can lose a
+candidate as stale, and we list it as an open point. The model's least margins
+are in the last rows of the table.
 
 ======================================  ===================  ===========
 case                                    last read of N at    least margin
@@ -443,7 +452,8 @@ combined                                E+123                11 cycles
 combined, stream 1 candidates first     E+130                4 cycles
 combined, newer bank not held off       E+131                not counted
 every order of single-store candidates  E+130                4 cycles
-random orders of mixed candidates       E+129                4 cycles
+random orders of mixed candidates       E+130                3 cycles
+searched orders of mixed candidates     E+136                -5 cycles
 ======================================  ===================  ===========
 
 The ``test=deadline`` run drives cases A and B, the combined case, case B with

@@ -97,12 +97,57 @@ def pure(order, reads):
     return [(reads, 0) if store == 0 else (0, reads) for store in order]
 
 
+def mixed_candidate(rng):
+    reads = rng.choice((5, 6))
+    on0 = rng.choice((0, reads, rng.randrange(reads + 1)))
+    return (on0, reads - on0)
+
+
+def search(first, restarts, seed, handoff):
+    """Least margin found by changing one candidate, one place or one arrival at a time."""
+    rng = random.Random(seed)
+    worst = None
+    for _ in range(restarts):
+        candidates = [mixed_candidate(rng) for _ in range(CANDIDATES)]
+        arrivals = [first + i for i in range(CANDIDATES)]
+        margin = fetch(candidates, arrivals, handoff)[1]
+        for _ in range(3000):
+            trial, times = list(candidates), list(arrivals)
+            move = rng.randrange(3)
+            if move == 0:
+                trial[rng.randrange(CANDIDATES)] = mixed_candidate(rng)
+            elif move == 1:
+                i, j = rng.randrange(CANDIDATES), rng.randrange(CANDIDATES)
+                trial[i], trial[j] = trial[j], trial[i]
+            else:
+                # the chain brings one candidate a cycle, the last 63 cycles after the release
+                i = rng.randrange(CANDIDATES)
+                times[i] += rng.choice((-1, 1))
+                if not 34 <= times[i] <= first + CANDIDATES - 1 or len(set(times)) < CANDIDATES:
+                    continue
+                times.sort()
+            found = fetch(trial, times, handoff)[1]
+            if found <= margin:
+                candidates, arrivals, margin = trial, times, found
+        if worst is None or margin < worst[0]:
+            worst = (margin, candidates, arrivals)
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--random", type=int, default=100000, help="random orders with mixed candidates")
+    parser.add_argument("--search", type=int, default=0, help="restarts of the search for the least margin")
     parser.add_argument("--greedy", action="store_true", help="without the hand-off rule")
     arguments = parser.parse_args()
     handoff = not arguments.greedy
+
+    if arguments.search:
+        margin, candidates, arrivals = search(50, arguments.search, 1, handoff)
+        print("searched from E+50, %d restarts: least margin %d" % (arguments.search, margin))
+        print("  reads on stores 0 and 1: %s" % candidates)
+        print("  arrivals: %s" % ["E+%d" % time for time in arrivals])
+        return
 
     # case B and the combined case: the first candidate reaches the bank in E+48 or E+50
     for first in (48, 50):
