@@ -71,7 +71,7 @@
       "+test=protocol",
       "+test=paced",
       "+test=deadline",
-      "+test=credits",
+      "+test=credits +stall_both_from=1801 +stall_both_to=2481",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_tap +verilator+rand+reset+2 +verilator+seed+11",
       "+test=bist",

@@ -621,6 +621,67 @@ def case_credits(nphi):
         words0, words1 = split(rng, words, 9)
         link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=number)
         checks.append((number, alone(number, words0, words1, nphi, [setup])))
+    link.config()
+
+    # Stale reads after a stall on both streams. Three dense events all but
+    # fill both output FIFOs and the fitter's buffers while neither stream gets
+    # credits, so most of event 15 waits in its bank until event 17 has written
+    # over its stubs. The credits return well before 17's release, and what 15
+    # still has waiting must then be dropped as stale.
+    def tracks(tag, count, user):
+        words = [[], []]
+        for index, cell in enumerate(rng.sample(range(1, nphi - 1), count)):
+            stubs = random_track(rng, tag, -128, 24, cell=cell, user=user | index << 3)
+            words[0] += stubs[0::2]
+            words[1] += stubs[1::2]
+        return words
+
+    stall_from = link.frame_start
+    for number in (12, 13, 14):
+        link.frame(*map(packed, tracks(number & 7, 16, number << 12)), number=number)
+    waiting_start = link.frame_start
+    link.frame(*map(packed, tracks(15 & 7, 3, 15 << 12)), eoe=(127, 127), number=15)
+    light = track(16 & 7, 5, 20, layers=range(4), q0=-128, dq=24, user=16 << 12)
+    link.frame(packed(light[:2]), packed(light[2:]), eoe=(5, 5), number=16)
+    words = []
+    for _ in range(20):
+        words += random_track(rng, 17 & 7, -128, 24, user=17 << 12)
+    over_start = link.frame_start
+    link.frame(*map(packed, split(rng, words, 60)), eoe=(127, 127), number=17)
+    stall_to = over_start + 40
+
+    # The model has no credits, so the stall is checked against its timing here.
+    model = Model(nphi)
+    model.run(stimulus.rows())
+    released = {event["number"]: event for event in model.events}
+    fetched = {result["number"]: result for result in model.finish(1)["events"]}
+
+    # output FIFO and fitter buffer of one stream
+    stream_words = 128 + 32
+    dense = sum(1 + bin(candidate.mask).count("1")
+                for number in (12, 13, 14) for _, candidate in released[number]["kept"])
+    kept = [candidate for _, candidate in released[15]["kept"]]
+    room = 2 * stream_words - dense
+    print("credits: both streams stalled from line %d to %d, %d dense words, event 15 keeps %d candidates"
+          % (stall_from, stall_to, dense, len(kept)))
+    assert released[11]["release"] + 200 < stall_from, "credits: event 11 not drained before the stall"
+    assert len(stimulus.lines) * 3 // 5 + 200 < stall_from, "credits: stream 0 stall runs into the stall on both streams"
+    assert dense - 6 < 2 * (stream_words - 7), "credits: dense candidates may wait for room"
+    assert len(kept) - room // 6 >= 8, "credits: too few of event 15's candidates wait for room"
+    assert fetched[15]["least"] == 0, "credits: the model does not leave event 15's count open"
+    for stream in (0, 1):
+        writes = model.store_writes[stream][15 & 1]
+        mine = {index for cycle, tag, index in writes if tag == 15 & 7 and cycle > waiting_start}
+        over = {index: cycle for cycle, tag, index in writes if tag == 17 & 7 and cycle > over_start}
+        assert mine and all(over.get(index, stall_to) + 10 < stall_to for index in mine), \
+            "credits: event 17 does not write over event 15's stubs on stream %d before line %d" % (stream, stall_to)
+    assert released[17]["release"] - stall_to >= 80, "credits: the stall ends too close to event 17's release"
+    with open(os.path.join(ROOT, "designs", "qht_top.json")) as design:
+        plusargs = next(line for line in design if "+test=credits" in line)
+    named = dict(re.findall(r"\+(stall_both_from|stall_both_to)=(\d+)", plusargs))
+    if named != {"stall_both_from": str(stall_from), "stall_both_to": str(stall_to)}:
+        raise SystemExit("credits: designs/qht_top.json must pass +stall_both_from=%d +stall_both_to=%d, not %s"
+                         % (stall_from, stall_to, named))
     return stimulus, {"whole": checks, "engines": 1}
 
 

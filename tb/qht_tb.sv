@@ -220,6 +220,8 @@ module qht_tb;
   int core_reset_line = -1;
   int stall_from = 0;
   int stall_to = 0;
+  int stall_both_from = 0;
+  int stall_both_to = 0;
   int stim_end_cycle = -1;
   int late_hold = 0;
   int first_stub_line = -1;
@@ -409,6 +411,8 @@ module qht_tb;
       return 1'b0;
     if (!stim_playing)
       return 1'b1;
+    if (stim_line >= stall_both_from && stim_line < stall_both_to)
+      return 1'b0;
     case (consume_mode[s])
       CONSUME_RANDOM: return 1'($urandom_range(0, 1));
       CONSUME_RESERVE: return (held[s] - partial[s]) > RESERVE_WORDS;
@@ -1622,6 +1626,8 @@ module qht_tb;
     end
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("fitter_words=%d", fitter_words));
+    void'($value$plusargs("stall_both_from=%d", stall_both_from));
+    void'($value$plusargs("stall_both_to=%d", stall_both_to));
     void'($value$plusargs("fault_mask=%h", fault_mask));
     foreach (thru_sent[i])
       thru_sent[i] = '0;
