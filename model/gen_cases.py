@@ -628,19 +628,25 @@ def case_credits(nphi):
     # credits, so most of event 15 waits in its bank until event 17 has written
     # over its stubs. The credits return well before 17's release, and what 15
     # still has waiting must then be dropped as stale.
-    def tracks(tag, count, user):
+    def tracks(tag, count, user, whole=False):
         words = [[], []]
         for index, cell in enumerate(rng.sample(range(1, nphi - 1), count)):
             stubs = random_track(rng, tag, -128, 24, cell=cell, user=user | index << 3)
-            words[0] += stubs[0::2]
-            words[1] += stubs[1::2]
+            if whole:
+                words[index % 2] += stubs
+            else:
+                words[0] += stubs[0::2]
+                words[1] += stubs[1::2]
         return words
 
     stall_from = link.frame_start
     for number in (12, 13, 14):
         link.frame(*map(packed, tracks(number & 7, 16, number << 12)), number=number)
     waiting_start = link.frame_start
-    link.frame(*map(packed, tracks(15 & 7, 3, 15 << 12)), eoe=(127, 127), number=15)
+    # Each of event 15's tracks lies on one stream, so that its candidates read
+    # one store each and a stale check that failed on one store alone would
+    # send them.
+    link.frame(*map(packed, tracks(15 & 7, 3, 15 << 12, whole=True)), eoe=(127, 127), number=15)
     light = track(16 & 7, 5, 20, layers=range(4), q0=-128, dq=24, user=16 << 12)
     link.frame(packed(light[:2]), packed(light[2:]), eoe=(5, 5), number=16)
     words = []
@@ -668,6 +674,10 @@ def case_credits(nphi):
     assert len(stimulus.lines) * 3 // 5 + 200 < stall_from, "credits: stream 0 stall runs into the stall on both streams"
     assert dense - 6 < 2 * (stream_words - 7), "credits: dense candidates may wait for room"
     assert len(kept) - room // 6 >= 8, "credits: too few of event 15's candidates wait for room"
+    for stream in (0, 1):
+        single = sum(1 for candidate in kept
+                    if all(entry is None or entry[0] >> 7 == stream for entry in candidate.entries))
+        assert single > room // 6, "credits: too few of event 15's candidates read store %d alone" % stream
     assert fetched[15]["least"] == 0, "credits: the model does not leave event 15's count open"
     for stream in (0, 1):
         writes = model.store_writes[stream][15 & 1]
