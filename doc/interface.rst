@@ -193,15 +193,14 @@ Hold FIFOs and the EOE barrier
 Each stream has a 7-entry hold FIFO. An accepted word enters it at the end of
 its decode cycle and can leave from the head from cycle c+2 on. Decode judges
 the FIFO's fill at the start of the cycle. After an EOE release and its gap, a
-stream sending in every cycle has five words waiting while the sixth is
-decoded. An abort by rule 3b comes when the next event's first word reaches a
-head, which can be a cycle after the latest release, and then six words wait
-while the seventh is decoded, so the seventh entry is what keeps that legal
-word. Every cycle the
-barrier looks at both heads and decides what leaves, at most one word per
-stream. A word that leaves in cycle b is in the lane-prep stages in cycles b and
-b+1 and in the injection register in cycle b+2, so an unheld word is injected in
-cycle c+4.
+stream sending in every cycle has five words waiting while the sixth is decoded.
+An abort by rule 3b comes when the next event's first word reaches a head, which
+can be a cycle after the latest release, and then six words wait while the
+seventh is decoded, so the seventh entry is what keeps that legal word. Every
+cycle the barrier looks at both heads and decides what leaves, at most one word
+per stream. A word that leaves in cycle b is in the lane-prep stages in cycles b
+and b+1 and in the injection register in cycle b+2, so an unheld word is
+injected in cycle c+4.
 
 The barrier keeps ``cur`` (the tag of the event now in the array, or none),
 ``drop[s]`` for each stream (a tag whose remaining words are to be discarded, or
@@ -252,20 +251,20 @@ or 3, and "older" means it is 4 to 7. In each cycle, in this order:
       discarded.
 
 Every discarded word adds one to the discard counter, and every ABORT to the
-abort counter. A released event adds one to the event counter, and its number
-is recorded for the readout (see below). Legal traffic never causes a discard
-or an ABORT. Both EOE words of an event come within its frame, so in legal
-traffic an EOE's partner has entered the other hold FIFO before the next word
-of its own stream has entered its own. An EOE with a word behind it and no
-partner in sight has therefore lost its partner, to a core reset or a link
-error, and rules 3b and 4d end the wait for it. Rule 2 works in the gap, so the
-EOE of an event aborted by rule 3b leaves its hold FIFO in the gap's first cycle
-and takes no entry that the next event's words need. Rule 4c keeps the last window
-writes of one stream from being overtaken by the next event's stubs on the other
-lane, so every event is judged with one set of windows. A configuration word
-behind a stub was sent after that stub, so it does not hold back the other
-stream's stubs, and if it reaches the head while an event is open, it aborts
-that event by rule 3b. Outside the gap the barrier waits only for the link. In a cycle in
+abort counter. A released event adds one to the event counter, and its number is
+recorded for the readout (see below). Legal traffic never causes a discard or an
+ABORT. Both EOE words of an event come within its frame, so in legal traffic an
+EOE's partner has entered the other hold FIFO before the next word of its own
+stream has entered its own. An EOE with a word behind it and no partner in sight
+has therefore lost its partner, to a core reset or a link error, and rules 3b
+and 4d end the wait for it. Rule 2 works in the gap, so the EOE of an event
+aborted by rule 3b leaves its hold FIFO in the gap's first cycle and takes no
+entry that the next event's words need. Rule 4c keeps the last window writes of
+one stream from being overtaken by the next event's stubs on the other lane, so
+every event is judged with one set of windows. A configuration word behind a
+stub was sent after that stub, so it does not hold back the other stream's
+stubs, and if it reaches the head while an event is open, it aborts that event
+by rule 3b. Outside the gap the barrier waits only for the link. In a cycle in
 which no word leaves or is discarded and no event is aborted, one hold FIFO is
 empty and the other is empty or holds a single EOE.
 
@@ -436,17 +435,17 @@ is free. The words of one candidate are always contiguous on one stream.
 A candidate needs one read for each set layer bit, on the stub store of that
 address's stream. Each store serves at most 72 reads for one event. A candidate
 whose reads would pass that on either store is dropped whole and counted at the
-read cap. Each store serves one read a cycle, and an engine reads a
-candidate's stubs on one store in the order of their entries, lowest first. An
-event writes its half of a store from entry 0 up, so event N+2 takes over N's
-entries one at a time. A read is stale when its entry has been written by a
-stub of another tag since the candidate's own stub was written there (a write
-in the same cycle counts). The store knows, for each half, the tag of the newest
-event written there, how many entries that event has written, and the tag of the
-event before it, so a read of any older event is stale. The engine writes the header word and the stub words
-into its FIFO, and they become visible to the output stream only when every read
-of the candidate was fresh. A candidate with a stale read is dropped whole and
-counted as stale.
+read cap. Each store serves one read a cycle, and an engine reads a candidate's
+stubs on one store in the order of their entries, lowest first. An event writes
+its half of a store from entry 0 up, so event N+2 takes over N's entries one at
+a time. A read is stale when its entry has been written by a stub of another tag
+since the candidate's own stub was written there (a write in the same cycle
+counts). The store knows, for each half, the tag of the newest event written
+there, how many entries that event has written, and the tag of the event before
+it, so a read of any older event is stale. The engine writes the header word and
+the stub words into its FIFO, and they become visible to the output stream only
+when every read of the candidate was fresh. A candidate with a stale read is
+dropped whole and counted as stale.
 
 Candidate words
 ---------------

@@ -42,3 +42,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-26,qht_top,route,-2.69,-2.69,9.62,,0,,,release 2.1 run 5: duplication-bus buffers held FIRM; routed hold repair's 54 ps buffer on stub0_data[15] left setup short; flat +3.2 ps
 2026-12-26,qht_top,route,16.05,0.00,9.62,,0,,,release 2.1 run 6: routed ECO gives SLVT cells to setup paths within 8 ps (12 cells); sign-off setup +16.5 ps and hold +9.6 ps; flat +16.0 ps and +2.7 ps; IR 2.005% VDD fails at the west edge
 2026-12-26,qht_top,route,17.97,0.00,9.71,,0,,,release 2.1 run 7: port buffers in four columns 3 um apart; sign-off setup +23.2 ps and hold +9.7 ps; IR 1.785% VDD and 1.559% VSS; flat +17.6 ps and +9.7 ps
+2026-12-26,qht_top,route,12.94,0.00,7.85,,0,,,release 2.2 run 1: new RTL (7-entry hold FIFOs and drop rule in the gap; fetch per-entry staleness, entry-order reads, engine hand-off); flat +10.6 ps; sign-off IR 1.853% VSS fails at two leaf buffers of an SRAM's clock pins at a row end inside its keep-out
+2026-12-26,qht_top,route,10.58,0.00,9.97,,0,4572,,release 2.2 run 2: clock buffers and inverters moved out of the SRAM keep-outs after the tree (10 cells); sign-off setup +16.2 ps and hold +10.0 ps; IR 1.734% VDD and 1.560% VSS; flat +10.6 ps and +8.4 ps; DEF aae8c77a057b

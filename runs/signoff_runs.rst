@@ -136,6 +136,47 @@ equivalence, scan, gate-level runs and views passed with the same figures as
 above. runs/signoff.csv holds the tile's figures of the first run and the top's
 of the second. ``signoff run --release`` was not run on this release.
 
+Release run 2.2
+---------------
+
+``make signoff`` was run once as one command on a clean clone of commit
+``a641aa9`` on 2026-12-26, in 118 minutes, from an empty build folder, beside a
+CI dry run on a second clean clone. The tile's DEF is release 2.0's
+(``8a339b83db6e``) and the top's (``aae8c77a057b``) is the work tree's and the CI
+clone's. Both sign-off runs were release runs, and both passed, as did all 29
+steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qht_top: 31 passed; not applicable: frozen, antenna, faults
+   pass setup/func/SS: 0.016152 ns (at least 0), u_readout.offer_index[1]$_DFFE_PP_/QN to u_readout.offer_entry[42]$_DFFE_PP_/D
+   pass hold/func/FF: 0.00996 ns (at least 0), u_mbist.write_data_bit$_DFF_P_/QN to u_fetch.engine_header[1][32]$_DFFE_PP_/SI
+   pass drop/VDD: 1.7351 % (at most 1.8), 12.1 mV at rebuffer4554 (2.646, 85.59)
+   pass drop/VSS: 1.5611 % (at most 1.8), 10.9 mV at u_out_stream_0.u_sram.u_macro (43.762, 23.28)
+   pass total: 147 mW on the run +test=worst_case, mode func, corner TT
+   pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   pass control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   pass power_mw: 147.01, recorded as 147.01 (within 2.94)
+
+The record had been written beforehand in the work tree from the same layout
+(``signoff run --record``, DEF ``aae8c77a057b``), with the tile's sign-off run
+present so that the power is the block's (runs/release_2_2.rst). The own checks passed: the spare reports
+and their failing case, the scan traces (32 chains of 2,626 to 2,635 flops,
+0.34% apart, tile wiring 4.67%) and shift (0 wrong bits), the tester's page
+(written again byte for byte), the targets of both levels (2.795% of drop at 1.25
+times the power), four-state X, BIST, planted fault, workload and TAP runs of the
+final netlists, flat timing (+10.6 ps setup and +8.4 ps hold), skew (46.8 ps SS
+and 35.1 ps FF across the hierarchy), the register file at SS and FF (+64.3 ps),
+tile_id, equivalence at both levels and the views. Lock passed at both levels,
+since the clone lies beside the work tree.
+
+The mutants check left 3, 6, 12, 21 and, among the control mutants, 92. Mutant
+6 (the staleness check's tag compare stuck at 1) got a test in commit
+``bf2631d``, which changes the credits run of the design bench and no input of
+either layout: the top's design, bench, coverage and mutants checks run again on ``e159f99`` in the work tree passed, with mutants 90.0% of all and 95.0% of control, survivors 3, 12, 21 and 92. Mutant 12 (bit 1 of r * Q0[3:0] in lane prep stuck
+at 0) is equivalent, since that bit never reaches floor(r * Q0 / 64).
+
 Release run 2.1
 ---------------
 
