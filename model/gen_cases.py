@@ -656,43 +656,8 @@ def case_credits(nphi):
     link.frame(*map(packed, split(rng, words, 60)), eoe=(127, 127), number=17)
     stall_to = over_start + 40
 
-    # The model has no credits, so the stall is checked against its timing here.
-    model = Model(nphi)
-    model.run(stimulus.rows())
-    released = {event["number"]: event for event in model.events}
-    fetched = {result["number"]: result for result in model.finish(1)["events"]}
-
-    # output FIFO and fitter buffer of one stream
-    stream_words = 128 + 32
-    dense = sum(1 + bin(candidate.mask).count("1")
-                for number in (12, 13, 14) for _, candidate in released[number]["kept"])
-    kept = [candidate for _, candidate in released[15]["kept"]]
-    room = 2 * stream_words - dense
-    print("credits: both streams stalled from line %d to %d, %d dense words, event 15 keeps %d candidates"
-          % (stall_from, stall_to, dense, len(kept)))
-    assert released[11]["release"] + 200 < stall_from, "credits: event 11 not drained before the stall"
-    assert len(stimulus.lines) * 3 // 5 + 200 < stall_from, "credits: stream 0 stall runs into the stall on both streams"
-    assert dense - 6 < 2 * (stream_words - 7), "credits: dense candidates may wait for room"
-    assert len(kept) - room // 6 >= 8, "credits: too few of event 15's candidates wait for room"
-    for stream in (0, 1):
-        single = sum(1 for candidate in kept
-                    if all(entry is None or entry[0] >> 7 == stream for entry in candidate.entries))
-        assert single > room // 6, "credits: too few of event 15's candidates read store %d alone" % stream
-    assert fetched[15]["least"] == 0, "credits: the model does not leave event 15's count open"
-    for stream in (0, 1):
-        writes = model.store_writes[stream][15 & 1]
-        mine = {index for cycle, tag, index in writes if tag == 15 & 7 and cycle > waiting_start}
-        over = {index: cycle for cycle, tag, index in writes if tag == 17 & 7 and cycle > over_start}
-        assert mine and all(over.get(index, stall_to) + 10 < stall_to for index in mine), \
-            "credits: event 17 does not write over event 15's stubs on stream %d before line %d" % (stream, stall_to)
-    assert released[17]["release"] - stall_to >= 80, "credits: the stall ends too close to event 17's release"
-    with open(os.path.join(ROOT, "designs", "qht_top.json")) as design:
-        plusargs = next(line for line in design if "+test=credits" in line)
-    named = dict(re.findall(r"\+(stall_both_from|stall_both_to)=(\d+)", plusargs))
-    if named != {"stall_both_from": str(stall_from), "stall_both_to": str(stall_to)}:
-        raise SystemExit("credits: designs/qht_top.json must pass +stall_both_from=%d +stall_both_to=%d, not %s"
-                         % (stall_from, stall_to, named))
-    return stimulus, {"whole": checks, "engines": 1}
+    return stimulus, {"whole": checks, "engines": 1,
+                      "stall_both": (stall_from, stall_to, waiting_start, over_start)}
 
 
 def case_reset_core(nphi):
@@ -1614,6 +1579,41 @@ def build(name, function, nphi):
         missing = 24 * nphi * 12 - len(seen)
         assert missing == 0, "%s: %d cell layers not seen from one lane alone" % (name, missing)
     released = {event["number"]: event for event in model.events}
+    # The model has no credits, so the credits case's stall on both streams is
+    # checked against its timing here.
+    if "stall_both" in options:
+        stall_from, stall_to, waiting_start, over_start = options["stall_both"]
+        fetched = {event["number"]: event for event in result["events"]}
+        # output FIFO and fitter buffer of one stream
+        stream_words = 128 + 32
+        dense = sum(1 + bin(candidate.mask).count("1")
+                    for number in (12, 13, 14) for _, candidate in released[number]["kept"])
+        kept = [candidate for _, candidate in released[15]["kept"]]
+        room = 2 * stream_words - dense
+        print("%s: both streams stalled from line %d to %d, %d dense words, event 15 keeps %d candidates"
+              % (name, stall_from, stall_to, dense, len(kept)))
+        assert released[11]["release"] + 200 < stall_from, "credits: event 11 not drained before the stall"
+        assert len(stimulus.lines) * 3 // 5 + 200 < stall_from, "credits: stream 0 stall runs into the stall on both streams"
+        assert dense - 6 < 2 * (stream_words - 7), "credits: dense candidates may wait for room"
+        assert len(kept) - room // 6 >= 8, "credits: too few of event 15's candidates wait for room"
+        for stream in (0, 1):
+            single = sum(1 for candidate in kept
+                         if all(entry is None or entry[0] >> 7 == stream for entry in candidate.entries))
+            assert single > room // 6, "credits: too few of event 15's candidates read store %d alone" % stream
+        assert fetched[15]["least"] == 0, "credits: the model does not leave event 15's count open"
+        for stream in (0, 1):
+            writes = model.store_writes[stream][15 & 1]
+            mine = {index for cycle, tag, index in writes if tag == 15 & 7 and cycle > waiting_start}
+            over = {index: cycle for cycle, tag, index in writes if tag == 17 & 7 and cycle > over_start}
+            assert mine and all(over.get(index, stall_to) + 10 < stall_to for index in mine), \
+                "credits: event 17 does not write over event 15's stubs on stream %d before line %d" % (stream, stall_to)
+        assert released[17]["release"] - stall_to >= 80, "credits: the stall ends too close to event 17's release"
+        with open(os.path.join(ROOT, "designs", "qht_top.json")) as design:
+            plusargs = next(line for line in design if "+test=credits" in line)
+        named = dict(re.findall(r"\+(stall_both_from|stall_both_to)=(\d+)", plusargs))
+        if named != {"stall_both_from": str(stall_from), "stall_both_to": str(stall_to)}:
+            raise SystemExit("credits: designs/qht_top.json must pass +stall_both_from=%d +stall_both_to=%d, not %s"
+                             % (stall_from, stall_to, named))
     if "kept_under" in options:
         number, cycle = options["kept_under"]
         event = released[number]
