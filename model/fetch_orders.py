@@ -1,14 +1,15 @@
-"""Worst fetch timing of one event over the orders in which its candidates reach the bank.
+"""Fetch timing of one event against the stub store's overwrite, over the orders in which its candidates reach the bank.
 
-The fetch is modelled at the level of the plan's deadline tables: a candidate can be
+The fetch is modelled at the level of the plan's deadline section: a candidate can be
 taken in the cycle it reaches the bank, an engine reads one stub a cycle from the
-cycle after its take, each store serves one read a cycle with the older take first,
-and the younger engine reads its other store when both want the same one. Cycles
-count from E, the input-register cycle of N's later EOE. Event N+2 writes entry k of
-a half in E+130+k at the earliest, so a read that reaches its store in cycle c is
-fresh when c is at most E+129+k. The model gives every candidate the lowest entries
-it can have (its j-th read of a store reads entry j), which is the worst case for
-the per-entry check.
+cycle after its take, store 0's stubs first, each store serves one read a cycle with
+the older take first, and the younger engine reads its other store when both want
+the same one. Cycles count from E, the input-register cycle of N's later EOE. The
+j-th stub of N on a stream (from 0) is written again, at the earliest, in
+E+134+D+j, where D is 128 less the stubs of N and N+1 on that stream, so a read
+that reaches its store in cycle c is fresh when c is at most E+133+D+j. The model
+gives every candidate the earliest stubs it can have (its j-th read of a store
+reads stub j), which is the worst case for that check.
 """
 
 import argparse
@@ -16,11 +17,27 @@ import random
 
 READ_CAP = 72
 CANDIDATES = 16
-FIRST_FOREIGN_WRITE = 130
+LAST_FRESH = 133
+
+# first arrival of 16 candidates one a cycle, and the least D on each store, for
+# N's candidates on their own (N+1's later EOE in E+30 or later) and behind N+1's
+# train
+REGIMES = (("on their own", 36, 0), ("behind N+1's train", 52, 36))
+
+# mixed candidates ahead of the capped store's, behind a short N+1: the order that
+# lost a candidate with the stores written by halves, 54 stubs of N and 6 of N+1
+# on stream 0
+MIXED_FIRST = ([(3, 3), (0, 6), (3, 3), (3, 3), (6, 0), (0, 6)] + [(6, 0)] * 9 + [(3, 2)], 50, 68)
 
 
-def fetch(candidates, arrivals, handoff=True):
-    """Return (last read's store cycle, least margin of a read to its entry's deadline)."""
+def bound(candidates, arrivals):
+    """The plan's bound on the cycle in which N's last read reaches its store."""
+    reads = [sum(candidate) for candidate in candidates]
+    return max(arrivals[i] + sum(reads[i:]) for i in range(len(reads))) + 1
+
+
+def fetch(candidates, arrivals, spare, handoff=True):
+    """Return (last read's store cycle, least margin of a read to its stub's deadline)."""
     waiting = []
     used = [0, 0]
     engines = [None, None]
@@ -79,12 +96,12 @@ def fetch(candidates, arrivals, handoff=True):
             for store in (0, 1):
                 if state["left"][store] and store not in busy_stores:
                     busy_stores.add(store)
-                    entry = state["done"][store]
+                    stub = state["done"][store]
                     state["done"][store] += 1
                     state["left"][store] -= 1
                     reaches = cycle + 1
                     last = max(last, reaches)
-                    slack = FIRST_FOREIGN_WRITE - 1 + entry - reaches
+                    slack = LAST_FRESH + spare + stub - reaches
                     margin = slack if margin is None else min(margin, slack)
                     break
             if not any(state["left"]):
@@ -103,14 +120,14 @@ def mixed_candidate(rng):
     return (on0, reads - on0)
 
 
-def search(first, restarts, seed, handoff):
+def search(first, spare, restarts, seed, handoff):
     """Least margin found by changing one candidate, one place or one arrival at a time."""
     rng = random.Random(seed)
     worst = None
     for _ in range(restarts):
         candidates = [mixed_candidate(rng) for _ in range(CANDIDATES)]
         arrivals = [first + i for i in range(CANDIDATES)]
-        margin = fetch(candidates, arrivals, handoff)[1]
+        margin = fetch(candidates, arrivals, spare, handoff)[1]
         for _ in range(3000):
             trial, times = list(candidates), list(arrivals)
             move = rng.randrange(3)
@@ -120,13 +137,13 @@ def search(first, restarts, seed, handoff):
                 i, j = rng.randrange(CANDIDATES), rng.randrange(CANDIDATES)
                 trial[i], trial[j] = trial[j], trial[i]
             else:
-                # the chain brings one candidate a cycle, the last 63 cycles after the release
+                # one candidate a cycle, none later than the regime's last arrival
                 i = rng.randrange(CANDIDATES)
                 times[i] += rng.choice((-1, 1))
-                if not 34 <= times[i] <= first + CANDIDATES - 1 or len(set(times)) < CANDIDATES:
+                if not first - 16 <= times[i] <= first + CANDIDATES - 1 or len(set(times)) < CANDIDATES:
                     continue
                 times.sort()
-            found = fetch(trial, times, handoff)[1]
+            found = fetch(trial, times, spare, handoff)[1]
             if found <= margin:
                 candidates, arrivals, margin = trial, times, found
         if worst is None or margin < worst[0]:
@@ -142,27 +159,33 @@ def main():
     arguments = parser.parse_args()
     handoff = not arguments.greedy
 
-    if arguments.search:
-        margin, candidates, arrivals = search(50, arguments.search, 1, handoff)
-        print("searched from E+50, %d restarts: least margin %d" % (arguments.search, margin))
-        print("  reads on stores 0 and 1: %s" % candidates)
-        print("  arrivals: %s" % ["E+%d" % time for time in arrivals])
-        return
+    candidates, first, spare = MIXED_FIRST
+    last, margin = fetch(candidates, [first + i for i in range(CANDIDATES)], spare, handoff)
+    print("mixed candidates ahead of the capped store's, D = %d: last read E+%d, least margin %d" % (
+        spare, last, margin))
 
-    # case B and the combined case: the first candidate reaches the bank in E+48 or E+50
-    for first in (48, 50):
+    for name, first, spare in REGIMES:
         arrivals = [first + i for i in range(CANDIDATES)]
+        print("%s: first candidate in E+%d, D = %d, bound E+%d" % (
+            name, first, spare, bound([(6, 0)] * CANDIDATES, arrivals)))
+        if arguments.search:
+            margin, candidates, times = search(first, spare, arguments.search, 1, handoff)
+            print("  searched, %d restarts: least margin %d" % (arguments.search, margin))
+            print("    reads on stores 0 and 1: %s" % candidates)
+            print("    arrivals: %s" % ["E+%d" % time for time in times])
+            continue
+
         for reads in (6, 5):
             worst_last = worst_margin = None
             for bits in range(1 << CANDIDATES):
                 order = [(bits >> i) & 1 for i in range(CANDIDATES)]
-                last, margin = fetch(pure(order, reads), arrivals, handoff)
+                last, margin = fetch(pure(order, reads), arrivals, spare, handoff)
                 if worst_last is None or last > worst_last[0]:
                     worst_last = (last, order)
                 if worst_margin is None or margin < worst_margin[0]:
                     worst_margin = (margin, order)
-            print("first in E+%d, %d stubs each, stores in every order: last read E+%d (%s), least margin %d (%s)" % (
-                first, reads, worst_last[0], "".join(map(str, worst_last[1])),
+            print("  %d stubs each, stores in every order: last read E+%d (%s), least margin %d (%s)" % (
+                reads, worst_last[0], "".join(map(str, worst_last[1])),
                 worst_margin[0], "".join(map(str, worst_margin[1]))))
 
         rng = random.Random(first)
@@ -176,11 +199,11 @@ def main():
             spread = arrivals
             if rng.random() < 0.5:
                 spread = sorted(rng.sample(range(first - CANDIDATES, first + CANDIDATES), CANDIDATES))
-            last, margin = fetch(candidates, spread, handoff)
+            last, margin = fetch(candidates, spread, spare, handoff)
             if worst is None or margin < worst[0]:
                 worst = (margin, last, candidates)
-        print("first in E+%d or earlier, %d random orders of mixed candidates: least margin %d (last read E+%d)" % (
-            first, arguments.random, worst[0], worst[1]))
+        print("  %d random orders of mixed candidates: least margin %d (last read E+%d)" % (
+            arguments.random, worst[0], worst[1]))
 
 
 if __name__ == "__main__":

@@ -423,8 +423,7 @@ def case_protocol(nphi):
 
     # Right after event 159 is released, each stream sends a stub of event 160
     # and then a configuration word. The stubs start event 160 and the
-    # configuration words abort it. Event 160 comes late in the frame, since
-    # its stubs share a store half with event 158, whose reads must be over.
+    # configuration words abort it.
     neutral_window = window_word(11, 3, -16, 15)
     words0, words1 = light(159, 8, 15)
     stream0 = packed(words0, 40, 2) + [(53, stub_word(160 & 7, 1, 9000, 300, 0, 0x160)), (54, keep_q0)]
@@ -445,7 +444,7 @@ def case_protocol(nphi):
         words0, words1 = light(number, number % 24, number % 28)
         link.frame(packed(words0, 0, 2), packed(words1, 0, 2), number=number)
         checks.append((number, alone(number, words0, words1, nphi)))
-    return stimulus, {"whole": checks, "allow_notes": ("rewritten by its own tag", "EOE numbers 128 apart")}
+    return stimulus, {"whole": checks, "allow_notes": ("EOE numbers 128 apart",)}
 
 
 def case_paced(nphi):
@@ -588,7 +587,7 @@ def case_deadline(nphi):
 
     # Event 9 puts its four store 1 candidates first, in column 18, and the
     # store 0 ones in columns 19 to 21, where the later a candidate comes the
-    # lower its entries, because the per-entry staleness is tightest there.
+    # earlier its stubs were written, because those are written over first.
     # Event 10 sends six stubs on stream 0 and five on stream 1, and stream
     # 0's EOE six cycles after its last stub, so event 9's candidates come
     # two cycles later than event 6's.
@@ -603,8 +602,70 @@ def case_deadline(nphi):
     link.frame(packed(early[0]), packed(early[1]), eoe=(11, None), number=10)
     link.frame(*map(packed, full_event(11 & 7)), number=11)
     orders.append((9, "1111000000000000"))
-    return stimulus, {"whole": [(number, None) for number, _ in orders], "compare": "bank",
-                      "deadline_met": True, "store_orders": orders}
+
+    # Events 12, 15 and 18: tracks of one phi, r and bend on both stores, so
+    # that the engines spend the first cycles on the lighter store while the
+    # capped store's candidates wait. The last candidate reads the first three
+    # stubs that N writes on the capped store's stream. Event 15 is event 12
+    # with the streams swapped, right behind event 14 under the same windows.
+    #
+    # A candidate with three reads on each store counts as a store 0 one when
+    # the engines pick, so in event 15 the split candidates count for the
+    # lighter store and the deadline is met. Event 18 is event 15 with layer 5
+    # of the three split tracks left out, so that they lean to the capped
+    # store as in event 12.
+    bounds = {18: (0, 0), 19: (1, 1), 20: (2, 3), 21: (3, 4)}
+    config = [register_word(0, q0 & 0xFF), register_word(1, dq), maxcand_word(16)]
+    for column in range(24):
+        low, high = (-16, -16) if column < 6 else bounds.get(column, (15, -16))
+        config += [window_word(column, layer, low, high) for layer in range(6)]
+
+    # phi, r, bend, layers, stubs on the capped store's stream, then the cells
+    # of its candidates by column
+    mixed = [(3390, 239, 0, 6, 3, {18: 6}), (6649, 539, 0, 6, 0, {18: 12}),
+             (10514, 917, 0, 6, 3, {18: 19}), (14597, 776, 0, 6, 3, {18: 30}),
+             (3423, 623, 1, 6, 6, {19: 3}), (7247, 570, 1, 6, 0, {19: 13}),
+             (11435, 985, 1, 6, 6, {19: 20}), (12639, 50, 1, 6, 6, {19: 30}),
+             (2275, 293, 3, 6, 6, {20: 3, 21: 3}), (5959, 35, 3, 6, 6, {20: 14, 21: 14}),
+             (8333, 138, 3, 6, 6, {20: 19, 21: 19}), (14391, 489, 2, 6, 6, {20: 31}),
+             (13501, 255, 4, 5, 3, {21: 30})]
+    bank_arrivals = []
+    for number, capped, lean in ((12, 0, False), (15, 1, False), (18, 1, True)):
+        def swapped(words0, words1):
+            return (words1, words0) if capped else (words0, words1)
+
+        if not capped:
+            link.config(packed(config[:74]), packed(config[74:]))
+        heavy, light = [], []
+        reads = {}
+        for index, (phi, r, bend, layers, count, cells) in enumerate(mixed):
+            if lean and (layers, count) == (6, 3):
+                layers = 5
+            stubs = [stub_word(number & 7, layer, phi, r, bend, number << 12 | index << 3 | layer)
+                     for layer in range(layers)]
+            # the stubs of a split track keep its lowest layers on the capped store's stream
+            heavy.append(stubs[:count])
+            light += stubs[count:]
+            for column, cell in cells.items():
+                assert stub_hits(phi, r, q0, dq)[column] == {cell}, (number, phi, column)
+                reads[column, cell] = (count, layers - count) if capped == 0 else (layers - count, count)
+        heavy = heavy[-1] + [word for stubs in heavy[:-1] for word in stubs]
+        assert (len(heavy), len(light)) == (54, 20 if lean else 23)
+        frame_start = link.frame_start
+        link.frame(*swapped(packed(heavy), packed(light)), eoe=(127, 127), number=number)
+        eoe_cycle = frame_start + FRAME
+
+        # N+1 in tiles 0 and 1, its later EOE six cycles after the earlier
+        short = [[stub_word((number + 1) & 7, layer, phi, r, -16, (number + 1) << 12 | layer)
+                  for layer in range(6)] for phi, r in ((7881, 992), (14055, 1003))]
+        link.frame(*swapped(packed(short[0]), packed(short[1])), eoe=swapped(6, 11), number=number + 1)
+        link.frame(*swapped(*map(packed, full_event((number + 2) & 7))), number=number + 2)
+        expected = [(column, cell) + reads[column, cell] for column, cell in sorted(reads)]
+        bank_arrivals.append((number, capped, eoe_cycle, 50, expected))
+
+    whole = [(number, None) for number, _ in orders] + [(number, None) for number, *_ in bank_arrivals]
+    return stimulus, {"whole": whole, "compare": "bank", "deadline_met": True, "store_orders": orders,
+                      "bank_arrivals": bank_arrivals}
 
 
 def case_credits(nphi):
@@ -625,9 +686,9 @@ def case_credits(nphi):
 
     # Stale reads after a stall on both streams. Three dense events all but
     # fill both output FIFOs and the fitter's buffers while neither stream gets
-    # credits, so most of event 15 waits in its bank until event 17 has written
-    # over its stubs. The credits return well before 17's release, and what 15
-    # still has waiting must then be dropped as stale.
+    # credits, so most of event 15 waits in its bank until the store has come
+    # round to its stubs again. The credits return well before 17's release,
+    # and what 15 still has waiting must then be dropped as stale.
     def tracks(tag, count, user, whole=False):
         words = [[], []]
         for index, cell in enumerate(rng.sample(range(1, nphi - 1), count)):
@@ -646,9 +707,23 @@ def case_credits(nphi):
     # Each of event 15's tracks lies on one stream, so that its candidates read
     # one store each and a stale check that failed on one store alone would
     # send them.
-    link.frame(*map(packed, tracks(15 & 7, 3, 15 << 12, whole=True)), eoe=(127, 127), number=15)
-    light = track(16 & 7, 5, 20, layers=range(4), q0=-128, dq=24, user=16 << 12)
-    link.frame(packed(light[:2]), packed(light[2:]), eoe=(5, 5), number=16)
+    #
+    # A stub is written over by the 128th stub after it on its stream. Event 15
+    # fills up to 64 stubs a stream behind its tracks, and event 16 sends 64 a
+    # stream, all on layer 0 so that they make no candidate. The first dozen
+    # stubs of event 17 then reach the places of 15's tracks. With r of 0 the
+    # filler hits cell 0 alone in every column, which no track of 15 reaches.
+    # Four tracks give 15 its full 16 candidates, so that the model's fetch of
+    # them, with no stall, still runs past the overwrite and leaves 15's count
+    # open.
+    def filler(tag, count, user):
+        return [stub_word(tag, 0, 0, 0, 0, user | index) for index in range(count)]
+
+    words = tracks(15 & 7, 4, 15 << 12, whole=True)
+    full = [stream + filler(15 & 7, 64 - len(stream), 15 << 12 | 0x800) for stream in words]
+    assert alone(15, *full, nphi, [setup]) == alone(15, *words, nphi, [setup]), "credits: filler makes candidates"
+    link.frame(*map(packed, full), eoe=(127, 127), number=15)
+    link.frame(packed(filler(16 & 7, 64, 16 << 12)), packed(filler(16 & 7, 64, 16 << 12 | 0x800)), number=16)
     words = []
     for _ in range(20):
         words += random_track(rng, 17 & 7, -128, 24, user=17 << 12)
@@ -701,10 +776,10 @@ def case_reset_core(nphi):
     # A reset cuts an event whose cells hold four layers (cells 0 to 19) or
     # five (cells 20 to 39) in every column, and the event after the reset sets
     # the remaining layers of the same cells, which alone make no candidate.
-    # Every stub has a step of 0 and hits one cell in all 24 columns. The event
-    # after the reset takes the same store halves, so that a candidate made of
-    # the cut event's layers would be fetched and sent rather than dropped as
-    # stale.
+    # Every stub has a step of 0 and hits one cell in all 24 columns. A
+    # candidate made of the cut event's layers would be fetched under the new
+    # event's tag and either sent or counted as stale, and the expected
+    # candidates and counters allow neither.
     number = 7
     held = []
     for cells, layers in ((range(nphi // 2), range(4)), (range(nphi // 2, nphi), range(5))):
@@ -1514,8 +1589,8 @@ class ResetRecord(Model):
 
 
 class DeadlineMet(Model):
-    """The model with every event's kept candidates fetched before the next
-    event of their parity writes the stub store, as a prompt fitter allows."""
+    """The model with every event's kept candidates fetched before the stub
+    store comes round to their stubs again, as a prompt fitter allows."""
 
     def fetch_event(self, event, state):
         result = super().fetch_event(event, state)
@@ -1525,6 +1600,12 @@ class DeadlineMet(Model):
             result["least"], result["most"] = cap_bounds(demand)
             result["timing_loose"] = False
         return result
+
+
+def store_write(model, store, place, decoded):
+    """The store write of a stub decoded in the given cycle, as (cycle, tag, index in its event)."""
+    return next((cycle, tag, index) for cycle, tag, index, written in model.store_writes[store]
+                if written == place and cycle >= decoded)
 
 
 def build(name, function, nphi):
@@ -1602,11 +1683,13 @@ def build(name, function, nphi):
             assert single > room // 6, "credits: too few of event 15's candidates read store %d alone" % stream
         assert fetched[15]["least"] == 0, "credits: the model does not leave event 15's count open"
         for stream in (0, 1):
-            writes = model.store_writes[stream][15 & 1]
-            mine = {index for cycle, tag, index in writes if tag == 15 & 7 and cycle > waiting_start}
-            over = {index: cycle for cycle, tag, index in writes if tag == 17 & 7 and cycle > over_start}
-            assert mine and all(over.get(index, stall_to) + 10 < stall_to for index in mine), \
-                "credits: event 17 does not write over event 15's stubs on stream %d before line %d" % (stream, stall_to)
+            read = sorted({(store_write(model, stream, place, origin[1])[0], place) for candidate in kept
+                           for store, place, origin in model.candidate_reads(candidate) if store == stream})
+            again = [model.overwrite(stream, place, cycle) for cycle, place in read]
+            assert read and all(cycle is not None and cycle + 10 < stall_to for cycle in again), \
+                "credits: event 15's stubs on stream %d are not all written over before line %d" % (stream, stall_to)
+            print("credits: event 15's %d stubs on stream %d written over from line %d to %d"
+                  % (len(read), stream, min(again), max(again)))
         assert released[17]["release"] - stall_to >= 80, "credits: the stall ends too close to event 17's release"
         with open(os.path.join(ROOT, "designs", "qht_top.json")) as design:
             plusargs = next(line for line in design if "+test=credits" in line)
@@ -1661,6 +1744,26 @@ def build(name, function, nphi):
             stores.append(str(found.pop()) if len(found) == 1 and candidate.mask == 0x3F else "x")
         assert "".join(stores) == order, "%s: event %d reaches the bank as %s, not %s" % (
             name, number, "".join(stores), order)
+    # Kept candidates of an event by arrival in the bank, counted from the input
+    # register cycle of its later EOE, with their reads of each store. The
+    # model's bank write is the cycle before the candidate is in the bank. The
+    # last candidate must read the first three stubs of the event on the capped
+    # store's stream.
+    for number, capped, eoe_cycle, first, expected in options.get("bank_arrivals", []):
+        arrived = []
+        for cycle, candidate in released[number]["kept"]:
+            reads = model.candidate_reads(candidate)
+            arrived.append((cycle + 1 - eoe_cycle, candidate.column, candidate.phi_index)
+                           + tuple(sum(1 for read in reads if read[0] == store) for store in (0, 1)))
+        wanted = [(first + i,) + line for i, line in enumerate(expected)]
+        assert arrived == wanted, "%s: event %d reaches the bank as %s, not %s" % (name, number, arrived, wanted)
+        print("%s: event %d arrives in E+%d to E+%d, %d reads on store 0 and %d on store 1" % (
+            name, number, arrived[0][0], arrived[-1][0], sum(line[3] for line in arrived),
+            sum(line[4] for line in arrived)))
+        last = released[number]["kept"][-1][1]
+        firsts = sorted(store_write(model, capped, place, origin[1])[1:] for store, place, origin
+                        in model.candidate_reads(last) if store == capped)
+        assert firsts == [(number & 7, index) for index in range(3)], (name, number, firsts)
     if options.get("deadline_met"):
         assert all(result["checked"][8:12]), (name, "fetch counters unchecked")
     if options.get("clean"):

@@ -4,6 +4,8 @@ READ_CAP = 72
 BANK_SIZE = 16
 MAXCAND_RESET = 16
 FIFO_DEPTH = 7
+STORE_PLACES = 128
+STORE_WRITE_DELAY = 4
 QUEUE_DEPTH = 8
 TILE_CAP = 16
 GAP = 4
@@ -55,14 +57,14 @@ def word_tag(word):
 class Word:
     """A word in a hold FIFO, with what the barrier and the fetch need."""
 
-    def __init__(self, stream, value, cycle, index):
+    def __init__(self, stream, value, cycle, place):
         self.stream = stream
         self.value = value
         self.kind = word_type(value)
         self.tag = word_tag(value)
         self.number = (value >> 48) & 0xFF
         self.cycle = cycle
-        self.index = index
+        self.place = place
 
 
 class LaneItem:
@@ -112,7 +114,7 @@ class Model:
         self.events = []
         self.notes = []
         self.store = [dict(), dict()]
-        self.store_writes = [{0: [], 1: []}, {0: [], 1: []}]
+        self.store_writes = [[], []]
         self.reset_edges = []
         self.rst_history = []
         self.counters = [0] * 12
@@ -128,6 +130,7 @@ class Model:
         self.open = [False, False]
         self.tag = [0, 0]
         self.count = [0, 0]
+        self.place = [0, 0]
         self.expect = [None, None]
         self.fifo = [[], []]
         self.cur = None
@@ -284,12 +287,14 @@ class Model:
         if not verdict:
             self.count_up(2 + stream)
             return
-        word = Word(stream, value, self.cycle, index if kind == 0 else None)
+        place = None
         if kind == 0:
             self.count_up(stream)
-            half = tag & 1
-            self.store[stream][half * 64 + index] = (value, tag, self.cycle)
-            self.store_writes[stream][half].append((self.cycle, tag, index))
+            place = self.place[stream]
+            self.place[stream] = (place + 1) % STORE_PLACES
+            self.store[stream][place] = (value, tag, self.cycle)
+            self.store_writes[stream].append((self.cycle + STORE_WRITE_DELAY, tag, index, place))
+        word = Word(stream, value, self.cycle, place)
         self.fifo[stream].append(word)
 
     @staticmethod
@@ -459,7 +464,7 @@ class Model:
         p0 = phi - (r * self.q0) // 64
         lane_phi = p0 + step
         assert -32768 <= lane_phi < 32768 and -32768 <= p0 - COLUMNS * step
-        address = word.stream << 7 | (word.tag & 1) << 6 | word.index
+        address = word.stream << 7 | word.place
         return LaneItem(KIND_STUB, phi=lane_phi, step=step, layer=(value >> 56) & 7,
                         bend=signed(value >> 27, 5), address=address,
                         origin=(value, word.cycle, word.tag))
@@ -660,12 +665,12 @@ class Model:
             if entry is None:
                 continue
             address, origin = entry
-            reads.append((address >> 7, (address >> 6) & 1, address & 63, origin))
+            reads.append((address >> 7, address & (STORE_PLACES - 1), origin))
         return reads
 
-    def foreign_write(self, store, half, after, tag):
-        for cycle, write_tag, _ in self.store_writes[store][half]:
-            if cycle > after and write_tag != tag:
+    def overwrite(self, store, place, after):
+        for cycle, _, _, write_place in self.store_writes[store]:
+            if cycle > after and write_place == place:
                 return cycle
         return None
 
@@ -691,17 +696,14 @@ class Model:
             used[0] += need0
             used[1] += need1
             cursor = start
-            for store, half, index, origin in candidate_reads:
+            for store, place, origin in candidate_reads:
                 value, write_cycle, tag = origin
                 issue = max(cursor + 1, port_free[store])
                 port_free[store] = issue + 1
                 cursor = issue
-                deadline = self.foreign_write(store, half, write_cycle, tag)
+                deadline = self.overwrite(store, place, write_cycle + STORE_WRITE_DELAY)
                 if deadline is not None and issue + 4 >= deadline:
                     loose = True
-                current = self.store[store].get(half * 64 + index)
-                if current is not None and current[2] != write_cycle and (deadline is None or current[2] < deadline):
-                    self.note("stub address %d of store %d rewritten by its own tag" % (half * 64 + index, store))
             engine_free[engine] = cursor + 3
             last_done = max(last_done, cursor + 3 + len(candidate_reads) + 1)
             if event["next_release"] is not None and start + 4 >= event["next_release"]:

@@ -2,9 +2,10 @@
 // Engine e takes one offered candidate at a time into output FIFO e. We let the
 // take cycle carry the header and every later cycle one read, so a six-stub
 // candidate holds its engine for seven cycles and the next one follows at once.
-// Each engine reads a candidate's stubs in the order of their store entries, and
-// the staleness flags of the reads decide, at the last word, whether the
-// candidate is committed or discarded.
+// Each engine reads a candidate's stubs on store 0 before those on store 1, and
+// on each store in the order they were written. The staleness flags of the
+// reads decide, at the last word, whether the candidate is committed or
+// discarded.
 
 module qht_fetch (
   input  logic        clk,
@@ -175,16 +176,20 @@ module qht_fetch (
     end
   end
 
-  // Layer a goes before layer b when its entry is lower, or the same entry of
-  // the other store and a is the lower layer.
+  // Layer a goes before layer b when it is on store 0 and b on store 1, or both
+  // are on one store and a was written first. A candidate's stubs on one store
+  // lie within 64 places of the ring, so the place difference tells the order.
   logic [5:0] offer_before [6];
 
   always_comb begin
     for (int later = 0; later < 6; later++) begin
       for (int layer = 0; layer < 6; layer++) begin
+        logic [6:0] distance;
+        distance = offer_address[8 * later +: 7] - offer_address[8 * layer +: 7];
         offer_before[later][layer] = layer != later
-          && (offer_address[8 * layer +: 6] < offer_address[8 * later +: 6]
-              || (offer_address[8 * layer +: 6] == offer_address[8 * later +: 6] && layer < later));
+          && (offer_address[8 * layer + 7] != offer_address[8 * later + 7]
+              ? !offer_address[8 * layer + 7]
+              : distance != 7'd0 && !distance[6]);
       end
     end
   end

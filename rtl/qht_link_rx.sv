@@ -21,10 +21,12 @@ module qht_link_rx (
     output logic        wr_en0,
     output logic [6:0]  wr_addr0,
     output logic [2:0]  wr_tag0,
+    output logic        wr_first0,
     output logic [63:0] wr_data0,
     output logic        wr_en1,
     output logic [6:0]  wr_addr1,
     output logic [2:0]  wr_tag1,
+    output logic        wr_first1,
     output logic [63:0] wr_data1,
 
     // items leaving the barrier, stream 0
@@ -79,8 +81,8 @@ module qht_link_rx (
     localparam logic [2:0] GAP_CYCLES = 3'd4;
 
     // A held entry keeps word bits 63:27 and 7:0, which is all that the barrier,
-    // lane prep and configuration use, plus the stub index.
-    localparam int ENTRY_BITS = 51;
+    // lane prep and configuration use, plus the stub's place in the stub store.
+    localparam int ENTRY_BITS = 52;
 
     // nothing here is gated by scan
     logic unused_scan_en;
@@ -139,7 +141,7 @@ module qht_link_rx (
     logic [1:0]  accept_stub;
     logic [1:0]  reject;
     logic [1:0]  same_event;
-    logic [5:0]  dec_index [2];
+    logic [6:0]  store_place [2];
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
@@ -175,8 +177,6 @@ module qht_link_rx (
                 accept[s] = 1'b1;
             end
             reject[s] = dec_valid[s] && !accept[s];
-
-            dec_index[s] = same_event[s] ? open_count[s][5:0] : 6'd0;
         end
     end
 
@@ -208,20 +208,32 @@ module qht_link_rx (
         end
     end
 
-    // stub store writes
+    // stub store writes, one place after another around the store
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (rst) begin
+                store_place[s] <= '0;
+            end else if (accept_stub[s]) begin
+                store_place[s] <= store_place[s] + 7'd1;
+            end
+        end
+    end
+
     assign wr_en0 = accept_stub[0];
-    assign wr_addr0 = {dec_word[0][59], dec_index[0]};
+    assign wr_addr0 = store_place[0];
     assign wr_tag0 = dec_word[0][61:59];
+    assign wr_first0 = !same_event[0];
     assign wr_data0 = dec_word[0];
     assign wr_en1 = accept_stub[1];
-    assign wr_addr1 = {dec_word[1][59], dec_index[1]};
+    assign wr_addr1 = store_place[1];
     assign wr_tag1 = dec_word[1][61:59];
+    assign wr_first1 = !same_event[1];
     assign wr_data1 = dec_word[1];
 
     // FIFO heads
     logic [1:0]  head_present;
     logic [63:0] head_word [2];
-    logic [5:0]  head_index [2];
+    logic [6:0]  head_place [2];
     logic [1:0]  head_stub;
     logic [1:0]  head_eoe;
     logic [1:0]  head_config;
@@ -236,8 +248,8 @@ module qht_link_rx (
             logic stub_seen;
 
             head_present[s] = held[s][0];
-            head_word[s] = {entry[s][0][50:14], 19'd0, entry[s][0][13:6]};
-            head_index[s] = entry[s][0][5:0];
+            head_word[s] = {entry[s][0][51:15], 19'd0, entry[s][0][14:7]};
+            head_place[s] = entry[s][0][6:0];
             head_stub[s] = head_present[s] && head_word[s][63:62] == TYPE_STUB;
             head_eoe[s] = head_present[s] && head_word[s][63:62] == TYPE_EOE;
             head_config[s] = head_present[s] && head_word[s][63:62] == TYPE_CONFIG;
@@ -251,10 +263,10 @@ module qht_link_rx (
             config_ahead[s] = 1'b0;
             stub_seen = 1'b0;
             for (int i = 0; i < DEPTH; i++) begin
-                if (held[s][i] && entry[s][i][50:49] == TYPE_CONFIG && !stub_seen) begin
+                if (held[s][i] && entry[s][i][51:50] == TYPE_CONFIG && !stub_seen) begin
                     config_ahead[s] = 1'b1;
                 end
-                if (held[s][i] && entry[s][i][50:49] == TYPE_STUB) begin
+                if (held[s][i] && entry[s][i][51:50] == TYPE_STUB) begin
                     stub_seen = 1'b1;
                 end
             end
@@ -453,7 +465,7 @@ module qht_link_rx (
     always_comb begin
         for (int s = 0; s < 2; s++) begin
             free_slot[s] = ~held[s] & {held[s][DEPTH-2:0], 1'b1};
-            new_entry[s] = {dec_word[s][63:27], dec_word[s][7:0], dec_index[s]};
+            new_entry[s] = {dec_word[s][63:27], dec_word[s][7:0], store_place[s]};
             for (int i = 0; i < DEPTH; i++) begin
                 stay[s][i] = accept[s] && free_slot[s][i] ? new_entry[s] : entry[s][i];
             end
@@ -492,7 +504,7 @@ module qht_link_rx (
     assign item_r0 = head_word[0][41:32];
     assign item_layer0 = head_word[0][58:56];
     assign item_bend0 = head_word[0][31:27];
-    assign item_address0 = {1'b0, head_word[0][59], head_index[0]};
+    assign item_address0 = {1'b0, head_place[0]};
     assign item_tag0 = abort_event ? cur_tag : head_tag[0];
     assign cfg_valid0 = pass_config[0];
     assign cfg_word0 = head_word[0];
@@ -503,7 +515,7 @@ module qht_link_rx (
     assign item_r1 = head_word[1][41:32];
     assign item_layer1 = head_word[1][58:56];
     assign item_bend1 = head_word[1][31:27];
-    assign item_address1 = {1'b1, head_word[1][59], head_index[1]};
+    assign item_address1 = {1'b1, head_place[1]};
     assign item_tag1 = abort_event ? cur_tag : head_tag[1];
     assign cfg_valid1 = pass_config[1];
     assign cfg_word1 = head_word[1];

@@ -1,8 +1,7 @@
-// The stub store keeps one SRAM per stream, two events deep: stubs are written at
-// {tag[0], index} and read back by the fetch. An event writes its half from index 0
-// up, so for each half we keep the tag of the newest event written there, how far it
-// has come, and the tag of the event before it. Every read returns, with its data one
-// cycle later, a flag that its entry now belongs to another event.
+// The stub store keeps one SRAM per stream, written as a ring: each accepted stub
+// goes to the place after the last one, whatever its event, and the fetch reads it
+// back by that place. Every read returns, with its data one cycle later, a flag that
+// its place has since been written again.
 module qht_stub_store (
     input  logic        clk,
     input  logic        rst,
@@ -12,6 +11,7 @@ module qht_stub_store (
     input  logic        wr_en0,
     input  logic [6:0]  wr_addr0,
     input  logic [2:0]  wr_tag0,
+    input  logic        wr_first0,
     input  logic [63:0] wr_data0,
     input  logic        rd_en0,
     input  logic [6:0]  rd_addr0,
@@ -23,6 +23,7 @@ module qht_stub_store (
     input  logic        wr_en1,
     input  logic [6:0]  wr_addr1,
     input  logic [2:0]  wr_tag1,
+    input  logic        wr_first1,
     input  logic [63:0] wr_data1,
     input  logic        rd_en1,
     input  logic [6:0]  rd_addr1,
@@ -41,6 +42,50 @@ module qht_stub_store (
     output logic [63:0] bist_rdata1
 );
 
+    // Writes wait four cycles in registers before they reach the SRAM, so a
+    // stub of a later event lands four cycles after its decode. The fetch
+    // deadline counts on those cycles.
+    localparam int WRITE_DELAY = 4;
+
+    logic [WRITE_DELAY-1:0] delay_en [2];
+    logic [6:0]             delay_addr [2][WRITE_DELAY];
+    logic [2:0]             delay_tag [2][WRITE_DELAY];
+    logic [WRITE_DELAY-1:0] delay_first [2];
+    logic [63:0]            delay_data [2][WRITE_DELAY];
+    logic [1:0]             wr_in;
+    logic [6:0]             wr_addr_in [2];
+    logic [2:0]             wr_tag_in [2];
+    logic [1:0]             wr_first_in;
+    logic [63:0]            wr_data_in [2];
+
+    assign wr_in = {wr_en1, wr_en0};
+    assign wr_addr_in[0] = wr_addr0;
+    assign wr_addr_in[1] = wr_addr1;
+    assign wr_tag_in[0] = wr_tag0;
+    assign wr_tag_in[1] = wr_tag1;
+    assign wr_first_in = {wr_first1, wr_first0};
+    assign wr_data_in[0] = wr_data0;
+    assign wr_data_in[1] = wr_data1;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (rst) begin
+                delay_en[s] <= '0;
+            end else begin
+                delay_en[s] <= {delay_en[s][WRITE_DELAY-2:0], wr_in[s]};
+            end
+            delay_first[s] <= {delay_first[s][WRITE_DELAY-2:0], wr_first_in[s]};
+            delay_addr[s][0] <= wr_addr_in[s];
+            delay_tag[s][0] <= wr_tag_in[s];
+            delay_data[s][0] <= wr_data_in[s];
+            for (int stage = 1; stage < WRITE_DELAY; stage++) begin
+                delay_addr[s][stage] <= delay_addr[s][stage-1];
+                delay_tag[s][stage] <= delay_tag[s][stage-1];
+                delay_data[s][stage] <= delay_data[s][stage-1];
+            end
+        end
+    end
+
     // memories
     logic [63:0] sram_rdata0;
     logic [63:0] sram_rdata1;
@@ -48,9 +93,9 @@ module qht_stub_store (
     qht_sram_128x64 u_sram0 (
         .clk(clk),
         .scan_en(scan_en),
-        .we(wr_en0),
-        .waddr(wr_addr0),
-        .wdata(wr_data0),
+        .we(delay_en[0][WRITE_DELAY-1]),
+        .waddr(delay_addr[0][WRITE_DELAY-1]),
+        .wdata(delay_data[0][WRITE_DELAY-1]),
         .re(rd_en0),
         .raddr(rd_addr0),
         .rdata(sram_rdata0),
@@ -65,9 +110,9 @@ module qht_stub_store (
     qht_sram_128x64 u_sram1 (
         .clk(clk),
         .scan_en(scan_en),
-        .we(wr_en1),
-        .waddr(wr_addr1),
-        .wdata(wr_data1),
+        .we(delay_en[1][WRITE_DELAY-1]),
+        .waddr(delay_addr[1][WRITE_DELAY-1]),
+        .wdata(delay_data[1][WRITE_DELAY-1]),
         .re(rd_en1),
         .raddr(rd_addr1),
         .rdata(sram_rdata1),
@@ -84,87 +129,67 @@ module qht_stub_store (
     assign bist_rdata0 = sram_rdata0;
     assign bist_rdata1 = sram_rdata1;
 
-    // owner of each half
+    // write count and event starts
     logic [1:0] wr_en;
-    logic [1:0] wr_half;
-    logic [5:0] wr_index [2];
     logic [2:0] wr_tag [2];
     logic [1:0] rd_en;
-    logic [1:0] rd_half;
-    logic [5:0] rd_index [2];
+    logic [6:0] rd_place [2];
     logic [2:0] rd_tag [2];
 
-    assign wr_en = {wr_en1, wr_en0};
-    assign wr_half = {wr_addr1[6], wr_addr0[6]};
-    assign wr_index[0] = wr_addr0[5:0];
-    assign wr_index[1] = wr_addr1[5:0];
-    assign wr_tag[0] = wr_tag0;
-    assign wr_tag[1] = wr_tag1;
+    assign wr_en = {delay_en[1][WRITE_DELAY-1], delay_en[0][WRITE_DELAY-1]};
+    assign wr_tag[0] = delay_tag[0][WRITE_DELAY-1];
+    assign wr_tag[1] = delay_tag[1][WRITE_DELAY-1];
     assign rd_en = {rd_en1, rd_en0};
-    assign rd_half = {rd_addr1[6], rd_addr0[6]};
-    assign rd_index[0] = rd_addr0[5:0];
-    assign rd_index[1] = rd_addr1[5:0];
+    assign rd_place[0] = rd_addr0;
+    assign rd_place[1] = rd_addr1;
     assign rd_tag[0] = rd_tag0;
     assign rd_tag[1] = rd_tag1;
 
-    logic [1:0] half_written [2];
-    logic [2:0] half_tag [2][2];
-    logic [6:0] half_count [2][2];
-    logic [1:0] earlier_written [2];
-    logic [2:0] earlier_tag [2][2];
+    // Each stream writes its stubs one after another around the SRAM, so a stub
+    // is overwritten by the 128th write after it. We count the writes and keep,
+    // for every tag, the count at its event's first stub, which decode marks.
+    logic [8:0] written [2];
+    logic [7:0] started [2];
+    logic [8:0] start [2][8];
+    logic [1:0] new_event;
+
+    assign new_event[0] = wr_en[0] && delay_first[0][WRITE_DELAY-1];
+    assign new_event[1] = wr_en[1] && delay_first[1][WRITE_DELAY-1];
 
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
             if (rst) begin
-                half_written[s] <= 2'b00;
-                earlier_written[s] <= 2'b00;
+                written[s] <= '0;
+                started[s] <= '0;
             end else if (wr_en[s]) begin
-                half_written[s][wr_half[s]] <= 1'b1;
-                if (!half_written[s][wr_half[s]] || half_tag[s][wr_half[s]] != wr_tag[s]) begin
-                    earlier_written[s][wr_half[s]] <= half_written[s][wr_half[s]];
+                written[s] <= written[s] + 9'd1;
+                if (new_event[s]) begin
+                    started[s][wr_tag[s]] <= 1'b1;
                 end
             end
-            if (wr_en[s]) begin
-                half_tag[s][wr_half[s]] <= wr_tag[s];
-                half_count[s][wr_half[s]] <= 7'(wr_index[s]) + 7'd1;
-                if (half_tag[s][wr_half[s]] != wr_tag[s]) begin
-                    earlier_tag[s][wr_half[s]] <= half_tag[s][wr_half[s]];
-                end
+            if (new_event[s]) begin
+                start[s][wr_tag[s]] <= written[s];
             end
         end
     end
 
-    // Staleness is judged in the read cycle, against a write in that same cycle
-    // when it lands on the half being read. A read of the event before the newest
-    // one is fresh above the entries that the newest has written so far. A half
-    // not written since reset is stale, because its data belongs to no event.
+    // Staleness is judged in the read cycle and counts a write in that same
+    // cycle. A stub that is the k-th of its event is fresh until 128 + k + 1
+    // writes have followed the event's first. A tag with no event since reset
+    // is stale, because the data belongs to no event.
     logic [1:0] stale_next;
     logic [1:0] stale;
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            logic       written;
-            logic [2:0] owner;
-            logic [6:0] count;
-            logic       earlier_valid;
-            logic [2:0] earlier;
+            logic [8:0] first;
+            logic [6:0] offset;
+            logic [8:0] since;
 
-            written = half_written[s][rd_half[s]];
-            owner = half_tag[s][rd_half[s]];
-            count = half_count[s][rd_half[s]];
-            earlier_valid = earlier_written[s][rd_half[s]];
-            earlier = earlier_tag[s][rd_half[s]];
-            if (wr_en[s] && wr_half[s] == rd_half[s]) begin
-                if (!written || owner != wr_tag[s]) begin
-                    earlier_valid = written;
-                    earlier = owner;
-                end
-                written = 1'b1;
-                owner = wr_tag[s];
-                count = 7'(wr_index[s]) + 7'd1;
-            end
-            stale_next[s] = !(written && (owner == rd_tag[s]
-                || (earlier_valid && earlier == rd_tag[s] && 7'(rd_index[s]) >= count)));
+            first = start[s][rd_tag[s]];
+            offset = rd_place[s] - first[6:0];
+            since = written[s] + 9'(wr_en[s]) - first;
+            stale_next[s] = !started[s][rd_tag[s]] || since - 9'(offset) > 9'd128;
         end
     end
 

@@ -84,10 +84,12 @@ module qht_top (
     logic        wr_en0;
     logic [6:0]  wr_addr0;
     logic [2:0]  wr_tag0;
+    logic        wr_first0;
     logic [63:0] wr_data0;
     logic        wr_en1;
     logic [6:0]  wr_addr1;
     logic [2:0]  wr_tag1;
+    logic        wr_first1;
     logic [63:0] wr_data1;
 
     // barrier output items
@@ -128,10 +130,12 @@ module qht_top (
         .wr_en0(wr_en0),
         .wr_addr0(wr_addr0),
         .wr_tag0(wr_tag0),
+        .wr_first0(wr_first0),
         .wr_data0(wr_data0),
         .wr_en1(wr_en1),
         .wr_addr1(wr_addr1),
         .wr_tag1(wr_tag1),
+        .wr_first1(wr_first1),
         .wr_data1(wr_data1),
         .item_valid0(item_valid0),
         .item_kind0(item_kind0),
@@ -249,6 +253,7 @@ module qht_top (
         .wr_en0(wr_en0),
         .wr_addr0(wr_addr0),
         .wr_tag0(wr_tag0),
+        .wr_first0(wr_first0),
         .wr_data0(wr_data0),
         .rd_en0(rd_en0),
         .rd_addr0(rd_addr0),
@@ -258,6 +263,7 @@ module qht_top (
         .wr_en1(wr_en1),
         .wr_addr1(wr_addr1),
         .wr_tag1(wr_tag1),
+        .wr_first1(wr_first1),
         .wr_data1(wr_data1),
         .rd_en1(rd_en1),
         .rd_addr1(rd_addr1),
