@@ -200,7 +200,9 @@ have not had a review of their own.
        candidates first, and N's last read comes in E+130, one cycle late.
      - high
      - The fetch takes no candidate of the newer bank until 64 cycles after the
-       older event's release. N's last read then comes in E+122.
+       older event's release, and each stream writes its stub store as a ring,
+       so N's stubs stay until 128 more have come on the stream. N's last read
+       comes in E+127, 69 cycles before the first of them is overwritten.
      - ``test=deadline``
    * - P2
      - The tile's 150 ps input and 600 ps output delays add to 39 ps less than the
@@ -217,6 +219,16 @@ have not had a review of their own.
      - The hold FIFO has seven entries, judged at the start of the cycle: six
        cover a release, and the seventh an abort by rule 3b.
      - ``test=paced``
+   * - P4
+     - With each store written by halves, N+2 overwrites N's stubs from E+130.
+       Candidates with stubs on both stores reach the bank in E+50 to E+65 ahead
+       of the capped store's, and the last one, on N's first three stubs of
+       stream 0, reads them five cycles after N+2's writes.
+     - high
+     - Each stream writes its stub store as a ring, and the writes wait four
+       cycles. The plan's bound covers every order and split, with N's last
+       read of the order in E+136 and 67 cycles to spare.
+     - ``test=deadline`` (the order and its mirror image on the streams)
 
 ECO 1
 -----

@@ -180,12 +180,14 @@ any word while the hold FIFO holds 7 words      rejected
 A rejected word is neither written to the stub store nor sent on, and adds one
 to the stream's protocol-error counter. A 65th stub is therefore rejected, and so
 is an early word of a later event (for example a stub of event N+2 while event N
-is open), which would otherwise land on event N's half of the stub store.
+is open), which would be taken for a stub of event N.
 
-An accepted stub is written, in its decode cycle, into its stream's stub store
-at address ``{tag[0], index}``, where ``index`` is ``count`` before the update
-(0 for the first stub of an event). Its 8-bit stub address is
-``{stream, tag[0], index[5:0]}``.
+Each stream's stub store is written as a ring of 128 places. An accepted stub
+goes to the place after the stream's previous accepted stub, whatever its
+event, and the place counter starts at 0 after a core reset. The stub's 8-bit
+address is ``{stream, place[6:0]}``. The write reaches the SRAM four cycles after
+the decode cycle, so a stub is overwritten by the 128th accepted stub after it
+on its stream, four cycles after that stub's decode.
 
 Hold FIFOs and the EOE barrier
 ------------------------------
@@ -307,7 +309,7 @@ stub        41:26   phi, signed, at the previous column's lower edge
 stub        25:16   step
 stub        15:13   layer
 stub        12:8    bend
-stub        7:0     stub address ``{stream, tag[0], index}``
+stub        7:0     stub address ``{stream, place}``
 EOE         2:0     tag; other bits 0
 window      17:13   column
 window      12:10   layer
@@ -436,13 +438,12 @@ A candidate needs one read for each set layer bit, on the stub store of that
 address's stream. Each store serves at most 72 reads for one event. A candidate
 whose reads would pass that on either store is dropped whole and counted at the
 read cap. Each store serves one read a cycle, and an engine reads a candidate's
-stubs on one store in the order of their entries, lowest first. An event writes
-its half of a store from entry 0 up, so event N+2 takes over N's entries one at
-a time. A read is stale when its entry has been written by a stub of another tag
-since the candidate's own stub was written there (a write in the same cycle
-counts). The store knows, for each half, the tag of the newest event written
-there, how many entries that event has written, and the tag of the event before
-it, so a read of any older event is stale. The engine writes the header word and
+stubs on store 0 before those on store 1, and on each store in the order they
+were written. A read is stale when its place has been written again since the
+candidate's own stub was written there (a write in the same cycle counts). The
+store counts its writes and keeps, for each tag, the count at the first stub
+of the newest event with that tag, which tells how far each place of that event
+lies behind the newest write. The engine writes the header word and
 the stub words into its FIFO, and they become visible to the output stream only
 when every read of the candidate was fresh. A candidate with a stale read is
 dropped whole and counted as stale.

@@ -137,12 +137,13 @@ scan shift, so shift never writes the array.
 =====================  ==============================================  =================  ==============
 instance               contents                                        writer             reader
 =====================  ==============================================  =================  ==============
-stub store 0 and 1     stubs of stream 0 and 1, two events deep        decode, on accept  fetch
+stub store 0 and 1     stubs of stream 0 and 1, as a ring of 128       decode, on accept  fetch
 output FIFO 0 and 1    candidate words for output stream 0 and 1       fetch engine 0, 1  output stream
 =====================  ==============================================  =================  ==============
 
-A stub store word is the stub as it arrived. Its address is ``{tag[0], index}``, so
-each store has one half for each event parity.
+A stub store word is the stub as it arrived. Each stream writes its accepted
+stubs to one place after another, so a stub stays until 128 more have come on
+its stream, which is two full events or more.
 
 The macro comes with a Liberty view at the typical corner only and has no GDS.
 Every figure that rests on it is an estimate. This includes the SRAM paths at SS
@@ -238,24 +239,116 @@ BIST the tiles run in func with idle lanes.
 Event timeline and fetch deadline
 ---------------------------------
 
-The readout has to fetch every kept candidate of event N before event N+2
-overwrites the stub store entries that it reads. Take E as the cycle in which the
-later EOE of N is in the input register. E can be the last cycle of N's frame.
-Event N+1's frame then runs from E+1 to E+128, and N+2's first stub is sampled in
-E+129 and written to entry 0 of N's half in its decode cycle E+130. Event N+2
-writes at most one stub a cycle on each stream, from entry 0 up, so entry k is
-written in E+130+k at the earliest. A read that the fetch issues in cycle c reaches
-the store, and is judged, in c+1, so a read of entry k is fresh when it reaches
-the store in E+129+k or earlier. An earlier EOE only moves E earlier and leaves the
-deadline where it is, so the late EOE is the worst case.
+The readout has to fetch every kept candidate of event N before a later stub
+overwrites a stub that the candidate reads. Each stream writes its stub store as a
+ring of 128 places, and a write reaches the SRAM four cycles after the stub's
+decode cycle. Take E as the cycle in which the later EOE of N is in the input
+register. E can be the last cycle of N's frame. Event N+1's frame then runs from
+E+1 to E+128, and N+2's first stub is sampled in E+129, decoded in E+130 and
+written in E+134.
 
-An engine reads a candidate's stubs on one store in the order of their entries,
-so its j-th read of that store (counting from 0) is of entry j or higher. A
-candidate whose reads of a store follow one another from cycle s is therefore
-fresh whenever s is E+129 or earlier, even when all its stubs lie in the lowest
-entries. We give each case below the cycle in which the store serves N's last
-read and the least margin of any read to its entry's deadline, taking the lowest
-entries that the candidates can have.
+Say N has n stubs on a stream and N+1 has m. The place of N's k-th stub on that
+stream (from 0) is written again by the 128th stub after it, which is N+2's stub
+number 128 - n - m + k. Event N+2 sends at most one stub a cycle on the stream, so
+that write comes in E+134+D+k at the earliest, with D = 128 - n - m. A read that
+the fetch issues in cycle c reaches the store, and is judged, in c+1. A read of
+N's k-th stub is therefore fresh when it reaches the store in E+133+D+k or earlier.
+D is 0 only when N and N+1 both carry 64 stubs on the stream. An earlier EOE only
+moves E earlier and leaves the deadline where it is, so the late EOE is the worst
+case.
+
+Candidate cap
+~~~~~~~~~~~~~
+
+The top register MAXCAND (1 to 16, reset 16) sets how many candidates of an event
+a bank keeps. Each bank loads a copy of it when the barrier assigns the bank to
+an event, and this copy is the bank's room. An event is therefore judged by the
+value in force at its release, even when a write in the next configuration frame
+lands while its candidates are still coming back (they return up to 65 cycles
+after the release).
+
+The room is counted down one cycle late. A register holds last cycle's take and
+its bank, the room drops by one a cycle after each kept candidate, and the bank
+closes when its room equals that take. Only registers then decide whether a bank
+is open. The judgement of a returning candidate is the readout's critical path,
+and the versions of ECO 1 that gated the returning valid bit with the compare
+missed setup by 203 to 504 ps (the record "ECO 1 on release 1.2's top", "What
+failed on the way").
+
+A MAXCAND write is judged on all of data bits 15:0, because the hold FIFO keeps
+bits 7:0 only. Decode has no time left for a 16-bit compare, so the range is
+judged from the input register and the verdict registered beside the decode
+register. The deadline cases below take MAXCAND at its reset value.
+
+Fetch engines
+~~~~~~~~~~~~~
+
+Each engine works on one candidate at a time and owns one output FIFO. An engine
+takes a candidate in cycle s, writes its header and issues its first read in s+1,
+and issues one read a cycle after that. Each stub word is written in the cycle
+after its read. The FIFO has one write port, so a candidate with n stubs keeps its
+engine for n+1 cycles. An engine reads a candidate's stubs on store 0 first, and
+on each store in the order they were written. Each store serves one read a cycle.
+When both engines want the same store, the older event's read goes first, and
+among equals the engine that took its candidate first. The other engine then
+reads its candidate's other store if it has a stub there.
+
+An idle engine takes the oldest waiting candidate whose reads fall mostly on the
+store that the other engine is not reading, and otherwise the oldest waiting one.
+It waits, though, while all the offered candidate's reads fall on a store for
+which the other engine still has two or more reads to issue. It then takes the
+candidate in the cycle of the other engine's last read there, so the store stays
+busy, and meanwhile the waiting engine is free for a candidate of the other store.
+
+A candidate whose reads would take either store past 72 for its event is dropped
+when an engine comes to it. An engine does not take a candidate of the newer bank
+until 64 cycles after the barrier released the older event, and only while the
+older bank holds no waiting candidate. The older event's last candidate can reach
+its bank up to 65 cycles after the release, so it can find both engines on
+candidates of the newer event and wait for one, at most seven cycles.
+
+The deadline analysis counts on the fitter taking words at the rate we send them,
+so that an engine always finds room in its FIFO. A fitter that withholds credit
+delays the fetch, and the candidates that miss the deadline are counted as stale.
+
+A bound on the fetch
+~~~~~~~~~~~~~~~~~~~~
+
+Let the kept candidates of N become ready in cycles a(1) <= a(2) <= ... with r(i)
+stubs each, where ready means in the bank and, for a candidate of the newer bank,
+64 cycles past the older event's release. Every read of N then reaches its store
+by the largest over i of a(i) + r(i) + r(i+1) + ... + 1, whatever the order of
+stores and stubs. The reason is that the fetch issues at least one read in every
+cycle in which it has work:
+
+* Take the last cycle a(i) in which a candidate becomes ready while no ready
+  candidate waits or is held by an engine. An engine takes it in that cycle, and
+  from then on until N's last read a ready candidate always waits or is held.
+* An engine that holds reads issues one every cycle when it is the older engine
+  or the only one with reads, because it gets the store of its next stub. Reads
+  do not wait for FIFO room, which is taken at the take.
+* A cycle in which neither engine holds a read follows a cycle in which both
+  engines issued their last reads, one on each store, or else the one engine with
+  work would still hold it. One engine takes a waiting candidate in that cycle.
+  So every cycle without a read is paid for by a cycle with two.
+* An engine waits for a hand-off only while the other engine holds two or more
+  reads, and a candidate dropped at the read cap needs no more cycles than its
+  reads would have.
+* A candidate of N that finds both engines on candidates of N+1 waits at most
+  seven cycles. This can only happen to a candidate that arrives after E+65,
+  behind a train of N+1, when N has no other candidate waiting, so its bound is
+  its arrival plus 14 at the most.
+
+Counting from a(i)+1, the reads of the candidates that become ready from a(i) on
+are therefore issued by a(i) + r(i) + r(i+1) + .... The sum runs over N's
+candidates alone when the fetch has finished the event before N by the time N's
+first candidate is ready. Otherwise it also takes in that event's candidates, and
+the event before N then bounds the fetch. Its own last read reaches its store by
+E+21 at the latest (the bound below, one frame earlier), and N's at most 96 reads
+follow by E+117, well inside N's deadline.
+
+Where N's candidates arrive
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Counted stage by stage for event N:
 
@@ -279,68 +372,45 @@ priority, and each tile drops its own entries of a tag once 16 words of that tag
 have passed its chain register. A word in tile 7's chain register in cycle c is in
 the five return registers in c+1 to c+5 and in its bank from c+6.
 
-Candidate cap
-~~~~~~~~~~~~~
+On its own, N's sixteenth candidate is in the bank by E+51, the latest when tile
+6 sends four from column 20 and tile 7 sends twelve. Its word is then in tile 7's
+chain register in E+45 (the reference model gives arrivals in E+36 to E+51).
+Only words of N+1 can make N later. Say N+1's later EOE is in the input register
+in cycle X. Its first candidate can be loaded in tile 0 in X+8 and is in tile 7's
+chain register in X+16 at the earliest. If X is E+30 or later, that comes after
+N's last word, and N's candidates arrive by E+51. If X is E+29 or earlier, N+1
+sends at most 28 stubs on each stream, so D is 36 or more on both. Its words, 16
+at most, hold the chain at tiles 6 and 7 for at most 16 cycles, so N's candidates
+arrive by E+67.
 
-The top register MAXCAND (1 to 16, reset 16) sets how many candidates of an event
-a bank keeps. Each bank loads a copy of it when the barrier assigns the bank to
-an event, and this copy is the bank's room. An event is therefore judged by the
-value in force at its release, even when a write in the next configuration frame
-lands while its candidates are still coming back (they return up to 63 cycles
-after the release).
+Worst case
+~~~~~~~~~~
 
-The room is counted down one cycle late. A register holds last cycle's take and
-its bank, the room drops by one a cycle after each kept candidate, and the bank
-closes when its room equals that take. Only registers then decide whether a bank
-is open. The judgement of a returning candidate is the readout's critical path,
-and the versions of ECO 1 that gated the returning valid bit with the compare
-missed setup by 203 to 504 ps (the record "ECO 1 on release 1.2's top", "What
-failed on the way").
+The bound is largest when 16 candidates of six stubs arrive one a cycle as late
+as the arrival window allows. The deadline is earliest for the first stub that N
+wrote on a stream, with the least D:
 
-A MAXCAND write is judged on all of data bits 15:0, because the hold FIFO keeps
-bits 7:0 only. Decode has no time left for a 16-bit compare, so the range is
-judged from the input register and the verdict registered beside the decode
-register. The deadline cases below take MAXCAND at its reset value.
+=============================  ===============  ===========  ====================  ======
+N's candidates                 last arrival     D at least   bound on last read    margin
+=============================  ===============  ===========  ====================  ======
+on their own                   E+51             0            E+133                 0
+behind a train of N+1          E+67             36           E+149                 20
+=============================  ===============  ===========  ====================  ======
 
-Fetch engines
-~~~~~~~~~~~~~
+So every kept candidate of legal traffic is fetched fresh with a prompt fitter,
+for every order in which the candidates reach the bank and every split of their
+stubs between the stores and between places. The margin of 0 cycles needs N and
+N+1 to put 64 stubs each on one stream, N's 96 reads to be issued one a cycle with
+no two in the same cycle, and the very last read to be of N's first stub on that
+stream. The two engines read both stores at once for much of an event, so the
+fetch comes in well ahead of the bound. The four-cycle delay of the store writes
+is what makes the bound reach in the worst case.
 
-Each engine works on one candidate at a time and owns one output FIFO. An engine
-takes a candidate in cycle s, writes its header and issues its first read in s+1,
-and issues one read a cycle after that. Each stub word is written in the cycle
-after its read. The FIFO has one write port, so a candidate with n stubs keeps its
-engine for n+1 cycles, and one engine alone can use at most six of every seven
-cycles of a store. Each store serves one read a cycle. When both engines want the
-same store, the older event's read goes first, and among equals the engine that
-took its candidate first. The other engine then reads its candidate's other
-store if it has a stub there.
+Cases
+~~~~~
 
-An idle engine takes the oldest waiting candidate whose reads fall mostly on the
-store that the other engine is not reading, and otherwise the oldest waiting one.
-It waits, though, while all the offered candidate's reads fall on a store for
-which the other engine still has two or more reads to issue. It then takes the
-candidate in the cycle of the other engine's last read there and issues its first
-read in the next cycle, so the store stays busy, and meanwhile the waiting engine
-is free for a candidate of the other store. Two engines that share a store this
-way keep it busy in every cycle, one engine alone in six of seven.
-
-A candidate whose reads would take either store past 72 for its event is dropped
-when an engine comes to it. An engine does not take a candidate of the newer bank
-until 64 cycles after the barrier released the older event. By then every
-candidate that the older event can still place in its bank has arrived (the latest
-arrives 63 cycles after the release, in the combined case below), so the newer
-event can never hold an engine that the older one needs. The newer event loses
-nothing by waiting, because its own deadline lies a full frame later.
-
-The case analysis below counts on the fitter taking words at the rate we send them,
-so that an engine always finds room in its FIFO. A fitter that withholds credit
-delays the fetch, and the candidates that miss the deadline are counted as stale.
-
-Case A: all stubs on one store
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The first 16 candidates of N lie in tiles 6 and 7, every candidate has six stubs,
-all on stream 0, and N+1 and N+2 follow back to back. N+1's EOE also comes at the
+Case A puts the first 16 candidates of N in tiles 6 and 7, every one with six
+stubs, all on stream 0, and N+1 and N+2 follow back to back. N+1's EOE comes at the
 end of its frame, so its candidates stay out of the way.
 
 ==============  ====================================================================
@@ -359,106 +429,52 @@ E+36 to E+107   store 0 serves 72 reads back to back for 12 candidates
 
 Candidates 13 to 16 would take store 0 past its 72 reads and are dropped at the
 read cap. The two engines take turns on store 0 and keep it busy in every cycle.
-The last read reaches the store 22 cycles before N+2's first write.
 
-Case B: stubs split between the stores, short N+1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+In case B, eight candidates of N have all their stubs on stream 0 and eight on
+stream 1, all in tiles 6 and 7. Event N+1 is short. It has five stubs on each
+stream in E+1 to E+5 and both EOE words in E+6, and its 16 candidates lie in tiles
+0 and 1. They pass tile 6 in E+25 to E+40 as one train, and N's candidates arrive
+in E+48 to E+63. In the combined case, N is case A's and N+1 has six stubs on
+each stream in E+1 to E+6 and its later EOE in E+12. N's 16 candidates then arrive
+in E+50 to E+65.
 
-Eight candidates of N have all their stubs on stream 0 and eight on stream 1, all
-in tiles 6 and 7, and the eight on stream 0 come first in chain order. Event N+1 is
-short. It has five stubs on each stream in E+1 to E+5 and both EOE words in E+6,
-and its 16 candidates lie in tiles 0 and 1.
+The script model/fetch_orders.py counts the fetch of these cases cycle by cycle
+with the engine rules above, taking for each candidate the first stubs of N on
+its stores and for D the least that the case allows. It also runs every order
+of stores in which 16 candidates with all their stubs on one stream can reach the
+bank, with five and with six stubs each, 100,000 random orders of candidates with
+stubs on both stores, and a search (``--search 40``) that changes one candidate or
+one arrival at a time toward a smaller margin, each in both arrival windows with
+their least D. The margins show how far the two engines keep ahead of the bound.
 
-==============  ====================================================================
-cycle           events N and N+1
-==============  ====================================================================
-E+7 to E+11     N+1's held stubs leave the barrier
-E+12            N+1's EOE leaves (behind its five stubs)
-E+15            N+1's EOE in column 0
-E+20 to E+35    N+1's 16 candidates in tile 1's chain register, as one train
-E+25 to E+40    the train passes tile 6, which must let it through
-E+41 to E+52    tile 6's 12 candidates of N in its chain register
-E+42 to E+57    N's 16 candidates in tile 7's chain register
-E+48 to E+63    N's candidates arrive in bank ``N[0]``
-E+48 and E+54   engines 0 and 1 take the first two stream 0 candidates, and share
-                store 0 from E+50
-E+56            engine 0 takes the first stream 1 candidate on its arrival
-E+56 to E+111   engine 1 serves store 0 and engine 0 store 1, one candidate every
-                seven cycles each, last read of N at the store in E+111
-==============  ====================================================================
+====================================================  =====  ===================  ======
+case                                                  D      last read of N       margin
+====================================================  =====  ===================  ======
+A                                                     0      E+107                31
+B, stream 0 candidates first                          59     E+111                86
+B, stream 1 candidates first                          59     E+128                69
+combined                                              58     E+127                69
+combined, stream 1 candidates first                   58     E+130                66
+mixed candidates ahead of the capped store's (a)      68     E+136                67
+every single-store order, on their own                0      E+114                22
+every single-store order, behind a train              37     E+130                43
+random mixed orders, on their own                     0      E+114                21
+random mixed orders, behind a train                   37     E+130                42
+searched mixed orders, on their own                   0      E+120                13
+searched mixed orders, behind a train                 37     E+136                34
+====================================================  =====  ===================  ======
 
-The train of N+1 costs N 14 cycles here. From E+56 each engine serves one store at
-one candidate every seven cycles, so the fetch takes about the larger store's
-share. If the candidates are interleaved by store, the last read reaches the store
-in E+105 instead.
+The search ends on order (a) in both windows.
 
-When the capped store's candidates reach the bank behind candidates of the other
-store, engine 0 starts on the other store and engine 1 waits for a candidate of
-the capped store rather than share the other one. The capped store is then read
-by one engine at six reads in seven cycles until the other store's candidates are
-done, and loses one cycle for each of them. With the four stream 1 candidates of
-N first in chain order and twelve of six stream 0 stubs behind them, store 0
-serves its last read in E+128, and the least margin of a read to its entry is 6
-cycles.
+(a) N+1 as in the combined case with six stubs on each stream, and N's 16
+candidates in this order of reads on stores 0 and 1: (3,3), (0,6), (3,3), (3,3),
+(6,0), (0,6), nine of (6,0), then (3,2), whose stubs are N's first three on stream
+0. With the stores written by halves, this order lost its last candidate.
 
-Combined case
-~~~~~~~~~~~~~
-
-Case A's event N with a short N+1 is the worst legal timing we found. N+1 has six
-stubs on stream 0 in E+1 to E+6 and its later EOE in E+12, so the barrier releases
-it in E+14. Its 16 candidates leave tiles 0 and 1 and read store 0 too.
-
-The train then passes tile 6 just as N's candidates become ready, and N's 16
-candidates arrive in E+50 to E+65. Store 0 serves N's 72 reads in E+52 to E+123.
-With the four stream 1 candidates first in chain order, the capped store's first
-candidate arrives in E+54, and its last read reaches the store in E+130, the
-cycle of N+2's first write to entry 0. That read is of its candidate's sixth stub,
-so its entry is 5 or higher and is written in E+135 at the earliest.
-
-Without the 64-cycle hold on the newer bank, the engines take N+1's candidates as
-they arrive from E+34 on. When N's first candidate arrives, both engines are busy
-on store 0 for N+1. The one that later stays on N+1 only gets the store cycles that
-N's single engine leaves free, and keeps that engine from N's candidates for most of
-the event. Store 0 then serves N at six reads in seven cycles, and the last read of
-N reaches the store in E+131.
-
-The script model/fetch_orders.py repeats this count for every order of stores in
-which 16 candidates with all their stubs on one stream can reach the bank, with
-five and with six stubs each, from E+48 (case B's timing) and from E+50 (the
-combined case's), and for 100,000 random orders of candidates with stubs on
-both stores and arrivals spread over 32 cycles. Without the engines' wait for
-a shared store the worst orders lose two cycles more. Its search (``--search``), which changes one
-candidate or one arrival at a time toward a smaller margin, finds worse orders
-among candidates with stubs on both stores. In the worst found, 16 candidates
-arrive in E+50 to E+65: two with three stubs on each store, two with three on
-stream 0 and two on stream 1, two with six on stream 1 and ten with six on
-stream 0, so that store 0 reaches its cap. The
-engines spend the first cycles on these and on stream 1 candidates while store
-0's candidates wait, and the last candidate, taken in E+127, reads store 0 from
-E+134, five cycles after its entry's deadline. Such an event can lose a
-candidate as stale, and we list it as an open point. The model's least margins
-are in the last rows of the table.
-
-======================================  ===================  ===========
-case                                    last read of N at    least margin
-                                        the store            per entry
-======================================  ===================  ===========
-A                                       E+107                27 cycles
-B, stream 0 candidates first            E+111                23 cycles
-B, interleaved                          E+105                29 cycles
-B, two stream 1 candidates first        E+126                8 cycles
-B, stream 1 candidates first            E+128                6 cycles
-combined                                E+123                11 cycles
-combined, stream 1 candidates first     E+130                4 cycles
-combined, newer bank not held off       E+131                not counted
-every order of single-store candidates  E+130                4 cycles
-random orders of mixed candidates       E+130                3 cycles
-searched orders of mixed candidates     E+136                -5 cycles
-======================================  ===================  ===========
-
-The ``test=deadline`` run drives cases A and B, the combined case, case B with
-the capped store's candidates behind the other store's, and the combined case
-with the stream 1 candidates first, with N+2 at full rate on both streams.
+The ``test=deadline`` run drives cases A and B, the combined case, case B with the
+capped store's candidates behind the other store's, the combined case with the
+stream 1 candidates first, and order (a) with its mirror image on the streams,
+with N+2 at full rate on both streams.
 
 Floorplan
 ---------
