@@ -32,15 +32,15 @@ scan-check-top: $(SCAN_TOP_DEF) $(TILE_DIR)/final.done
 
 # The tester's chain order is committed, and sign-off's rebuilt check holds it
 # equal to the one that scan-order writes from the final layouts. The tester's
-# page compares the chains with release 2.1's, whose order file stands in git at
+# page compares the chains with release 2.2's, whose order file stands in git at
 # the commit below.
-SCAN_PREVIOUS_COMMIT := bdeab6c
+SCAN_PREVIOUS_COMMIT := e159f99
 SCAN_PREVIOUS_ORDER := doc/scan_chains.csv
 
 scan-doc: scan-check-top
 	git show $(SCAN_PREVIOUS_COMMIT):$(SCAN_PREVIOUS_ORDER) > $(SCAN_DIR)/qht_top/previous_order.csv
 	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --out doc/scan.rst --order-name doc/scan_chains.csv \
-	    --previous-order $(SCAN_DIR)/qht_top/previous_order.csv --release 2.2,2.1
+	    --previous-order $(SCAN_DIR)/qht_top/previous_order.csv --release 2.3,2.2
 
 scan-order: scan-check-top
 	python3 scripts/scan_doc.py --json $(SCAN_DIR)/qht_top/chains.json --order $(SCAN_DIR)/qht_top/scan_chains.csv

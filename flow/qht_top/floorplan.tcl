@@ -119,6 +119,16 @@ foreach {name x side orientation} $srams {
     $keep_out setSoft
 }
 
+# north-west corner
+# The rails end at the die's west edge, where the duplication bus's port buffers
+# stand, and the top's drop on VDD is highest in the north half of that strip.
+# The global placer keeps other cells out of it, so that the stub store's write
+# registers and the TAP's do not add their current there.
+set corner_x [expr {[$core xMin] + round(12.0 * $dbu)}]
+set corner_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set corner [odb::dbBlockage_create $block [$core xMin] $corner_y $corner_x [$core yMax]]
+$corner setSoft
+
 source [file join [file dirname [info script]] pins.tcl]
 
 # layout tool settings kept in the database from here on
