@@ -18,19 +18,19 @@ qht_tile,wire_length_um,274270
 qht_top,bench_event_cycles,128
 qht_top,bench_traffic_end_ns,3164.4
 qht_top,bench_traffic_start_ns,13
-qht_top,cell_area_um2,4572
+qht_top,cell_area_um2,5315.05
 qht_top,core_area_um2,118096
 qht_top,die_area_um2,120976
-qht_top,excepted_endpoints,5600
+qht_top,excepted_endpoints,5792
 qht_top,exceptions,21
-qht_top,hold_slack_ns,0.00996
+qht_top,hold_slack_ns,0.008067
 qht_top,max_delays_ns,45.7407
 qht_top,period_ns,0.7407
-qht_top,power_mw,147.009
-qht_top,setup_slack_ns,0.016152
-qht_top,synth_cells,23946
-qht_top,timed_endpoints,62818
-qht_top,wire_length_um,395110
+qht_top,power_mw,149.305
+qht_top,setup_slack_ns,0.025919
+qht_top,synth_cells,25570
+qht_top,timed_endpoints,68850
+qht_top,wire_length_um,423033
 qht_top_eco1,bench_event_cycles,128
 qht_top_eco1,bench_traffic_end_ns,3163.7
 qht_top_eco1,bench_traffic_start_ns,13
