@@ -9,11 +9,11 @@ edge, and the 288-bit duplication bus and the 32 scan chains crossing from the
 west edge to the east edge. Power comes from above, through bumps on a 50 um grid.
 
 The outline and every pin position below are read from the top's final DEF
-(``build/flow_top/qht_top/results/6_final.def``) of release 2.2, whose DEF has
-the SHA-256 prefix ``aae8c77a057b``. Releases 2.1 (``9e410a38362e``), 2.0
+(``build/flow_top/qht_top/results/6_final.def``) of release 2.3, whose DEF has
+the SHA-256 prefix ``11aca589ae06``. Releases 2.2 (``aae8c77a057b``), 2.1 (``9e410a38362e``), 2.0
 (``8d0c31fb0f14``) and 1.2 (``591583ea513e``) were made by the same floorplan and
 pin scripts on the same outline. The clock arrivals come from the flat timing of
-release 2.2's netlists
+release 2.3's netlists
 with the tile's. Constraint figures are those of
 ``constraints/`` and layout settings those of ``flow/qht_top/``.
 Coordinates are in um from the die's lower left corner.
@@ -39,16 +39,16 @@ timed plus the worst slack of its pin group, in functional mode at 740.7 ps.
 =================================  ===========  ===========  ===============
 memory figure                      typical      SS           FF
 =================================  ===========  ===========  ===============
-clock to read data, at most        218 ps       413 ps       539 ps
-clock to read data, at least       218 ps       1 ps         6 ps
-setup, address, data and enables   50 ps        186 ps       431 ps
-hold, address, data and enables    50 ps        140 ps       67 ps
+clock to read data, at most        218 ps       446 ps       559 ps
+clock to read data, at least       218 ps       7 ps         8 ps
+setup, address, data and enables   50 ps        240 ps       448 ps
+hold, address, data and enables    50 ps        146 ps       66 ps
 =================================  ===========  ===========  ===============
 
-The figures are release 2.2's. The binding paths are the BIST's compare of read
-data into ``u_mbist.fail`` at SS (64.3 ps of slack at a clock to read data of
-349 ps) and stub store 0's write data from ``u_link_rx`` at FF (17.3 ps of
-hold). A real memory whose views exceed these
+The figures are release 2.3's. The binding paths are the BIST's compare of read
+data into ``u_mbist.fail`` at SS (97.6 ps of slack at a clock to read data of
+349 ps) and stub store 1's write data from the store's own write registers at
+FF (27.8 ps of hold). A real memory whose views exceed these
 figures needs the block's timing closed again. Every figure below that rests on
 the register file is an estimate.
 
@@ -133,12 +133,13 @@ the worst-case event, which is 2.4% at the workload's own power. The block spend
 all of it: 1.8% in the top's grid and 0.6% in the tile's (12.6 mV and 4.2 mV at
 0.7 V). The analysis takes every bump as an ideal source, so no part of the 3% is
 left to the chip. The drop in the bumps, the chip's redistribution and the
-package comes on top and must be budgeted by the chip. In release 2.2, at the
-worst-case events' power, the tile drops 0.50% and the top 1.74% on VDD and
-1.56% on VSS. Both added come to 2.80% at 1.25 times the power. The worst VDD
-point is a buffer at the west edge beside the duplication bus's port buffers
-(2.6, 85.6 um), where the rails end. The block then draws 147.0 mW, 12.22 mW
-in each tile and about 49.2 mW in the top. The spare
+package comes on top and must be budgeted by the chip. In release 2.3, at the
+worst-case events' power, the tile drops 0.50% and the top 1.68% on VDD and
+1.62% on VSS. Both added come to 2.73% at 1.25 times the power. The worst point
+of each rail is an SRAM of the stub store (43.8, 74.4 um on VDD). The north half
+of the west strip, where the rails end beside the duplication bus's port
+buffers, holds those buffers and no other placed logic. The block then draws
+149.6 mW, 12.22 mW in each tile and about 51.8 mW in the top. The spare
 cells never toggle and add leakage alone. The requirements count
 3 mW for each SRAM, and any power figure that includes the SRAMs is an estimate.
 
@@ -164,9 +165,9 @@ feeds every tile's ``clk`` pin and every register of the top but the TAP's, whic
 run on ``tck``.
 
 In the flat timing of both final netlists with their parasitics (``make
-clock-skew``), ``clk`` reaches the block's 84,059 clocked flops 506.1 ps after
-the pin on average at SS (481.0 to 527.8 ps), and 301.1 ps at FF (281.6 to 316.7
-ps), in release 2.2. The skew is 46.8 ps at SS and 35.1 ps at FF across the
+clock-skew``), ``clk`` reaches the block's 84,813 clocked flops 475.6 to 524.2
+ps after the pin at SS and 276.4 to 313.1 ps at FF, in release 2.3. The skew is
+48.6 ps at SS and 36.7 ps at FF across the
 whole block, and at most 12.4 ps within a tile. The spare flops have their clock
 pins tied and are not counted. The chip must plan its own clock at ``clk`` with these
 delays, because the port budgets below count from the mean arrival at the
@@ -301,14 +302,14 @@ flops and then a segment of each tile, with a lockup latch at the end of every
 segment. They shift at 200 MHz on ``scan_clk``, so one load takes 13.1 us. The
 page "Scan chains and test protocol" gives the protocol, the tester's timing, the
 chains' parities and the chains that changed from release 1.2.
-``doc/scan_chains.csv`` lists the chains of release 2.2 flop by flop. Release
+``doc/scan_chains.csv`` lists the chains of release 2.3 flop by flop. Release
 1.3's order file, ``eco/eco1/scan_chains.csv``, has left the tree with ECO 1's
 other files and is kept in the history at commit ``095bd77``. All are written
 from the final layouts.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (IDCODE 0001,
 BIST 1000, STATUS 1001, BYPASS 1111 and every other code). Its IDCODE is
-``0x2514_8001`` in releases 2.2, 2.1 and 2.0, ``0x1514_8001`` in release 1.3 and
+``0x2514_8001`` in releases 2.3, 2.2, 2.1 and 2.0, ``0x1514_8001`` in release 1.3 and
 ``0x0514_8001`` in release 1.2, with the manufacturer field left 0. The block has
 no boundary-scan register. During a scan session ``trst_n`` holds the TAP in
 Test-Logic-Reset.
@@ -320,6 +321,29 @@ register reads done, pass and one fail bit per SRAM. A run takes about 1,300
 the next core reset. The interface specification gives the registers bit by bit.
 The BIST passes on the final netlists in simulation, with the project's own model
 of the register file in place of the SRAMs.
+
+Release 2.3
+-----------
+
+Release 2.3 changes the top's stub store and lays the top out again. The tile is
+release 2.0's. For the chip:
+
+* With a fitter that takes words at the rate they are sent, a legal event keeps
+  every candidate, for every order in which its candidates reach the bank and
+  every split of their stubs between the streams. Each stream's stub store is
+  written as a ring of 128 places, so a stub stays until 128 more have come on
+  its stream, and the stores' writes wait four cycles in registers (the
+  interface specification, "Word checks" and "Fetch"; the plan's "Event
+  timeline and fetch deadline").
+* The 8-bit stub address that lane items carry is ``{stream, place}``. Nothing
+  outside the top sees it.
+* The IDCODE is still ``0x2514_8001``, so the TAP can't tell release 2.3 from
+  releases 2.2, 2.1 and 2.0.
+* Ports, pins, outline, power grid and bump plan are unchanged. The top's
+  netlist, SPEF and timing views are written again, and the figures above are
+  release 2.3's.
+* For the tester, the top's chain segments are stitched again, and doc/scan.rst
+  lists the changes from release 2.2.
 
 Release 2.2
 -----------
@@ -334,13 +358,13 @@ tile is release 2.0's. For the chip:
 * With a fitter that takes words at the rate they are sent, a legal event keeps
   every candidate for every order of candidates whose stubs all lie on one
   stream. Staleness is judged per stub store entry. Events whose candidates mix
-  both streams' stubs in some orders can still lose a candidate as stale (the
-  plan's "Event timeline and fetch deadline").
+  both streams' stubs in some orders can still lose a candidate as stale, which
+  release 2.3 mends.
 * The IDCODE is still ``0x2514_8001``, so the TAP can't tell release 2.2 from
   releases 2.1 and 2.0.
 * Ports, pins, outline, power grid and bump plan are unchanged. The top's
   netlist, SPEF and timing views are written again (``make views``), and the
-  clock arrivals, power and drop figures above are release 2.2's.
+  clock arrivals, power and drop figures above were release 2.2's.
 * For the tester, the top's chain segments are stitched again, and doc/scan.rst
   lists the changes from release 2.1.
 

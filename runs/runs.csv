@@ -44,3 +44,6 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 2026-12-26,qht_top,route,17.97,0.00,9.71,,0,,,release 2.1 run 7: port buffers in four columns 3 um apart; sign-off setup +23.2 ps and hold +9.7 ps; IR 1.785% VDD and 1.559% VSS; flat +17.6 ps and +9.7 ps
 2026-12-26,qht_top,route,12.94,0.00,7.85,,0,,,release 2.2 run 1: new RTL (7-entry hold FIFOs and drop rule in the gap; fetch per-entry staleness, entry-order reads, engine hand-off); flat +10.6 ps; sign-off IR 1.853% VSS fails at two leaf buffers of an SRAM's clock pins at a row end inside its keep-out
 2026-12-26,qht_top,route,10.58,0.00,9.97,,0,4572,,release 2.2 run 2: clock buffers and inverters moved out of the SRAM keep-outs after the tree (10 cells); sign-off setup +16.2 ps and hold +10.0 ps; IR 1.734% VDD and 1.560% VSS; flat +10.6 ps and +8.4 ps; DEF aae8c77a057b
+2026-12-26,qht_top,route,8.31,0.00,9.75,,0,,,release 2.3 run 1: ring stub store alone (no write delay yet); flow only, superseded by the RTL of runs 2 and 3
+2026-12-26,qht_top,route,14.39,0.00,9.89,,0,,,release 2.3 run 2: ring stub store with four-cycle write delay and decode's first-stub mark; sign-off IR 1.939% VDD fails at the north-west corner (118 write registers there) and rtl fails on the delay line's one-bit stage array
+2026-12-26,qht_top,route,25.11,0.00,8.08,,0,5315,,release 2.3 run 3: first-stub marks as a packed shift register; soft blockage over the north half of the west strip; sign-off setup +25.9 ps and hold +8.1 ps; IR 1.680% VDD and 1.616% VSS; DEF 11aca589ae06

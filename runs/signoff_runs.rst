@@ -136,6 +136,52 @@ equivalence, scan, gate-level runs and views passed with the same figures as
 above. runs/signoff.csv holds the tile's figures of the first run and the top's
 of the second. ``signoff run --release`` was not run on this release.
 
+Release run 2.3
+---------------
+
+``make signoff`` was run once as one command on a clean clone of commit
+``939a858`` on 2026-12-26, in 113 minutes, from an empty build folder, beside a
+CI dry run on a second clean clone. The tile's DEF is release 2.0's
+(``8a339b83db6e``) and the top's (``11aca589ae06``) is the work tree's and the CI
+clone's. Both sign-off runs were release runs, and both passed, as did all 29
+steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS qht_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qht_top: 31 passed; not applicable: frozen, antenna, faults
+   pass setup/func/SS: 0.025919 ns (at least 0), u_link_rx.entry[0][0][51]$_DFFE_PP_/QN to u_readout.offer_entry[8]$_DFFE_PP_/D
+   pass hold/func/FF: 0.008067 ns (at least 0), u_fetch.engine_before[1][4][2]$_DFFE_PP_/QN to u_fetch.engine_before[1][4][0]$_DFFE_PP_/SI
+   pass drop/VDD: 1.6797 % (at most 1.8), 11.8 mV at u_stub_store.u_sram0.u_macro (43.762, 74.352)
+   pass drop/VSS: 1.6164 % (at most 1.8), 11.3 mV at u_stub_store.u_sram1.u_macro (56.344, 73.968)
+   pass total: 149.6 mW on the run +test=worst_case, mode func, corner TT
+   pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   pass control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   pass power_mw: 149.58, recorded as 149.31 (within 2.99)
+
+The record had been written beforehand in the work tree from the same layout
+(``signoff run --record``, DEF ``11aca589ae06``), with the tile's sign-off report
+present so that the power is the block's; that run failed levels alone, since
+the tile's report there predated the top's RTL change (runs/release_2_3.rst).
+The own checks passed: the spare reports and their failing case, the scan
+traces (32 chains of 2,649 to 2,658 flops, 0.34% apart, tile wiring 4.67%) and
+shift (0 wrong bits), the tester's page (written again byte for byte), the
+targets of both levels (2.726% of drop at 1.25 times the power, top SLVT share
+31.8%), four-state X, BIST, planted fault, workload and TAP runs of the final
+netlists, flat timing (+23.0 ps setup and +5.0 ps hold; the hop between tiles
++64.6 ps and +49.1 ps), skew (48.6 ps SS and 36.7 ps FF across the hierarchy),
+the register file at SS and FF (+97.6 ps), tile_id, equivalence at both levels
+and the views. The CI dry run of the same commit with an empty HOME passed 22 of
+22 steps in 37 minutes.
+
+The mutants check left 4, 12, 22 and, among the control mutants, 92. Mutant 4
+changes bank 0's reset of its entry valid bits into the write of a returning
+candidate's slot, which the tiles' reset empties a cycle later, so it differs
+from the design only after a core reset of one cycle, which the specification
+does not allow (with a one-cycle reset it adds one to STALE). A two-copy check of
+the readout with resets of three cycles or more found no difference in 17
+cycles; the unbounded proof did not finish.
+
 Release run 2.2
 ---------------
 
